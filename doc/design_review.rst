@@ -1,0 +1,170 @@
+==========================
+Tomelloso-MC design review
+==========================
+
+The plan was reviewed against the requirements before design work. Every
+finding was worked as a concrete case, and the plan was corrected as the table
+states. DR12 to DR14 are later cases worked the same way. Bench runs are named
+by their plusarg, and every bench run also checks SDRAM commands, timing, data
+bus overlap and the write latency through the SDRAM and PHY model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 33 29 23
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR1
+     - serious
+     - Client 5 holds X (bank 0, row 2), Y (bank 0, row 1) and Z (bank 0,
+       row 2). If row 2 stays open after X because Z needs it, Y never becomes
+       ready and Z waits behind Y until refresh. Two clients holding
+       [b0 r5, b1 r8] and [b1 r3, b0 r6] with both second rows held
+       deadlock banks 0 and 1. An out-of-budget client's open row blocks
+       in-budget owners the same way.
+     - A row is held only for a registered eligible bit, the granted entry
+       and the oldest entries of the next two owners. Any other open row is
+       closed, once tRAS and tWR allow, when the bank's target needs another
+       row.
+     - ``model/slot_pipeline.m`` (every oldest entry granted, no deadlock),
+       ``model/sdram_protocol.m`` (heads drain), ``+test=row_conflict``
+   * - DR2
+     - serious
+     - A read granted in slot k drives the data bus at SDRAM clocks 3 to 10
+       after its command. A write granted in slot k+1 drives it from clock 8,
+       so beats 8 to 10 collide, in about a quarter of grants in a 50/50 mix.
+     - A write after a read is delayed two cycles, with one turnaround clock,
+       and that slot is two cycles longer. The 90% figure is measured on
+       single-direction row-hit streams, and mixed streams are reported
+       beside it.
+     - ``model/sdram_protocol.m`` (data bus), the overlap check in
+       every bench run, ``+test=rowhit_read``, ``+test=rowhit_write``,
+       ``+test=workload``
+   * - DR3
+     - serious
+     - An owner that loses a reserved slot to a bank conflict also loses the
+       next, because tRC is longer than a slot. Under a random mix about 44%
+       of owned slots are lost, plus about three slots per refresh. Owed
+       counters only grow when every slot is reserved, cannot repay a loss
+       near the frame end and let an over-budget owner collect repayments.
+     - Per-frame credits loaded at slot 0. Grants go to the eligible owner,
+       then to eligible clients with credit left, then in round robin.
+       Non-owner grants avoid the banks of the next two owners, and refresh
+       goes into unreserved slots. The reservation limit and the bucket
+       settings it assumes are derived in the interface specification,
+       section Reservation limit.
+     - ``+test=random_mix`` (``reserved_slot_shortfall``, goal 0),
+       ``model/slot_pipeline.m``
+   * - DR4
+     - serious
+     - With buffer lines taken at acceptance, two clients granted one line per
+       64 slots post 32 reads each and take all 64 read lines. ARREADY then
+       stays low for everyone and the read bus is about 3% busy. Writes fail
+       the same way, and the queues can never hold more than 128 entries.
+     - Read lines are taken at the grant, and a free line is part of a read's
+       eligibility. Write lines have a quota of 2 guaranteed plus a common
+       pool of 32, at most 8 per client. The integration notes give the per-ID
+       limits.
+     - ``+test=slow_clients``
+   * - DR5
+     - serious
+     - Client 3 waits for the B of a valid write and then sends an AW with len
+       0. An error B returned at once overtakes the earlier OKAY, which breaks
+       AXI order per ID. A malformed AR overtakes earlier R data the same
+       way.
+     - Malformed requests are queued as error entries and answered when they
+       reach the head.
+     - ``+test=malformed``
+   * - DR6
+     - serious
+     - After a core reset alone the tracker takes every bank as idle while row
+       100 of bank 2 is still open, so the next ACT to bank 2 is illegal or
+       reads the wrong row with a clean code word. A write whose B was sent
+       loses its data if the reset comes before its beats leave. An
+       asynchronous reset of the command flops can show a half-changed
+       command.
+     - After ``rst_n`` the SDRAM is initialised (PRECHARGE ALL, 8 refreshes,
+       mode register) before any grant. B is sent only after the last beat
+       has left on ``phy_wrdata``. The command outputs reset to NOP.
+     - ``+test=core_reset``, ``+test=both_resets``
+   * - DR7
+     - moderate
+     - The core captures address and data one cycle after it sees the
+       synchronized request. A ring reset in that cycle clears the holding
+       registers, so a write meant for slot 0x5A lands in 0x4A. The ring node
+       also cannot know that the core is in reset.
+     - The holding registers have no reset and only the request is reset. A
+       synchronized core-ready flag crosses into the ring domain, and the
+       reset lengths make both sides return to idle.
+     - ``+test=ring_reset``, ``+test=both_resets``, ``+test=core_reset``
+   * - DR8
+     - serious
+     - A 2 x 2 write buffer in the upper-east arm leaves 3 um between its
+       lower row and the notch edge, while every macro has signal pins on all
+       four faces.
+     - No macro within 40 um of a core edge. The write buffer is one row of
+       four under the AXI band, beside the queue macro.
+     - ``scripts/check_floorplan.py`` (macro keep-outs), the global-route
+       congestion map committed in ``runs/``
+   * - DR9
+     - serious
+     - Four port-1 faces opening into one soft-blocked 40 um channel give 136
+       nets 58 met3 tracks. ``dout`` (27.6 fF) reaches only about 120 um,
+       while the pins lie 141 to 339 um from a channel end, so no read data
+       can be captured at the macro.
+     - Every data face opens onto an unblocked logic strip with its capture
+       flops within 120 um of each pin. Soft blockages only where no data
+       face opens.
+     - ``scripts/check_floorplan.py`` (data pin to capture flop distance),
+       sign-off slew and capacitance at the ``dout`` pins
+   * - DR10
+     - serious
+     - With the column command and the write-buffer address registered on
+       the same edge and tphy_wrlat of 3, one cycle remains for encode and
+       the corner crossing. The encoder then sits in front of a port flop or
+       the data is a cycle late.
+     - The grant is registered, and the command and the write-buffer address
+       both come from that register a cycle later. Capture, encode and
+       ``phy_wrdata`` get a full cycle each.
+     - The tphy_wrlat check in every bench run, sign-off timing at ss from
+       capture to ``phy_wrdata``
+   * - DR11
+     - moderate
+     - Two runs of eight threads on 15 cores oversubscribe the machine, and a
+       sign-off run competes with them.
+     - Runs side by side take at most 15 threads together, eight beside
+       seven or seven beside sign-off.
+     - Thread count in every run record in ``runs/``
+   * - DR12
+     - serious
+     - Slots alternate between owners 0 and 1. Client 9 owns no slot and is
+       eligible with row 9 of bank 0 open. Client 0 becomes backlogged and
+       needs row 5 of bank 0, while clients 1 and 2 stream row hits in banks
+       1 and 2. If client 9's eligible bit kept row 9 open, client 0 would
+       never become eligible and would lose all its 128 slots, while client 9
+       is passed over every time because client 0 needs its bank.
+     - An eligible bit holds its row only from the end of phase 2 through the
+       grant. Outside that window the row is closed for an upcoming owner
+       that can be granted.
+     - ``+test=row_conflict``, ``model/slot_pipeline.m``
+   * - DR13
+     - serious
+     - A valid read and then a malformed read on one ID. The error entry is
+       popped in phase 1 of a later slot while the valid read's data is still
+       on its way from the SDRAM. Sent at once, the SLVERR beats would go out
+       before the good data.
+     - Error responses enter the same in-order return stream as the normal
+       responses of their direction, at the point where they are popped.
+     - ``+test=malformed``
+   * - DR14
+     - moderate
+     - A read arrives while another row of its bank is open. PRE and tRP add
+       two cycles to the closed-bank path, which the idle-latency budget left
+       out. Without overlap the worst case reaches 12 cycles with no margin.
+     - The budget includes PRE and tRP, and the eligibility prediction
+       overlaps tRP and tRCD with the wait for phase 3. The worst case is 10
+       cycles (interface specification, section Idle latency).
+     - ``+test=idle_latency``

@@ -1,0 +1,1287 @@
+=====================================
+Tomelloso-MC interface specification
+=====================================
+
+Tomelloso-MC is the bandwidth-reservation front end and data path of an SDRAM
+controller. Sixteen clients share one SDR SDRAM channel of 64 data and 8 check
+bits. They reach it through an AXI4 slave port whose 4-bit ID names the client,
+and every transfer is one 64-byte line. Time on the SDRAM is cut into slots of
+four core cycles, each carrying at most one line. A 256-slot frame table
+reserves slots for clients, token buckets limit each client's rate, and slots
+that their owner cannot use go to other clients in round robin. The
+configuration registers are reached over the chip's register ring.
+
+The top module is ``tomelloso_mc``. Numbers are in core cycles of 12.5 ns
+unless stated.
+
+
+Ports
+=====
+
+Every output port is driven straight from a flop. PHY inputs go into a flop
+with no logic in front, and the ring inputs go into ``ring_clk`` flops the same
+way. AXI inputs are loaded into the input registers in cycles in which the
+registered ready is high, so the only logic in front of those flops is the load
+enable.
+
+.. list-table:: AXI4 slave
+   :header-rows: 1
+   :widths: 18 6 6 8 62
+
+   * - Name
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``axi_awid``
+     - in
+     - 4
+     - clk
+     - Write ID, the client number.
+   * - ``axi_awaddr``
+     - in
+     - 32
+     - clk
+     - Byte address of the line.
+   * - ``axi_awlen``
+     - in
+     - 8
+     - clk
+     - Beats minus one. Must be 3.
+   * - ``axi_awsize``
+     - in
+     - 3
+     - clk
+     - Beat size. Must be 4 (16 bytes).
+   * - ``axi_awburst``
+     - in
+     - 2
+     - clk
+     - Burst type. Must be INCR (2'b01).
+   * - ``axi_awvalid``
+     - in
+     - 1
+     - clk
+     - Write address valid.
+   * - ``axi_awready``
+     - out
+     - 1
+     - clk
+     - Write address ready.
+   * - ``axi_wdata``
+     - in
+     - 128
+     - clk
+     - Write data beat.
+   * - ``axi_wstrb``
+     - in
+     - 16
+     - clk
+     - Not used. Every write stores its whole line.
+   * - ``axi_wlast``
+     - in
+     - 1
+     - clk
+     - Last beat of a write.
+   * - ``axi_wvalid``
+     - in
+     - 1
+     - clk
+     - Write data valid.
+   * - ``axi_wready``
+     - out
+     - 1
+     - clk
+     - Write data ready.
+   * - ``axi_bid``
+     - out
+     - 4
+     - clk
+     - Response ID.
+   * - ``axi_bresp``
+     - out
+     - 2
+     - clk
+     - OKAY (2'b00) or SLVERR (2'b10).
+   * - ``axi_bvalid``
+     - out
+     - 1
+     - clk
+     - Write response valid.
+   * - ``axi_bready``
+     - in
+     - 1
+     - clk
+     - Write response ready.
+   * - ``axi_arid``
+     - in
+     - 4
+     - clk
+     - Read ID, the client number.
+   * - ``axi_araddr``
+     - in
+     - 32
+     - clk
+     - Byte address of the line.
+   * - ``axi_arlen``
+     - in
+     - 8
+     - clk
+     - Beats minus one. Must be 3.
+   * - ``axi_arsize``
+     - in
+     - 3
+     - clk
+     - Must be 4.
+   * - ``axi_arburst``
+     - in
+     - 2
+     - clk
+     - Must be INCR.
+   * - ``axi_arvalid``
+     - in
+     - 1
+     - clk
+     - Read address valid.
+   * - ``axi_arready``
+     - out
+     - 1
+     - clk
+     - Read address ready.
+   * - ``axi_rid``
+     - out
+     - 4
+     - clk
+     - Read data ID.
+   * - ``axi_rdata``
+     - out
+     - 128
+     - clk
+     - Read data beat.
+   * - ``axi_rresp``
+     - out
+     - 2
+     - clk
+     - OKAY or SLVERR, per beat.
+   * - ``axi_rlast``
+     - out
+     - 1
+     - clk
+     - Last beat of a response.
+   * - ``axi_rvalid``
+     - out
+     - 1
+     - clk
+     - Read data valid.
+   * - ``axi_rready``
+     - in
+     - 1
+     - clk
+     - Read data ready.
+
+.. list-table:: Core clock, PHY, ring and test
+   :header-rows: 1
+   :widths: 18 6 6 8 62
+
+   * - Name
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - Core clock from the PHY, 80 MHz in function, 25 MHz in scan shift.
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - Core reset, active low.
+   * - ``phy_cs_n``
+     - out
+     - 1
+     - clk
+     - Chip select of the command, active low.
+   * - ``phy_ras_n``
+     - out
+     - 1
+     - clk
+     - Row strobe of the command.
+   * - ``phy_cas_n``
+     - out
+     - 1
+     - clk
+     - Column strobe of the command.
+   * - ``phy_we_n``
+     - out
+     - 1
+     - clk
+     - Write enable of the command.
+   * - ``phy_cke``
+     - out
+     - 1
+     - clk
+     - Clock enable, 1 at all times, also in reset.
+   * - ``phy_ba``
+     - out
+     - 2
+     - clk
+     - Bank of the command.
+   * - ``phy_addr``
+     - out
+     - 14
+     - clk
+     - Row, column or mode value of the command.
+   * - ``phy_wrdata``
+     - out
+     - 144
+     - clk
+     - Two SDRAM write beats of 72 bits.
+   * - ``phy_wrdata_en``
+     - out
+     - 1
+     - clk
+     - ``phy_wrdata`` carries write data.
+   * - ``phy_rddata``
+     - in
+     - 144
+     - clk
+     - Two SDRAM read beats of 72 bits.
+   * - ``phy_rddata_valid``
+     - in
+     - 1
+     - clk
+     - ``phy_rddata`` carries read data.
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - Ring clock, 25 MHz, asynchronous to ``clk``.
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - async
+     - Ring reset, active low.
+   * - ``ring_in_valid``
+     - in
+     - 1
+     - ring_clk
+     - A ring word is present.
+   * - ``ring_in_data``
+     - in
+     - 16
+     - ring_clk
+     - Ring word from the upstream node.
+   * - ``ring_out_valid``
+     - out
+     - 1
+     - ring_clk
+     - A ring word is present.
+   * - ``ring_out_data``
+     - out
+     - 16
+     - ring_clk
+     - Ring word to the downstream node.
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - Scan shift enable, also the clock gates' test enable. 0 in function.
+   * - ``scan_mode``
+     - in
+     - 1
+     -
+     - Bypasses both reset synchronizers. 0 in function.
+   * - ``scan_in``
+     - in
+     - 9
+     - clk, ring_clk
+     - Chain inputs, 0 to 7 on ``clk``, 8 on ``ring_clk``.
+   * - ``scan_out``
+     - out
+     - 9
+     - clk, ring_clk
+     - Chain outputs, tied low in the RTL and stitched in the flow.
+
+.. list-table:: Parameters
+   :header-rows: 1
+   :widths: 20 12 68
+
+   * - Name
+     - Default
+     - Meaning
+   * - ``HEAD_DEPTH``
+     - 4
+     - Head entries held in flops per client, 2 to 6. It changes no
+       behaviour in this document except the bus figures.
+   * - ``RING_NODE_ID``
+     - 1
+     - Node id of this block on the register ring.
+
+
+AXI slave
+=========
+
+Transfers
+---------
+
+Every transfer is one 64-byte line: burst INCR, len 3, size 4, ``addr[5:0]``
+= 0 and ``addr[31:29]`` = 0. A request that breaks any of these is malformed.
+Beat k of a line carries bytes 16k to 16k+15.
+
+The write strobes are not used. Every write stores all 64 bytes as sent, so
+masters must drive full strobes.
+
+Acceptance
+----------
+
+* AR and AW each have one input register. ``axi_arready`` and ``axi_awready``
+  are never high in two consecutive cycles, so each accepts at most one request
+  every two cycles.
+* An accepted request is queued for its client in a later cycle. While it
+  cannot be queued it stays in the input register and ready stays low, which
+  holds the whole channel, not only that client.
+* An AR waits while its client already has 32 queue entries.
+* An AW waits while its client has 32 queue entries, while it cannot take a
+  write-buffer line (below), while eight accepted AWs still wait for their W
+  beats, or while 64 writes have no accepted B.
+* ``axi_wready`` accepts one beat per cycle. W beats belong to the AWs in the
+  order of acceptance, without interleaving. Up to two beats can be taken
+  before their AW is queued, and the rest wait for it.
+* From reset until the SDRAM initialisation is done, ``axi_arready``,
+  ``axi_awready`` and ``axi_wready`` stay low.
+
+A client's queue holds 32 entries, counting every queued request that is not
+yet granted or popped, error entries included.
+
+Write-buffer lines and quotas
+-----------------------------
+
+The write buffer has 64 lines. A write takes a line when its AW is queued and
+frees it once the write's last beat has left on ``phy_wrdata``. Client c may
+take a line when either holds:
+
+* it holds fewer than 2 lines (its guaranteed share), or
+* it holds fewer than 8 lines and the common pool is not used up, where the
+  pool is 64 - 16 x 2 = 32 lines and its use is the sum over all clients of
+  max(0, held - 2).
+
+A malformed AW takes no line. With at most two writes per ID waiting for B, as
+the integration notes require, an AW never waits for a line.
+
+The read buffer also has 64 lines. A read takes one at its grant, and a free
+line is part of a read's eligibility, so ARs never wait for read lines. The
+line is freed when its last R beat is accepted.
+
+Malformed requests
+------------------
+
+A malformed request is queued as an error entry in its client's queue. It takes
+no buffer line, no slot, no bucket debit and no SDRAM command. The W beats of a
+malformed AW are accepted up to and including WLAST and discarded.
+
+When the error entry becomes its client's oldest entry, it is popped (section
+Slots and grants) and its response joins the same in-order return stream as the
+normal responses of its direction. It therefore never overtakes an earlier
+response of its ID.
+
+* Error read: len + 1 beats with RRESP = SLVERR, RDATA = 0 and RLAST on the
+  last beat, consecutive in the R stream.
+* Error write: one B with BRESP = SLVERR.
+
+Responses
+---------
+
+* B for a normal write is OKAY. BVALID rises no earlier than the cycle after
+  the write's last beat was on ``phy_wrdata``.
+* R returns whole lines, four consecutive beats with RLAST on the fourth. Lines
+  and error reads leave in one stream, in grant order over all clients, with
+  error reads placed where they were popped. B leaves in one stream in the
+  order of the write column commands, with error Bs placed where they were
+  popped.
+* RRESP of a beat is SLVERR when either 64-bit half of that beat had an
+  uncorrectable ECC error, and OKAY otherwise. A corrected single-bit error
+  gives OKAY and the corrected data.
+
+Order
+-----
+
+* Requests of one client go to the SDRAM in queue order, and its
+  responses come back in that order within each direction.
+* Between clients the order is free.
+* AXI gives no order between the read and write channels, and the order in
+  which a read and a write of one ID enter the queue is free. A master that
+  needs to read its own write waits for the B.
+
+
+Address map
+===========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - Field
+     - AXI address bits
+     - Use
+   * - line offset
+     - ``addr[5:0]``
+     - Must be 0.
+   * - column line ``col[6:0]``
+     - ``addr[12:6]``
+     - Column address ``{col, 3'b000}`` on ``phy_addr[9:0]``.
+   * - bank ``ba[1:0]``
+     - ``addr[14:13]``
+     - ``phy_ba``.
+   * - row ``row[13:0]``
+     - ``addr[28:15]``
+     - ``phy_addr`` of the ACT.
+   * - above the SDRAM
+     - ``addr[31:29]``
+     - Must be 0.
+
+The line address is ``addr[28:6]``. Sequential lines stay in one 8 KiB row for
+128 lines and then move to the next bank.
+
+
+SDRAM and PHY
+=============
+
+The SDRAM is SDR, 72 bits wide (64 data and 8 check bits), at 160 MHz with
+burst length 8 and CAS latency 3. It has 4 banks of 16,384 rows of 1,024
+columns of 8 bytes, 512 MiB. One line is one BL8 burst, which fills four core
+cycles of data.
+
+Commands
+--------
+
+At most one command is on the pins per core cycle. The command on the pins in
+core cycle t goes out on the PHY's first SDRAM clock of that cycle. Where the
+table says "any", the value is not specified.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 16 46
+
+   * - Command
+     - cs_n ras_n cas_n we_n
+     - ``phy_ba``
+     - ``phy_addr``
+   * - NOP
+     - 1 1 1 1
+     - any
+     - any
+   * - ACT
+     - 0 0 1 1
+     - bank
+     - row
+   * - READ
+     - 0 1 0 1
+     - bank
+     - ``{3'b000, 1'b0, col, 3'b000}``, no auto-precharge
+   * - WRITE
+     - 0 1 0 0
+     - bank
+     - as READ
+   * - PRE one bank
+     - 0 0 1 0
+     - bank
+     - bit 10 = 0
+   * - PRE all banks
+     - 0 0 1 0
+     - any
+     - bit 10 = 1
+   * - REF
+     - 0 0 0 1
+     - any
+     - any
+   * - MRS
+     - 0 0 0 0
+     - 0
+     - 14'h0033
+
+The mode value sets burst length 8 (A2:A0 = 011), sequential bursts (A3 = 0)
+and CAS latency 3 (A6:A4 = 011). ``phy_cke`` is 1 at all times. From the
+assertion of ``rst_n``, asynchronously, the command outputs show NOP and
+``phy_wrdata_en`` is 0.
+
+Data
+----
+
+For a WRITE on the pins in cycle T, ``phy_wrdata_en`` is 1 in cycles T+3 to
+T+6 (tphy_wrlat = 3) and ``phy_wrdata`` carries SDRAM beats 0 and 1, 2 and 3,
+4 and 5, 6 and 7. The PHY returns each READ's eight beats as four cycles of
+``phy_rddata`` with ``phy_rddata_valid`` = 1, in command order and with the
+same packing. The delay is the PHY's, and the block uses only
+``phy_rddata_valid``.
+
+.. list-table:: Packing of PHY cycle k of a line (k = 0 to 3), AXI beat k
+   :header-rows: 1
+   :widths: 30 70
+
+   * - PHY bits
+     - Content
+   * - ``[63:0]``
+     - SDRAM beat 2k, AXI ``data[63:0]``
+   * - ``[71:64]``
+     - check bits of ``[63:0]``
+   * - ``[135:72]``
+     - SDRAM beat 2k+1, AXI ``data[127:64]``
+   * - ``[143:136]``
+     - check bits of ``[135:72]``
+
+Data bus occupancy, in SDRAM clocks with the command of core cycle t at SDRAM
+clock 2t, is 2t+3 to 2t+10 for a READ and 2t to 2t+7 for a WRITE. A WRITE
+after a READ must therefore be at least 6 core cycles later, which leaves one
+turnaround clock. A READ after a WRITE needs no extra delay.
+
+Timing parameters
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 12 60
+
+   * - Name
+     - Register
+     - Default
+     - Meaning, in core cycles
+   * - tRCD
+     - 0x120
+     - 2
+     - ACT to READ or WRITE, same bank.
+   * - tRP
+     - 0x121
+     - 2
+     - PRE to ACT or REF.
+   * - tRAS
+     - 0x122
+     - 4
+     - ACT to PRE, same bank.
+   * - tRC
+     - 0x123
+     - 5
+     - ACT to ACT, same bank.
+   * - tWR
+     - 0x124
+     - 5
+     - WRITE command to PRE, same bank. It covers the burst and write
+       recovery.
+   * - tRTP
+     - fixed
+     - 4
+     - READ command to PRE, same bank.
+   * - tRFC
+     - 0x125
+     - 6
+     - REF to any command.
+   * - tMRD
+     - 0x126
+     - 1
+     - MRS to any command.
+   * - tREFI
+     - 0x127
+     - 624
+     - Cycles between refresh requests (7.8 us).
+
+tRRD is met by one command per cycle. The derivations in this document use the
+defaults.
+
+Initialisation
+--------------
+
+After every release of ``rst_n`` the block initialises the SDRAM, because the
+SDRAM keeps its state through a core reset and may have rows open:
+
+#. PRECHARGE ALL, then wait tRP.
+#. Eight times REF, each followed by tRFC.
+#. MRS with 14'h0033, then wait tMRD.
+
+Init is done from the first cycle in which any command may follow the MRS.
+With the defaults this is 51 cycles after the PRECHARGE ALL. Until then no
+client is eligible and AXI accepts nothing. Status bit 0 (0x130) shows init
+done.
+
+Refresh
+-------
+
+A request counter steps every tREFI cycles from the release of ``rst_n`` and
+saturates at 8 pending requests. A refresh starts at the beginning of a slot
+when requests are pending and the slot is unreserved, or at the beginning of
+any slot when 4 or more are pending. It waits until every bank may be
+precharged (tRAS, tWR, tRTP, and the column command of the slot's phase 0),
+sends PRECHARGE ALL, waits tRP, sends REF and waits tRFC. No client is
+eligible from its start to its end, so the slots it covers carry no grant. The
+forced start at 4 pending keeps the time between two REF commands under
+5 x tREFI, inside the 9 x tREFI that the SDRAM allows.
+
+
+Slots and grants
+================
+
+Slot pipeline
+-------------
+
+A slot is four core cycles, phases 0 to 3. The grant is made in phase 3 only,
+and its column command is on the pins in phase 0 of the next slot.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Phase
+     - What happens
+   * - 0
+     - The column command of the previous grant is on the pins. A refresh may
+       start.
+   * - 1
+     - At most one error entry is popped.
+   * - 2
+     - Eligibility is computed. At its end the block registers the eligible
+       mask, the mask of clients with credit left, the slot's owner and the
+       pass-over mask.
+   * - 3
+     - The grant. The winner's bucket is debited one line, its credit is
+       decremented if above 0, its oldest entry is popped, a read-buffer line
+       is allocated for a read, and the grant is registered.
+   * - E1, E2
+     - Extension cycles, only after the grant of a write when the column
+       command of this slot's phase 0 was a READ. The WRITE then comes 6
+       cycles after the READ.
+
+The frame is 256 slots, counted 0 to 255 and wrapping. The frame table gives
+each slot an owner (4 bits) and a reserved bit. An unreserved slot has no
+owner. The owners of the next slots are prefetched from the table ahead of
+use.
+
+Eligibility
+-----------
+
+Client c is eligible in a slot when, at phase 2, all of these hold:
+
+* its head is not empty and its oldest entry is not an error entry
+* for a write, the entry's whole line is in the write buffer
+* for a read, a read-buffer line is free, counting lines taken by grants whose
+  column command has not gone out
+* its bucket will be in budget at phase 3 (level + rate >= 4096)
+* the bank of its oldest entry has that entry's row open, or an ACT for it on
+  the pins, and tRCD will have elapsed by the column cycle
+* no PRE is pending in that bank for the bank's target (below)
+* no refresh and no initialisation is in progress
+
+Grant
+-----
+
+In phase 3 of slot k:
+
+#. If slot k is reserved and its owner is eligible, the owner wins.
+#. Otherwise the candidates are the eligible clients. A candidate whose oldest
+   entry needs a bank that the oldest entry of the owner of slot k+1 or k+2
+   (if reserved) needs with a different row is passed over, while another
+   candidate exists.
+#. Among the remaining candidates, the first with credit left in round robin
+   wins. If none has credit left, the first in round robin wins.
+
+The round robin searches from the pointer upwards, modulo 16. The pointer
+moves to one past a non-owner winner and stays after an owner grant. It is 0
+after reset.
+
+At the start of slot 0 every client's credit is loaded with the number of
+reserved slots that it owns in the table. A grant decrements the winner's
+credit if it is above 0, whether or not the winner owns the slot.
+
+Row policy
+----------
+
+Each bank has at most one target, the head entry for which the bank tracker
+prepares a row. Targets are chosen in this order:
+
+#. The oldest entries of the next two owners (the owners of the next two
+   reserved slots not yet granted). They replace any other target of their
+   bank.
+#. Other in-budget oldest entries, clients with credit left first, each group
+   in round robin from the grant pointer. Such a target is kept until that
+   client is granted or its oldest entry no longer needs the bank, so that
+   two clients do not close each other's rows in turn.
+#. Deeper head entries, only into banks that no target needs, and only with
+   an ACT into a closed bank.
+
+An open row is held, and never closed, while it is needed by:
+
+* a registered eligible bit, from the end of phase 2 through the grant
+* the granted entry, until its column command
+* the oldest entry of one of the next two owners
+
+Any other open row is closed, once tRAS and tWR or tRTP allow, when the bank's
+target needs another row. An ACT may go on the pins in any cycle that carries no
+column command. A PRE is placed only where it cannot invalidate a registered
+eligible bit.
+
+Error entries
+-------------
+
+In phase 1 of each slot, at most one client whose oldest entry is an error
+entry has it popped, chosen in a round robin of its own. Its response record
+enters the R or B return stream at that point. No error entry of a direction is
+popped while that direction's return stream is nearly full. Error entries use
+no slot.
+
+
+Idle latency
+============
+
+With no other traffic and no refresh pending, the time from the AR handshake
+cycle to the cycle in which the READ is on the pins is at most 12 cycles. For
+a write the time counts from the later of the AW handshake and the last W
+handshake to the WRITE.
+
+The worst case is a read whose bank has another row open. Cycle 0 is the
+handshake, and the phase alignment shown is the worst of the four.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 78
+
+   * - Cycle
+     - Phase
+     - Event
+   * - 0
+     - 2
+     - AR handshake.
+   * - 1
+     - 3
+     - Request in the AR input register. It is checked, queued and, the queue
+       being empty, bypassed into the head.
+   * - 2
+     - 0
+     - The entry is the client's oldest. The tracker makes it the bank's
+       target and decides the PRE.
+   * - 3
+     - 1
+     - PRE on the pins.
+   * - 4
+     - 2
+     - tRP.
+   * - 5
+     - 3
+     - ACT on the pins.
+   * - 6
+     - 0
+     - tRCD.
+   * - 7
+     - 1
+     - The READ would be legal from here.
+   * - 8
+     - 2
+     - Eligible bit registered (row open, tRCD elapsed by cycle 10, bucket in
+       budget).
+   * - 9
+     - 3
+     - Grant registered.
+   * - 10
+     - 0
+     - READ on the pins.
+
+The eligibility prediction lets tRP and tRCD run during the wait for phase 3.
+The ACT on the pins in cycle 5 already counts at phase 2, and the column only
+has to be legal in the command cycle. The four arrival phases give:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Bank state at arrival
+     - Column legal from
+     - Latency over the four phases
+   * - row open (hit)
+     - cycle 4
+     - 4 to 7
+   * - bank closed
+     - cycle 5 (ACT in 3)
+     - 5 to 8
+   * - another row open
+     - cycle 7 (PRE in 3, ACT in 5)
+     - 7 to 10
+
+PRE and tRP add two cycles to the closed-bank case. Without the prediction,
+eligibility would have to wait for tRCD to elapse before phase 2, which gives 9
+to 12 for another row open and no margin. A write is never slower than a read.
+Its row work starts from the AW, which is accepted before its last W beat, and
+its line-complete flag is visible two cycles after the last W handshake, as the
+head entry is for a read.
+
+
+Reservation limit
+=================
+
+The guarantee is that a client backlogged through a whole frame, with its
+bucket set as in section Token buckets, receives at least as many lines in that
+frame as it owns reserved slots. A reserved slot can be lost to its owner by
+refresh or by a bank conflict. The owner then keeps the credit, and the slot is
+repaid later in the frame from a slot whose owner is not eligible or from an
+unreserved slot. The table must leave enough unreserved slots for this, also
+near the frame end.
+
+Refresh. A frame lasts 1,024 cycles and requests come every 624, so a frame
+holds at most two requests (three would need 1,249 cycles). A refresh that
+starts at the beginning of slot k waits for the WRITE of the previous grant in
+cycle 0 of the slot (tWR 5), sends PRE ALL in cycle 5, REF in cycle 7 and is
+free in cycle 13. An ACT in cycle 13 and tRCD allow a column in cycle 15, so
+the next column is in phase 0 of slot k+4. Slots k, k+1 and k+2 carry no
+grant, three slots per refresh and six per frame. Write-after-read extensions
+lengthen a frame by two cycles each, and only a frame with more than 112 of
+them can see a third refresh.
+
+Bank conflicts. The owner of slot k cannot be eligible when its oldest entry
+needs a bank in which the grant of slot k-1 or k-2 used another row:
+
+* After slot k-1's column command in phase 0 of slot k, the PRE comes 4 (read)
+  or 5 (write) cycles later, and PRE, tRP, ACT and tRCD cannot fit before phase
+  0 of slot k+1.
+* After slot k-2's column command, a PRE after a read would have to be in
+  phase 0 of slot k, a cycle that carries a column command, so it is a cycle
+  late. After a write tWR makes it late.
+
+Under a uniform random mix over four banks, an owner therefore loses its slot
+with probability about 1 - (3/4)^2 = 7/16. Pass-over keeps non-owner grants out
+of the next owners' banks and lowers this when the slots before are not owner
+grants. We do not count that.
+
+Budget. Losses are not spread evenly. Several owners in a row can need one
+bank, and a client that has lost a slot is not always eligible in the next
+unreserved slot, so we count every expected loss twice. We also keep the last 16
+slots of the frame unreserved for losses near its end. With R reserved slots in
+slots 0 to 239:
+
+::
+
+   R + 2 x 7R/16 + 6 <= 240,  so  R <= 124.8
+
+R_max is 112 reserved slots per frame, seven for each client, with this layout:
+
+* slots 240 to 255 are unreserved
+* reserved slot number i (i = 0 to 111) is slot floor(15i/7) and belongs to
+  client i mod 16, so reserved slots are spread over slots 0 to 239 and no
+  three are adjacent
+
+The check, with 112 reserved and 128 unreserved slots in slots 0 to 239, is
+2 x 112 x 7/16 = 98 slots for losses plus 6 refresh slots, 104 of 128. The tail
+of 16 slots covers the slower case of one client that owes lines and needs
+another row of one bank for each line. tWR + tRP + tRCD = 9 cycles give it one
+line every three slots, so one refresh and four such lines take 3 + 12 = 15
+slots.
+
+The count is a slot budget, not a proof. It uses the expected loss rate with a
+factor of two, not a bound, and it does not follow which client a repayment
+reaches. The credit step gives a lost slot to any client with credit left,
+including one whose own slots are still ahead, and that client later wins its
+own slots at zero credit, so what is owed moves toward the end of the frame.
+The random_mix bench run measures the shortfall at R_max with this layout, all
+16 clients backlogged with random lines and default buckets, and it is what
+confirms R_max. The plain budget without the factor of two would allow 160
+slots. We did not take it, because losses cluster as described above.
+
+
+Token buckets
+=============
+
+Each client has a bucket level in units of 1/4096 line, 20 bits unsigned.
+
+* Every cycle the level gains ``rate`` (12 bits, 1/4096 line per cycle) and
+  saturates at ``burst`` x 4096. ``burst`` is 8 bits in lines, and 0 acts as
+  1.
+* The grant debits the winner 4096, one line.
+* A client is in budget when its level is at least 4096. Eligibility in phase
+  2 uses level + rate, which is the level at phase 3, so a debit never takes
+  the level below 0.
+* A rate of 0 stops the client.
+* Reset values are rate 1024 (one line per slot) and burst 4. The level is 0
+  after reset and reaches the default cap within 16 cycles, long before init
+  is done.
+
+The reservation guarantee assumes, for each client with reserved slots,
+rate x 1024 / 4096 >= its reserved slots per frame (rate >= 4 per reserved
+slot) and burst >= 2. The rate gives the client its lines over a frame of 1,024
+cycles, and the second line of burst keeps the refill of one lost slot until it
+is repaid. A client set exactly at its reservation has nothing to spare, so a
+second loss outstanding at once can cost it a line. The defaults meet both
+conditions for every client.
+
+The level register width follows from the largest saturated level plus one
+refill, 255 x 4096 + 4095 = 2^20 - 1, so the refill needs no carry.
+
+
+ECC
+===
+
+Every 64-bit SDRAM beat carries 8 check bits of a (72,64) Hsiao code. Check
+bit r is the XOR of the data bits whose H column has bit r set. The check bits
+have the unit columns (1 << r). The data columns are the 56 columns of weight
+3 in ascending order (bits 0 to 55), then the 8 rotations of 8'h1F (bits 56 to
+63). Every column has odd weight, and every check bit covers 26 data bits.
+
+.. table:: H columns of the data bits, hexadecimal, bit = row + column
+
+   ====  ====  ====  ====  ====  ====  ====  ====  ====
+   Bits  +0    +1    +2    +3    +4    +5    +6    +7
+   ====  ====  ====  ====  ====  ====  ====  ====  ====
+   0     07    0B    13    23    43    83    0D    15
+   8     25    45    85    19    29    49    89    31
+   16    51    91    61    A1    C1    0E    16    26
+   24    46    86    1A    2A    4A    8A    32    52
+   32    92    62    A2    C2    1C    2C    4C    8C
+   40    34    54    94    64    A4    C4    38    58
+   48    98    68    A8    C8    70    B0    D0    E0
+   56    1F    3E    7C    F8    F1    E3    C7    8F
+   ====  ====  ====  ====  ====  ====  ====  ====  ====
+
+There is one encoder and one decoder per 64-bit beat, two of each. On a read
+the syndrome is H x data XOR check:
+
+* 0: the beat is clean.
+* equal to a data or check column: a single-bit error. The bit is corrected,
+  the beat counts as corrected, and RRESP stays OKAY.
+* any other value: uncorrectable. The data is passed on as read, the beat
+  counts as uncorrectable, and its AXI beat gets SLVERR.
+
+Three or more flipped bits can be miscorrected. Corrected data is not written
+back to the SDRAM.
+
+The counters at 0x131 (corrected) and 0x132 (uncorrectable) step once per
+affected 64-bit beat, so by up to 2 per cycle. They saturate at 16'hFFFF, and
+any write clears them (see Where requests meet).
+
+
+Registers
+=========
+
+Registers are 32 bits wide with a 10-bit address and are reached through the
+ring. Every register is in the core domain and is reset by ``rst_n``. Bits not
+listed read 0. Writable fields all lie in bits 15:0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 9 14 9 36
+
+   * - Address
+     - Field
+     - Bits
+     - Reset
+     - Access
+     - Meaning
+   * - 0x000-0x0FF
+     - slot s owner
+     - 3:0
+     - s mod 16
+     - R/W
+     - Owner of slot s.
+   * - 0x000-0x0FF
+     - slot s reserved
+     - 4
+     - 0
+     - R/W
+     - Slot s is reserved for its owner.
+   * - 0x100-0x10F
+     - rate of client c
+     - 11:0
+     - 1024
+     - R/W
+     - Bucket refill, 1/4096 line per cycle.
+   * - 0x110-0x11F
+     - burst of client c
+     - 7:0
+     - 4
+     - R/W
+     - Bucket size in lines. Reads back as written, 0 acts as 1.
+   * - 0x120
+     - tRCD
+     - 3:0
+     - 2
+     - R/W
+     - See SDRAM and PHY.
+   * - 0x121
+     - tRP
+     - 3:0
+     - 2
+     - R/W
+     -
+   * - 0x122
+     - tRAS
+     - 3:0
+     - 4
+     - R/W
+     -
+   * - 0x123
+     - tRC
+     - 4:0
+     - 5
+     - R/W
+     -
+   * - 0x124
+     - tWR
+     - 3:0
+     - 5
+     - R/W
+     -
+   * - 0x125
+     - tRFC
+     - 5:0
+     - 6
+     - R/W
+     -
+   * - 0x126
+     - tMRD
+     - 3:0
+     - 1
+     - R/W
+     -
+   * - 0x127
+     - tREFI
+     - 15:0
+     - 624
+     - R/W
+     -
+   * - 0x130
+     - init done
+     - 0
+     - 0
+     - R
+     - SDRAM initialisation is done.
+   * - 0x131
+     - corrected count
+     - 15:0
+     - 0
+     - R, W clears
+     - Beats with a corrected error, saturating.
+   * - 0x132
+     - uncorrectable count
+     - 15:0
+     - 0
+     - R, W clears
+     - Beats with an uncorrectable error, saturating.
+   * - 0x140-0x14F
+     - credit left of client c
+     - 8:0
+     - 0
+     - R
+     - Reservation credit left in this frame.
+   * - 0x150-0x15F
+     - bucket level of client c
+     - 19:0
+     - 0
+     - R
+     - Level in 1/4096 line.
+
+Reads of unmapped addresses return 0. Writes to unmapped addresses and to
+read-only registers are ignored and answered with status 0. A frame-table
+change for a slot takes effect the next time that slot is prefetched (see
+Where requests meet), and credits are loaded from the table at the next frame
+start.
+
+
+Register ring
+=============
+
+Packets
+-------
+
+A packet is three 16-bit words on consecutive ``ring_clk`` cycles with
+``ring_in_valid`` = 1. Packets may follow each other without a gap, and any
+number of idle cycles may come between them. The node counts words in threes
+from the first valid word after an idle cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - Word
+     - Bits
+     - Content
+   * - 0
+     - 15:14
+     - op: 00 read request, 01 write request, 10 read response, 11 write
+       response
+   * - 0
+     - 13
+     - status: 0 OK, 1 error. 0 in requests.
+   * - 0
+     - 12:10
+     - node id
+   * - 0
+     - 9:0
+     - register address
+   * - 1
+     - 15:0
+     - data[31:16]
+   * - 2
+     - 15:0
+     - data[15:0]
+
+Node behaviour
+--------------
+
+* Forwarding. Every packet not addressed to this node, meaning another node
+  id or any response, is forwarded unchanged and in order. With nothing being
+  inserted, a word on ``ring_in_data`` in cycle t is on ``ring_out_data`` in
+  cycle t+3.
+* Consumption. A request with node id ``RING_NODE_ID`` that arrives while the
+  node is idle is consumed and not forwarded. The node performs the access in
+  the core through a four-phase request and acknowledge, then sends a response
+  with op = request op | 2'b10, the same node id and address, and status 0.
+  Read responses carry the register value, and write responses the value
+  written.
+* Busy. From the consumed request until its response has been sent and the
+  acknowledge is low again, a further request to this node is forwarded
+  unchanged.
+* Insertion. A response is inserted only at a packet boundary of the output
+  stream. Words that arrive meanwhile wait in a FIFO of three words and follow
+  in order.
+* Core not ready. While the synchronized core-ready flag is low (core in
+  reset), a request to this node is answered with status 1 and data 0 without
+  touching the core. An access that meets a core reset may or may not take
+  effect. It is answered with status 1, or with status 0 if it completed
+  first.
+
+Only the request and acknowledge flops of the handshake are reset. The
+address and data holding registers are not, so a ring reset never changes a
+value that the core may be capturing. Nothing else crosses between ``clk`` and
+``ring_clk``.
+
+
+Where requests meet
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Case
+     - Outcome
+   * - Two clients write one line, both in flight.
+     - Each write stores its whole line. The line ends with the data of the
+       write whose WRITE command comes later, and which one that is, is free.
+       The line never holds a mix. Each write gets its own B.
+   * - One client writes one line twice.
+     - Queue order. The second write's data is final and the Bs come in AW
+       order.
+   * - Read after B.
+     - A read whose AR handshake comes after the B handshake of a write to the
+       same line, from any ID, returns that write's data or a later write's.
+   * - Write and read of one line in flight, different IDs.
+     - The read returns the whole old line or the whole new line, in grant
+       order. Which one is free.
+   * - Write and read of one line in flight, one ID.
+     - The queue order decides (see Order), and the read returns the whole old
+       or the whole new line.
+   * - A write-buffer line freed and taken again.
+     - The new write's W beats can land from the cycle after the free. The
+       earlier write's data has left by then.
+   * - A read-buffer line freed and taken again.
+     - The line is taken by a later grant. Its earlier data has been accepted
+       on R before.
+   * - Two clients need different rows of one bank.
+     - The row policy (Slots and grants) decides which row is opened first.
+       SDRAM timing is never broken and the order between the clients is free.
+   * - Error entry and a grant in one slot.
+     - The error is popped in phase 1 and the grant is made in phase 3, so the
+       error response comes first in the return stream.
+   * - Ring write to a frame-table slot while that slot is prefetched.
+     - A write that lands at least four slots before the slot comes up applies
+       in this frame. One that lands later applies in this frame or the next,
+       which is free. Credits count the table as it stands at the next frame
+       start.
+   * - Bucket rate or burst write during a debit.
+     - The debit of one line is applied exactly once. The level stays within 0
+       and burst x 4096. The new value is used from the cycle after the write
+       lands.
+   * - ECC counter write-clear during an increment.
+     - The errors that reach the counter in the clear's own cycle are kept, so
+       the count after the clear starts with them. No error is dropped.
+   * - SDRAM timing register written during traffic.
+     - The new value applies to commands sent from the cycle after the write
+       lands. The registers are meant to be changed while no client traffic
+       is in flight, because the SDRAM must meet whatever value is in force.
+   * - Ring request to this node while it is busy.
+     - Forwarded unchanged, so it returns to the master as a request, not
+       taken. The master sends it again.
+   * - Ring request to this node while the core is in reset.
+     - Answered with status 1 and data 0, without touching the core.
+
+A register write lands in the core before the node sends its response packet.
+
+
+Resets
+======
+
+Each reset is asserted asynchronously and released through a two-flop
+synchronizer in its own domain. With ``scan_mode`` = 1 both synchronizers are
+bypassed and the raw port drives the reset flops.
+
+Core reset alone
+----------------
+
+* From the assertion, AXI ready and valid outputs are low, the PHY command
+  outputs show NOP and ``phy_wrdata_en`` is 0.
+* Every AXI request accepted before the reset and not yet answered is dropped
+  without a response. Queues, buffers and return streams are emptied, and the
+  registers return to their reset values.
+* The SDRAM keeps its contents. A write whose B was sent is in the SDRAM. A
+  write whose WRITE command was sent but whose data had not all left when the
+  reset came leaves its line undefined, and a later read of that line may be
+  uncorrectable.
+* After the release the SDRAM is initialised, and AXI accepts nothing until
+  init is done.
+* The ring keeps forwarding. Requests to this node are answered with status 1
+  while the core is in reset, and are served again once the core-ready flag is
+  seen high.
+* Refresh stops during the reset. A core reset held longer than about 3,000
+  cycles (37.5 us) can take the SDRAM past the 9 x tREFI it allows between
+  refreshes, counting up to 4 x tREFI of pending refresh before the reset, and
+  its contents are then not kept.
+
+Ring reset alone
+----------------
+
+* From the assertion, ``ring_out_valid`` is 0 and nothing is forwarded. A
+  packet cut by the reset is lost.
+* The core keeps its configuration and traffic. An access that the core is
+  performing completes in the core, and its response is lost.
+* After the release the node drops input words until it has seen one cycle
+  with ``ring_in_valid`` = 0, so the tail of a cut packet is not taken for a
+  header.
+
+Both resets
+-----------
+
+Both may be asserted together, in any order and at any time. Each domain then
+behaves as above. After both are released, requests to this node are answered
+with status 1 until the core-ready flag is seen high.
+
+Minimum lengths
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 62
+
+   * - Reset
+     - Minimum
+     - Why it is long enough
+   * - ``rst_n``
+     - 4 ``clk`` cycles (50 ns)
+     - The core-ready flag is low from the assertion until the second clock
+       edge after the release, at least 6 cycles or 75 ns. That is longer
+       than one ``ring_clk`` period (40 ns), so the ring node's synchronizer
+       sees it low and ends an access that the reset cut. Otherwise the node
+       would wait for an acknowledge that the core never sends. The first
+       command after the release (PRECHARGE ALL) then comes at least 7
+       cycles after the last command before the assertion, which meets tRFC,
+       tWR, tRAS and tRP of any earlier command.
+   * - ``ring_rst_n``
+     - 4 ``ring_clk`` cycles (160 ns)
+     - The request flop is cleared at the assertion. The core sees the request
+       low within 3 ``clk`` cycles and drops the acknowledge one cycle later,
+       within 50 ns. The acknowledge is therefore low before the ring side
+       leaves reset, and the node cannot take the old acknowledge for a new
+       access.

@@ -1,0 +1,559 @@
+==================
+Tomelloso-MC plan
+==================
+
+Tomelloso-MC is the bandwidth-reservation front end and data path of the SDRAM
+controller of a radiation-tolerant payload SoC, on sky130hd at 80 MHz. Sixteen
+clients share one SDR SDRAM channel of 64 data and 8 check bits at 160 MHz,
+which moves two beats per core cycle. Requests arrive on an AXI4 slave port
+with 128-bit data and a 4-bit ID naming the client, and every transfer is one
+64-byte line.
+
+Each client has a 32-entry command queue, and all sixteen queues share one
+512x32 SRAM. The oldest ``HEAD_DEPTH`` entries of each client sit in flops.
+Sixteen token buckets and a 256-slot frame table grant at most one line per
+four-cycle slot. The owner of a reserved slot gets it when it is in budget and
+ready. Otherwise the slot goes to the next eligible client with reservation
+credit left, or else to any eligible client, in round robin. A bank tracker
+prepares rows, sends the commands in order per client and handles refresh and
+SDRAM initialisation. Write and read buffers of 64 lines each, four 256x32
+SRAMs apiece, apply SEC-DED per 64-bit beat and move 144 bits a cycle to and
+from the PHY. Configuration arrives over the chip's register ring on its own
+clock.
+
+The behaviour at the ports and registers, with every rule of the slot, grant,
+row and reset handling, is in the interface specification, and what the chip
+must provide is in the integration notes.
+
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 56 20
+
+   * - Unit
+     - Holds
+     - Planned cells
+   * - ``tmc_axi_front``
+     - AW, W and AR intake, burst checks, write-line quotas, read-line
+       allocation, B and R order streams and outputs
+     - 3,000
+   * - ``tmc_cmd_queue``
+     - 16 circular queues of 32 in the 512x32 SRAM, pointers, bypass into the
+       head, refill from SRAM port 1
+     - 1,500
+   * - ``tmc_client_head`` x 16
+     - ``HEAD_DEPTH`` entries per client in flops, oldest first
+     - 7,000 at depth 4, about 1,700 per depth step
+   * - ``tmc_regulator``
+     - 16 token buckets, refill every cycle, debit on grant
+     - 3,500
+   * - ``tmc_frame_table``
+     - 256 x (owner, reserved) in clock-gated flops, slot counter, owner
+       prefetch
+     - 3,000
+   * - ``tmc_arbiter``
+     - the grant cycle, per-frame credits, round-robin pointer
+     - 1,000
+   * - ``tmc_bank_tracker``
+     - bank state and timers, row targets, column commands, bus direction,
+       refresh, SDRAM initialisation, PHY command flops
+     - 3,500
+   * - ``tmc_write_buffer``
+     - 4 x 256x32 SRAM, read capture, SEC-DED encode, ``phy_wrdata`` stage
+     - 2,000
+   * - ``tmc_read_buffer``
+     - 4 x 256x32 SRAM, ``phy_rddata`` stage, SEC-DED decode and correct, R
+       capture
+     - 2,500
+   * - ``tmc_secded_enc``, ``tmc_secded_dec``
+     - (72,64) Hsiao code, one instance per beat
+     - in the buffers
+   * - ``tmc_config``
+     - core-domain registers, frame-table writes, error counters, core side
+       of the ring handshake
+     - 1,500
+   * - ``tmc_ring_node``
+     - ring packet framing, forwarding and insertion on ``ring_clk``, ring
+       side of the handshake
+     - 600
+   * - wrappers
+     - ``tmc_sram_256x32``, ``tmc_sram_512x32``, ``tmc_clock_gate``,
+       ``tmc_sync``, ``tmc_reset_sync``
+     - 100
+
+The sum is about 29,000 cells before synthesis buffering. The first synthesis
+counts them, and ``HEAD_DEPTH`` is then set within 2 to 6 to come nearest
+33,000. The measured count is in the results table in the README. The bank
+tracker and the grant path are the hardest units and are written first.
+
+
+The slot and the grant
+======================
+
+The grant cycle, phase 3 of a slot, holds only registered inputs. At the end of
+phase 2 we register the eligible mask, the mask of clients with credit left,
+the slot's owner and the pass-over mask. Phase 3 then needs the owner compare,
+two sixteen-way rotating selects over those masks in parallel, the bucket debit
+of the winner and the head pop. The heads and buckets are placed around the
+arbiter to keep these paths short.
+
+Eligibility in phase 2 is exact. The bucket level at phase 3 is the level now
+plus the known refill, and a row is ready when its ACT is on the pins and tRCD
+will have elapsed by the column cycle. The prediction lets tRP and tRCD overlap
+the wait for phase 3, which keeps the idle latency at 10 cycles or less
+(interface specification, section Idle latency).
+
+The grant is registered. In the next cycle, phase 0 of the next slot, the
+column command leaves from the PHY command flops and the write buffer's read
+address is loaded from the same grant register. The write data path then has a
+full cycle per stage:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Cycle
+     - Write data path
+   * - T
+     - WRITE on the pins, buffer address of beat 0 at the macro, sampled at
+       the end of T.
+   * - T+1
+     - ``dout`` valid after the falling edge, captured in the flop at the
+       macro at the end of T+1.
+   * - T+2
+     - Two encoders between the capture flops and the ``phy_wrdata`` flops.
+   * - T+3 to T+6
+     - ``phy_wrdata`` beats 0 to 3 with ``phy_wrdata_en``, so tphy_wrlat = 3.
+
+The line is freed and its B becomes sendable after cycle T+6. Read data takes
+the mirror path: ``phy_rddata`` input flops, two decoders, the read buffer's
+port 0, and later a port 1 read, capture and the R skid and output flops.
+
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 36 8 22
+
+   * - Use
+     - Macro
+     - Count
+     - Ports
+   * - command queues, word {client, index}
+     - ``sky130_sram_2kbyte_1rw1r_32x512_8``
+     - 1
+     - port 0 writes enqueues, port 1 reads refills
+   * - write buffer, word {line, beat}, macro k holds bits 32k+31:32k
+     - ``sky130_sram_1kbyte_1rw1r_32x256_8``
+     - 4
+     - port 0 writes AXI W, port 1 reads toward the PHY
+   * - read buffer, same organisation
+     - ``sky130_sram_1kbyte_1rw1r_32x256_8``
+     - 4
+     - port 0 writes decoded PHY data, port 1 reads toward AXI R
+
+Every SRAM sits behind its wrapper. Read data appears after the falling edge,
+so it is captured in a flop placed at the macro with no logic in front, two
+cycles after the address. Both macro clocks are ``clk``. The macros have a
+typical Liberty view only, so every figure that depends on them is an estimate.
+The frame table, heads, buckets and configuration registers are flops.
+
+
+Clocks, resets, crossings and test
+==================================
+
+* ``clk`` (80 MHz) comes from the PHY, which divides the SDRAM clock by two,
+  and enters on the notch edge. The PHY ports are timed against ``clk`` at the
+  boundary. ``ring_clk`` (25 MHz) is asynchronous to it.
+* Each reset is asserted asynchronously and released through
+  ``tmc_reset_sync`` (two flops) in its own domain. ``scan_mode`` bypasses
+  both synchronizers. The reset behaviour and minimum lengths are in the
+  interface specification, section Resets.
+* Only the ring access crosses the clocks. The ring node raises a request
+  through ``tmc_sync`` into the core, and the core returns an acknowledge and
+  a core-ready flag through ``tmc_sync`` the other way. The address and data
+  holding registers are stable from before the request rises until the
+  acknowledge is seen. The constraints bound every crossing path to 10 ns, less
+  than one ``clk`` period, with the reason written beside each.
+* ``tmc_clock_gate`` (sdlclkp) gates the frame table, the head entries and
+  the configuration registers, with ``scan_en`` as test enable.
+* Full scan on sky130hd scan flops, stitched by our own script after global
+  placement into nine chains: ``scan_in[7:0]`` and ``scan_out[7:0]`` on
+  ``clk``, ``scan_in[8]`` and ``scan_out[8]`` on ``ring_clk``, so no chain
+  crosses clocks. In shift both clocks run at 25 MHz with ``scan_en`` = 1 by
+  case analysis.
+
+
+Floorplan
+=========
+
+Outline
+-------
+
+The outline is an L, a 3:2 bounding box with its south-east quarter notched
+out for the SDRAM PHY's hard macro. Utilization is counted as the placement
+check counts it (standard cells, taps and macros over the core), but over the
+L rather than its bounding box.
+
+* Macros are 8 x 479.78 x 397.5 um plus 683.1 x 416.54 um, 1.81 mm2. The
+  standard cells are planned at 0.42 mm2, about 12.7 um2 per cell at 33,000
+  cells.
+* At 46%, the L needs (0.42 + 1.81) / 0.46 = 4.85 mm2, and the bounding box,
+  of which the L is three quarters, 6.46 mm2.
+* At 3:2 the box is sqrt(1.5 x 6.46) = 3.11 mm wide and 2.07 mm high. We take
+  3,110 x 2,075 um with a notch of 1,555 x 1,037 um. The L is then
+  6.453 - 1.613 = 4.84 mm2, which puts 2.23 mm2 at 46.1%.
+
+The first synthesis fixes the cell area, and the outline then goes into the
+limits. The measured utilization is in the results table in the README.
+
+::
+
+   y=2075 +------- AXI pins: AR and R west, AW and B middle, W east --------+
+          |  AXI band (150 um): R return, AR and AW decode, B, W input       |
+          |  [queue] [WB0] [WB1] [WB2] [WB3]   one row, all MX              |
+   ring   |  logic strip (about 450 um): refill, heads, buckets, frame       |
+   and    |  table, arbiter, bank tracker, WB capture and encode             |
+   scan   +------------------------------------+ inner corner --------------+ y=1037
+   pins   |  north strip: RB0, RB1 capture     |
+   (west) |  [RB0] [RB1]  R0    PHY data path: |
+          |  middle strip (100 um)  rddata,    | PHY pins          notch:
+          |  [RB2] [RB3]  R0    decode, wrdata,| (east-facing)     PHY macro
+          |  south strip (60 um)  command      |
+   y=0    +------------------------------------+ x=1555                     x=3110
+
+If a later step cannot take a polygon, the bounding box is used with the notch
+blocked on every layer and left without rows, and our own check measures the
+L.
+
+Macro rows and strips
+---------------------
+
+Each SRAM has signal pins on all four faces. In R0, port 0 data, address and
+clock are on the south face, port 1 data, address and clock on the north face,
+and the selects on the east and west faces. Two rules follow from the design
+review (DR8, DR9):
+
+* No macro sits within 40 um of a core edge, so every face keeps routing
+  space.
+* Every data face opens onto a logic strip without blockage, with its capture
+  flops within 120 um of each pin. ``dout`` may drive 27.6 fF. After about
+  1.7 fF for the flop input, that leaves (27.6 - 1.7) / 0.215 = 120 um of met3
+  at 0.215 fF/um. Soft blockages go only into channels that no data face opens
+  onto, which are those between side-by-side macros.
+
+Upper arm (3,090 x 1,018 um of core):
+
+* The write buffer is one row of four under the AXI band, 4 x 480 + 3 x 40 =
+  2,040 um at the least channel of 40 um. With the queue macro and its channel
+  the row is 683 + 40 + 2,040 = 2,763 um, and 40 um clearance at each end
+  makes 2,843 um of the 3,090 um. The 247 um left lets the channels widen to
+  about 100 um, and the placement script sets them.
+* All five are mirrored (MX), so port 0 (writes from AXI) faces the band and
+  port 1 (reads toward the PHY and the queue refill) faces the logic strip
+  below.
+* The band is 150 um deep and the queue is 417 um high, which leaves a logic
+  strip of about 450 um above the inner corner.
+
+Lower arm (1,535 x 1,037 um of core):
+
+* The read buffer is a 2 x 2 block in R0 at the west side, 60 + 2 x 480 + 60
+  = 1,080 um wide. The rows are 100 um apart, with a 60 um strip south of the
+  lower row, so the strip north of the upper row is 1,037 - 60 - 2 x 398 -
+  100 = 81 um and opens into the upper arm's strip.
+* RB0 and RB1 are read from the north strip and written from the middle
+  strip. RB2 and RB3 are read from the middle strip and written from the south
+  strip.
+* The PHY data path takes the remaining 455 um between the read buffer and the
+  inner east-facing edge. It holds the ``phy_rddata`` flops and decoders, the
+  ``phy_wrdata`` flops, and the command flops near the corner.
+
+The encoders sit by the write-buffer capture flops in the upper arm, and the
+144-bit encoded bus turns the inner corner down to the ``phy_wrdata`` flops,
+on met3 and met2, within the cycle that the write data path gives it. Reserved met4 tracks and
+padded flops leave the least room there, so the corner is kept free of
+unrelated logic and its congestion is checked at global route first.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Interface
+     - Side
+     - Pins
+   * - AXI4 slave, ``rst_n``
+     - north edge, met2
+     - 394 AXI pins and ``rst_n``, about 7.9 um apart. AR and R west, AW
+       and B middle, W east.
+   * - PHY, ``clk``
+     - inner east-facing edge, met3
+     - 312 pins in the PHY's order (integration notes, section PHY pin
+       order).
+   * - ring, scan
+     - west edge, met3
+     - 36 ring pins and 20 test pins.
+
+
+Power grid and manufacturability rules
+======================================
+
+* met1 rails of 0.48 um follow the rows. met4 carries vertical straps of
+  1.6 um and met5 horizontal straps of 1.6 um. met5 carries power only, and
+  the block's supply pins are on met5. The SRAM rings (``vccd1``,
+  ``vssd1``) join VPWR and VGND through met4 and met5.
+* Every fourth met4 track is reserved, so reserved tracks are 4 x 0.92 =
+  3.68 um apart. A 1.6 um strap centred between two of them leaves 1.84 -
+  0.8 - 0.15 = 0.89 um to a 0.3 um wire on the reserved track, above the
+  0.3 um spacing, so the straps never cover a reserved track.
+* The current is about 60 mA at 1.8 V, from nine SRAMs at 8 mW (72 mW) and
+  the logic at 30 to 40 mW. The drop limit is 3% per rail, 48 mV at 1.60 V. Over
+  the 4.84 mm2 this averages 12.6 mA/mm2. A met5 strap of one net at a pitch of
+  27.2 um across the 3,090 um upper arm serves 0.084 mm2, about 1.1 mA, and
+  has 0.0178 ohm/um x 3,090 um = 55 ohm. Fed from both ends it drops
+  1.1 mA x 55 / 8 = 7 mV, and from one end 29 mV, both within 48 mV. The
+  met1 and met4 drops between straps are well under 1 mV. The sign-off IR
+  check with 8 mW per macro is the measure.
+
+The three rules are applied by a build-time script to a run-time copy of the
+platform, outside the checkout, and they only tighten it:
+
+* Clock nets from the root to the last buffer level route on met3 and met4
+  only.
+* Cells with five or more signal pins get one site of padding per side, found
+  from the cell views.
+* Every fourth met4 track is removed from signal routing.
+
+Our own script checks all three in the routed database, outside pin access.
+
+
+Timing
+======
+
+Setup is closed at ss, 1.60 V, 100 C with 5% OCV and 0.375 ns uncertainty
+(3% of 12.5 ns), and hold at ss and ff with 50 ps. Port-facing flops and SRAM
+capture flops have no logic in front of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Interface
+     - Outside budget
+     - Internal time at 12.5 ns
+   * - AXI in and out
+     - 5.6 ns
+     - 12.5 - 5.6 = 6.9 ns, less 0.375 ns uncertainty, 6.5 ns. Flop at the
+       pin in both directions, because the AXI pins span the north edge.
+   * - PHY in and out
+     - 4.4 ns
+     - 12.5 - 4.4 = 8.1 ns, less 0.375 ns, 7.7 ns, for the wire from the
+       flops in the PHY data path to the notch edge.
+   * - ring in and out
+     - 18 ns of 40 ns
+     - 40 - 18 = 22 ns, less 1.2 ns, 20.8 ns.
+
+The grant cycle has 12.1 ns for registered masks into two rotating selects, the
+owner compare and a 20-bit subtract. The SRAM capture has half a cycle, 6.25
+ns from the falling edge, less the macro's 0.48 ns to ``dout`` (typical view,
+10% derated to 0.53 ns), 120 um of wire, setup and uncertainty. That leaves
+about 5 ns, an estimate because of the typical-only view.
+
+
+Sizes and margins
+=================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 48 24
+
+   * - Quantity
+     - Derivation
+     - Value
+   * - queue SRAM
+     - 16 clients x 32 entries of 32 bits
+     - one 512x32
+   * - buffer SRAMs
+     - 64 lines x 4 beats of 128 bits = 256 words of 128 bits
+     - 4 x 256x32 per buffer
+   * - write-line pool
+     - 64 lines less 16 x 2 guaranteed
+     - 32, at most 8 per client
+   * - return-order streams
+     - R: 64 read lines plus 16 error entries. B: at most 64 writes without
+       an accepted B.
+     - 80 and 64 entries
+   * - bucket level
+     - 255 x 4096 + 4095 = 2^20 - 1
+     - 20 bits, no carry
+   * - credit
+     - at most 256 reserved slots
+     - 9 bits
+   * - frame table
+     - 256 x 5 bits
+     - 1,280 flops
+   * - heads
+     - 16 x ``HEAD_DEPTH`` x 32 bits
+     - 2,048 flops at 4
+   * - ring FIFO
+     - one packet
+     - 3 words
+   * - ``dout`` reach
+     - (27.6 - 1.7) fF / 0.215 fF/um
+     - 120 um
+   * - row-hit bus busy
+     - 3 slots per refresh every 156 slots, and 1 slot per 128 lines when a
+       stream moves into a bank whose old row must be closed,
+       (1 - 3/156) x 128/129
+     - 97.3%, target 90%
+   * - mixed bus busy
+     - a write after a read adds 2 cycles, one slot in four in a 50/50 mix
+     - about 89% on row hits
+   * - idle latency
+     - interface specification, section Idle latency
+     - 10, target 12
+   * - reservation
+     - interface specification, section Reservation limit
+     - 112 of 256 slots
+
+The bank change costs one slot because a deeper head entry may only open a row
+in a closed bank, so the PRE waits until the entry is the oldest. The measured
+bus figures, single-direction and mixed, are in the results table in the
+README.
+
+
+Verification
+============
+
+The specification and a reference model come before the RTL. The testbench is
+written from the specification by someone other than the RTL's author.
+
+Models
+------
+
+Two Murphi models are checked before the bank tracker RTL, with rumur through
+``make model`` outside CI:
+
+* ``model/sdram_protocol.m``: the SDRAM command protocol per bank and on the
+  data bus common to all banks, against an SDRAM checker, with any eligible client allowed
+  to win so every arbitration policy is covered. It checks that controller and
+  SDRAM agree on open rows, the timing, the data-bus occupancy and per-client
+  order, and that every head drains. Its size is 2 clients, head depth 2, 2
+  banks, 2 rows and 3 lines.
+* ``model/slot_pipeline.m``: the slot pipeline cycle by cycle with
+  eligibility, credits, pass-over, row protection and refresh, and only the
+  stalls and bypasses that this plan states. It checks that every oldest entry
+  is eventually granted and that no reserved client starves.
+
+What each model leaves out, and what its writer had to decide, goes into the
+interface specification. Each counterexample becomes a bench case.
+
+Bench
+-----
+
+The testbench is self-checking, with a SystemVerilog reference model
+(``tb/tmc_ref_model.sv``) and an SDRAM and PHY model (``tb/tmc_sdram_model.sv``)
+that keeps its contents through a core reset. In every run the model flags
+illegal commands, timing violations and any overlap of two bursts on the data
+bus, and checks that write data arrives exactly tphy_wrlat after each WRITE.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 58 22
+
+   * - Run
+     - Case
+     - Figure
+   * - ``+test=rowhit_read``
+     - backlogged single-direction row-hit read stream
+     - ``rowhit_bus_busy_pct``
+   * - ``+test=rowhit_write``
+     - the same for writes
+     - ``rowhit_bus_busy_pct``
+   * - ``+test=workload``
+     - sustained mixed traffic of all 16 clients, the activity for power
+     - ``mixed_bus_busy_pct``
+   * - ``+test=idle_latency``
+     - single reads and writes with nothing else pending, bank closed, row
+       hit and another row open, at all four arrival phases
+     - ``idle_request_latency_cycles``
+   * - ``+test=random_mix``
+     - random mix at R_max with the reference layout
+     - ``reserved_slot_shortfall``
+   * - ``+test=ecc``
+     - single and double bit errors injected by the PHY model
+     -
+   * - ``+test=malformed``
+     - malformed and valid bursts mixed on one ID, response order per ID
+     -
+   * - ``+test=slow_clients``
+     - two slow clients flooding reads and writes while reserved clients keep
+       their slots
+     -
+   * - ``+test=row_conflict``
+     - same-client rows X, Y, Z in one bank, two clients crossing banks, and
+       starvation with alternating owners
+     -
+   * - ``+test=core_reset``
+     - ``rst_n`` alone in mid-traffic at the minimum length from a random
+       start, then an access in the first cycle after it
+     -
+   * - ``+test=ring_reset``
+     - ``ring_rst_n`` alone at the minimum length in each cycle of a ring
+       handshake, then a ring access in the first cycle after it
+     -
+   * - ``+test=both_resets``
+     - both resets together at the minimum length from a random start, then
+       traffic
+     -
+
+The runs stay under 40 s together. The figures and their targets are in the
+results table in the README.
+
+Own scripts
+-----------
+
+* A scan shift simulation through every chain.
+* A short four-state simulation (Icarus) in which no control output is
+  unknown after reset.
+* The three layout rules in the routed database.
+* The utilization over the L.
+* The row-hit bus figure at head depths 2 to 6.
+* ``scripts/check_floorplan.py`` in CI, which holds the placed design and the
+  flow's settings to the floorplan and scan targets: utilization, macro
+  keep-outs from the core edges, pin sides, macro orientation, the distance
+  from each SRAM data pin to its capture flop, chains and routing layers.
+
+
+Flow
+====
+
+The flow is OpenROAD-flow-scripts on a run-time copy of the platform, with our
+own Tcl hooks:
+
+#. Synthesis with Yosys (slang front end).
+#. Floorplan: the L outline, the notch blockage, and scan flops in place of
+   plain flops.
+#. Pins by query in the orders above, then macros by the data flow (the
+   macros are found from the buses they reach), and the power grid.
+#. Placement with the padding rule, then scan stitching after global
+   placement.
+#. Clock tree with the trunk on met3 and met4, then repair at the slow and
+   fast corners in every step.
+#. Routing, then a scripted ECO stage on the routed database.
+
+CI runs the bench, the flow through global placement, the early sign-off and
+the floorplan check. ``make signoff`` rebuilds everything from a clean
+checkout to GDS and runs the sign-off command and our own scripts outside CI.
+
+A flat run to GDS is planned at about two hours. The machine has 15 cores, so
+runs side by side may take at most 15 threads together. One run at eight
+threads fits beside one at seven, and one at seven beside a sign-off run. Every run
+record in ``runs/`` states its thread count.
