@@ -328,7 +328,7 @@ module tmc_arbiter (
       if (phase1 && |error_ready) begin
         err_write  <= head_write[error_client_now];
         err_client <= error_client_now;
-        err_len    <= head_oldest[32*error_client_now +: 8];
+        err_len    <= head_oldest[32*error_client_now + 1 +: 8];
         for (int c = 0; c < 16; c++) begin
           error_rotate[c] <= 4'(c) > error_client_now;
         end

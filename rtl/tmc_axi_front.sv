@@ -98,7 +98,7 @@ module tmc_axi_front (
                                              input logic [5:0] line, input logic [22:0] line_addr,
                                              input logic [7:0] len);
     if (bad) begin
-      return {write, 1'b1, 22'd0, len};
+      return {write, 1'b1, 21'd0, len, 1'b0};
     end
     return {write, 1'b0, line, line_addr[8:7], line_addr[22:9], line_addr[6:0], 1'b0};
   endfunction
@@ -510,7 +510,7 @@ module tmc_axi_front (
 
   // R SEQUENCER
   // Issues one beat per cycle: a buffer read for a landed line, or a zero
-  // beat for an error entry. At most three beats are between issue and the
+  // beat for an error entry. At most four beats are between issue and the
   // output register, which is what the skid holds when RREADY is low.
   logic       r_cur_valid;
   logic       r_cur_error;
@@ -519,14 +519,14 @@ module tmc_axi_front (
   logic [7:0] r_beat;
   logic [5:0] r_line;
   logic [6:0] landed;            // landed lines not yet issued
-  logic [1:0] r_pending;
+  logic [2:0] r_pending;
   logic       r_issue;
   logic       r_last;
   logic       r_line_issued;
   logic       r_cur_load;
   logic       r_to_output;
 
-  assign r_issue       = r_cur_valid & (r_pending != 2'd3) & (r_cur_error | (landed != 7'd0));
+  assign r_issue       = r_cur_valid & (r_pending != 3'd4) & (r_cur_error | (landed != 7'd0));
   assign r_last        = r_cur_error ? (r_beat == r_cur_len) : (r_beat[1:0] == 2'd3);
   assign r_line_issued = r_issue & r_last & ~r_cur_error;
   assign r_cur_load    = ~r_cur_valid | (r_issue & r_last);
@@ -545,7 +545,7 @@ module tmc_axi_front (
       r_beat       <= 8'd0;
       r_line       <= 6'd0;
       landed       <= 7'd0;
-      r_pending    <= 2'd0;
+      r_pending    <= 3'd0;
     end else begin
       if (r_cur_load) begin
         r_cur_valid <= r_pop;
@@ -561,7 +561,7 @@ module tmc_axi_front (
         r_line <= r_line + 6'd1;
       end
       landed    <= landed + 7'(rb_line_landed) - 7'(r_line_issued);
-      r_pending <= r_pending + 2'(r_issue) - 2'(r_to_output);
+      r_pending <= r_pending + 3'(r_issue) - 3'(r_to_output);
     end
   end
 
@@ -590,40 +590,62 @@ module tmc_axi_front (
     tag_client[1] <= tag_client[0];
   end
 
-  // R SKID AND OUTPUT
+  // R ARRIVAL STAGE
+  // The buffer's capture flops sit at the macros in the lower arm and the R
+  // pins on the north edge, so the beat crosses the die in a cycle of its own
+  // before RREADY selects anything.
+  logic         arrive_valid;
   logic [127:0] arrive_data;
   logic         arrive_error;
-  logic [127:0] skid_data [3];
-  logic         skid_error [3];
-  logic         skid_last [3];
-  logic [3:0]   skid_client [3];
-  logic         skid_normal [3];
+  logic         arrive_last;
+  logic [3:0]   arrive_client;
+  logic         arrive_normal;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      arrive_valid <= 1'b0;
+    end else begin
+      arrive_valid <= tag_valid[1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    arrive_data   <= rb_read_data & {128{tag_normal[1]}};
+    arrive_error  <= ~tag_normal[1] | rb_read_error;
+    arrive_last   <= tag_last[1];
+    arrive_client <= tag_client[1];
+    arrive_normal <= tag_normal[1];
+  end
+
+  // R SKID AND OUTPUT
+  logic [127:0] skid_data [4];
+  logic         skid_error [4];
+  logic         skid_last [4];
+  logic [3:0]   skid_client [4];
+  logic         skid_normal [4];
   logic [1:0]   skid_in;
   logic [1:0]   skid_out;
-  logic [1:0]   skid_count;
+  logic [2:0]   skid_count;
   logic         r_open;
   logic         skid_pop;
   logic         bypass;
   logic         skid_push;
 
-  assign arrive_data  = rb_read_data & {128{tag_normal[1]}};
-  assign arrive_error = ~tag_normal[1] | rb_read_error;
-
   assign r_open      = ~axi_rvalid | axi_rready;
-  assign skid_pop    = r_open & (skid_count != 2'd0);
-  assign bypass      = r_open & (skid_count == 2'd0) & tag_valid[1];
-  assign skid_push   = tag_valid[1] & ~bypass;
+  assign skid_pop    = r_open & (skid_count != 3'd0);
+  assign bypass      = r_open & (skid_count == 3'd0) & arrive_valid;
+  assign skid_push   = arrive_valid & ~bypass;
   assign r_to_output = skid_pop | bypass;
 
   // An arriving beat is always written at skid_in, which only advances when
   // the beat is not bypassed. This keeps RREADY off the skid write enables.
   always_ff @(posedge clk) begin
-    if (tag_valid[1]) begin
+    if (arrive_valid) begin
       skid_data[skid_in]   <= arrive_data;
       skid_error[skid_in]  <= arrive_error;
-      skid_last[skid_in]   <= tag_last[1];
-      skid_client[skid_in] <= tag_client[1];
-      skid_normal[skid_in] <= tag_normal[1];
+      skid_last[skid_in]   <= arrive_last;
+      skid_client[skid_in] <= arrive_client;
+      skid_normal[skid_in] <= arrive_normal;
     end
   end
 
@@ -631,15 +653,15 @@ module tmc_axi_front (
     if (!rst_n) begin
       skid_in    <= 2'd0;
       skid_out   <= 2'd0;
-      skid_count <= 2'd0;
+      skid_count <= 3'd0;
     end else begin
       if (skid_push) begin
-        skid_in <= (skid_in == 2'd2) ? 2'd0 : skid_in + 2'd1;
+        skid_in <= skid_in + 2'd1;
       end
       if (skid_pop) begin
-        skid_out <= (skid_out == 2'd2) ? 2'd0 : skid_out + 2'd1;
+        skid_out <= skid_out + 2'd1;
       end
-      skid_count <= skid_count + 2'(skid_push) - 2'(skid_pop);
+      skid_count <= skid_count + 3'(skid_push) - 3'(skid_pop);
     end
   end
 
@@ -660,11 +682,11 @@ module tmc_axi_front (
         axi_rlast    <= skid_last[skid_out];
         r_out_normal <= skid_normal[skid_out];
       end else if (bypass) begin
-        axi_rid      <= tag_client[1];
+        axi_rid      <= arrive_client;
         axi_rdata    <= arrive_data;
         axi_rresp    <= {arrive_error, 1'b0};
-        axi_rlast    <= tag_last[1];
-        r_out_normal <= tag_normal[1];
+        axi_rlast    <= arrive_last;
+        r_out_normal <= arrive_normal;
       end
     end
   end

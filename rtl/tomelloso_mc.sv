@@ -1,6 +1,6 @@
 // Tomelloso-MC top level with the AXI4 front end, slot arbitration and SDRAM command path.
 module tomelloso_mc #(
-  parameter int          HEAD_DEPTH   = 4,
+  parameter int          HEAD_DEPTH   = 2,
   parameter logic [2:0]  RING_NODE_ID = 3'd1
 ) (
   input  logic         clk,
