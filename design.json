@@ -58,8 +58,20 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=smoke"
-    ]
+      "+test=rowhit_read",
+      "+test=rowhit_write",
+      "+test=workload",
+      "+test=idle_latency",
+      "+test=random_mix +seed=7",
+      "+test=ecc",
+      "+test=malformed",
+      "+test=slow_clients",
+      "+test=row_conflict",
+      "+test=core_reset +seed=3",
+      "+test=ring_reset",
+      "+test=both_resets +seed=5"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "tb/tmc_ref_model.sv",

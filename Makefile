@@ -1,0 +1,94 @@
+ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+TEST_CHECKS ?= lock,design,bench
+
+BUILD = $(ROOT)/build
+FLOW_BUILD = $(BUILD)/flow
+RESULTS = $(FLOW_BUILD)/results/sky130hd/tomelloso_mc/base
+STAMPS = $(FLOW_BUILD)/stamps
+SIGNOFF_CONFIG = signoff/tomelloso_mc.toml
+
+export FLOW_HOME
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(ROOT)/flow/config.mk \
+  WORK_HOME=$(FLOW_BUILD) TMC_BUILD=$(BUILD) NUM_CORES=$(NUM_CORES)
+
+RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('$(ROOT)/design.json'))['files']))")
+SCRIPTS = $(ROOT)/flow/scripts
+PHY_VIEW = $(ROOT)/views/phy/tomelloso_phy.lef $(ROOT)/views/phy/tomelloso_phy.lib
+
+# A stage runs again when the content of its inputs changes: the stamp holds their hash.
+# $(1) stamp, $(2) inputs (the previous stage's stamp among them), $(3) command
+define stage
+	@mkdir -p $(STAMPS)
+	@hash=$$(cat $(2) | sha256sum | cut -d' ' -f1); \
+	if [ "$$hash" = "$$(cat $(STAMPS)/$(1) 2>/dev/null)" ]; then \
+	  echo "$(1): inputs unchanged"; \
+	else \
+	  rm -f $(STAMPS)/$(1) && $(3) && echo $$hash > $(STAMPS)/$(1); \
+	fi
+endef
+
+.PHONY: all test model build-dir platform views synth floorplan place early check-floorplan picture \
+  ci route gds signoff clean-flow
+
+all: place
+
+test: build-dir
+	signoff run $(SIGNOFF_CONFIG) --only $(TEST_CHECKS)
+
+model:
+	$(MAKE) -C model
+
+# build/ may be a link to a cache folder that is not there yet.
+build-dir:
+	@mkdir -p "$$(readlink -f $(BUILD))"
+
+platform: build-dir
+	$(call stage,platform,$(ROOT)/flow/make_platform.py $(FLOW_HOME)/platforms/sky130hd/config.mk,\
+	  python3 $(ROOT)/flow/make_platform.py $(FLOW_BUILD)/platform)
+
+NOTCH = $(shell sed -n 's/^export NOTCH_\(WIDTH\|HEIGHT\) ?= //p' $(ROOT)/flow/config.mk)
+
+views:
+	python3 $(ROOT)/views/phy/make_phy_view.py --width $(word 1,$(NOTCH)) --height $(word 2,$(NOTCH))
+
+synth: platform
+	$(call stage,synth,$(STAMPS)/platform $(ROOT)/design.json $(addprefix $(ROOT)/,$(RTL)) \
+	  $(ROOT)/constraints/func.sdc $(ROOT)/flow/config.mk,\
+	  $(ORFS) do-yosys-canonicalize do-yosys do-1_synth)
+
+floorplan: synth
+	$(call stage,floorplan,$(STAMPS)/synth $(ROOT)/flow/config.mk $(PHY_VIEW) \
+	  $(addprefix $(SCRIPTS)/,outline.tcl pins.tcl floorplan.tcl macros.tcl pdn.tcl pdn_check.tcl),\
+	  $(ORFS) do-floorplan)
+
+place: floorplan
+	$(call stage,place,$(STAMPS)/floorplan $(ROOT)/flow/config.mk \
+	  $(addprefix $(SCRIPTS)/,padding.tcl global_place_post.tcl capture.tcl scan_stitch.tcl fanout_tree.tcl),\
+	  $(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
+
+early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_3_place_gp.odb --out build/signoff/early
+
+check-floorplan: place
+	CHECK_ODB=$(RESULTS)/3_3_place_gp.odb openroad -no_init -no_splash -exit $(ROOT)/scripts/check_floorplan.tcl
+
+picture: place
+	PICTURE_ODB=$(RESULTS)/3_3_place_gp.odb PICTURE_OUT=$(FLOW_BUILD)/placed.tsv \
+	  openroad -no_init -no_splash -exit $(ROOT)/scripts/layout_picture.tcl
+	python3 $(ROOT)/scripts/layout_picture.py $(FLOW_BUILD)/placed.tsv $(FLOW_BUILD)/placed.png
+
+ci: test place check-floorplan early
+
+route: place
+	$(ORFS) route
+
+gds: route
+	$(ORFS) finish
+
+signoff: gds
+	signoff run $(SIGNOFF_CONFIG)
+
+clean-flow:
+	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(FLOW_BUILD)/objects $(STAMPS)

@@ -1,0 +1,89 @@
+TMC_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+TMC_BUILD ?= $(TMC_ROOT)/build
+export TMC_ROOT
+
+export DESIGN_NAME = tomelloso_mc
+export DESIGN_NICKNAME = tomelloso_mc
+export PLATFORM = sky130hd
+export PLATFORM_DIR = $(TMC_BUILD)/flow/platform/sky130hd
+export FLOW_SCRIPTS = $(TMC_ROOT)/flow/scripts
+
+export NUM_CORES ?= 8
+export OR_SEED = 7
+
+# SRAM VIEWS
+# Run-time copies from flow/make_platform.py: antenna gate area on the LEF inputs, and
+# the Liberty without the 0.04 ns slew limit. The SRAMs have a typical view only.
+SRAM_NAMES = sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
+SRAM_LIBS = $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/sram/$(name)_TT_1p8V_25C.lib)
+export ADDITIONAL_LEFS = $(foreach name,$(SRAM_NAMES),$(PLATFORM_DIR)/sram/$(name).lef)
+export ADDITIONAL_LIBS = $(SRAM_LIBS)
+export ADDITIONAL_GDS = $(foreach name,$(SRAM_NAMES),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(name).gds)
+
+# CORNERS
+KIT_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(KIT_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIBS)
+export FAST_LIB_FILES = $(KIT_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIBS)
+
+# SYNTHESIS
+DESIGN_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(TMC_ROOT)/design.json'))['files']))")
+export VERILOG_FILES ?= $(addprefix $(TMC_ROOT)/,$(DESIGN_FILES))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(TMC_ROOT)/constraints/func.sdc
+export FLOW_SCAN_FREE = 1
+export ABC_CLOCK_PERIOD_IN_PS = 12500
+
+# The stock mapping left long paths on a large sky130hd block: the delay-mapping ABC script,
+# no adder map and no ABC pass inside 'synth'.
+export ABC_AREA = 1
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+
+# Enable flops have a slow scan twin (sedfxtp), so enables are mapped to a mux and a plain flop.
+export DONT_USE_CELLS += sky130_fd_sc_hd__edfxtp_1 sky130_fd_sc_hd__edfxbp_1
+
+# FLOORPLAN
+# An L: the 3:2 bounding box with its south-east quarter notched out for the PHY. The size
+# puts the first synthesis (scan flops and taps included) at 46% of the L's core.
+export DIE_WIDTH ?= 3260
+export DIE_HEIGHT ?= 2174
+export NOTCH_WIDTH ?= 1630
+export NOTCH_HEIGHT ?= 1087
+export CORE_MARGIN_UM ?= 10
+
+NOTCH_X = $(shell echo "$(DIE_WIDTH) - $(NOTCH_WIDTH)" | bc)
+CORE_X1 = $(shell echo "$(DIE_WIDTH) - $(CORE_MARGIN_UM)" | bc)
+CORE_Y1 = $(shell echo "$(DIE_HEIGHT) - $(CORE_MARGIN_UM)" | bc)
+CORE_NX = $(shell echo "$(NOTCH_X) - $(CORE_MARGIN_UM)" | bc)
+CORE_NY = $(shell echo "$(NOTCH_HEIGHT) + $(CORE_MARGIN_UM)" | bc)
+export DIE_AREA = 0 0 $(NOTCH_X) 0 $(NOTCH_X) $(NOTCH_HEIGHT) $(DIE_WIDTH) $(NOTCH_HEIGHT) $(DIE_WIDTH) $(DIE_HEIGHT) 0 $(DIE_HEIGHT)
+export CORE_AREA = $(CORE_MARGIN_UM) $(CORE_MARGIN_UM) $(CORE_NX) $(CORE_MARGIN_UM) $(CORE_NX) $(CORE_NY) $(CORE_X1) $(CORE_NY) $(CORE_X1) $(CORE_Y1) $(CORE_MARGIN_UM) $(CORE_Y1)
+
+export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros.tcl
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_SCRIPTS)/pdn_check.tcl
+export PWR_NETS_VOLTAGES = VPWR 1.8
+export GND_NETS_VOLTAGES = VGND 0.0
+
+export MIN_ROUTING_LAYER = met1
+export MAX_ROUTING_LAYER = met4
+export MIN_CLK_ROUTING_LAYER = met3
+
+# PLACEMENT
+# Timing-driven global placement repairs the whole design at each timing iteration; at 62,000
+# cells one repair ran past half an hour, so placement is wirelength-driven by default and the
+# resizer and repair steps after it close timing.
+export PLACE_DENSITY ?= 0.55
+export GPL_ROUTABILITY_DRIVEN ?= 0
+export GPL_TIMING_DRIVEN ?= 0
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/global_place_post.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/padding.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_SCRIPTS)/padding.tcl
+
+# REPAIR
+export SETUP_SLACK_MARGIN ?= 0.05
+export HOLD_SLACK_MARGIN ?= 0.05
+export TNS_END_PERCENT ?= 100

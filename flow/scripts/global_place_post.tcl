@@ -1,0 +1,3 @@
+source $::env(FLOW_SCRIPTS)/capture.tcl
+source $::env(FLOW_SCRIPTS)/scan_stitch.tcl
+source $::env(FLOW_SCRIPTS)/fanout_tree.tcl

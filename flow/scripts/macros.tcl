@@ -1,0 +1,207 @@
+source $::env(FLOW_SCRIPTS)/outline.tcl
+
+set ::edge_clearance 40.0      ;# least routing space between a macro and a core edge
+set ::channel 60.0             ;# least channel between side-by-side macros (address faces only)
+set ::row_ends 50.0            ;# write-buffer row to the west and east core edges
+set ::axi_band 150.0           ;# core top to the write-buffer row
+set ::read_rows_gap 100.0      ;# least strip between the two read-buffer rows
+set ::south_strip 60.0         ;# core bottom to the lower read-buffer row
+set ::west_strip 60.0          ;# core west edge to the read buffer
+
+# Top edges at 0.8 um above a multiple of 6.9 um routed cleanly on sky130hd; 2.5 and 3.6 did not.
+proc ::top_edge_below {y} {
+  return [expr {floor(($y - 0.8) / 6.9) * 6.9 + 0.8}]
+}
+
+proc ::top_edge_above {y} {
+  return [expr {ceil(($y - 0.8) / 6.9) * 6.9 + 0.8}]
+}
+
+proc ::on_site {x} {
+  set core_x0 [um [[[ord::get_db_block] getCoreArea] xMin]]
+  return [expr {$core_x0 + round(($x - $core_x0) / 0.46) * 0.46}]
+}
+
+proc ::is_register {inst} {
+  return [regexp {__s?e?df\w+$} [[$inst getMaster] getName]]
+}
+
+# Ports of the named buses reached from a macro's pins through at most max_registers
+# registers, with the number of bits reached on each 32-bit slice.
+proc ::reached_slices {macro pins direction buses max_registers} {
+  set skip {CLK GATE SCE SCD RESET_B SET_B clk0 clk1}
+  set queue {}
+  foreach iterm [$macro getITerms] {
+    if {[string match $pins [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      lappend queue [list [$iterm getNet] 0]
+    }
+  }
+  set seen [dict create]
+  set slices [dict create]
+  while {[llength $queue]} {
+    set queue [lassign $queue entry]
+    lassign $entry net registers
+    foreach bterm [$net getBTerms] {
+      if {[regexp {^(\w+)\[(\d+)\]$} [$bterm getName] -> bus bit] && $bus in $buses} {
+        dict incr slices "$bus [expr {$bit / 32}]"
+      }
+    }
+    foreach iterm [$net getITerms] {
+      set output [$iterm isOutputSignal]
+      if {($direction eq "back") != $output} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock] || [dict exists $seen [$inst getName]]} {
+        continue
+      }
+      dict set seen [$inst getName] 1
+      set count [expr {$registers + [is_register $inst]}]
+      if {$count > $max_registers} {
+        continue
+      }
+      foreach next [$inst getITerms] {
+        set mterm [$next getMTerm]
+        if {[$next getNet] eq "NULL" || [$mterm getSigType] in {POWER GROUND} || [$mterm getName] in $skip} {
+          continue
+        }
+        if {($direction eq "back" && [$next isInputSignal]) || ($direction eq "forward" && [$next isOutputSignal])} {
+          lappend queue [list [$next getNet] $count]
+        }
+      }
+    }
+  }
+  return $slices
+}
+
+proc ::best_slice {slices bus} {
+  set best ""
+  set most 0
+  dict for {key count} $slices {
+    lassign $key name slice
+    if {$name eq $bus && $count > $most} {
+      set best $slice
+      set most $count
+    }
+  }
+  return $best
+}
+
+proc ::place_fixed {inst x y orient} {
+  $inst setOrient $orient
+  $inst setLocation [dbu $x] [dbu $y]
+  $inst setPlacementStatus FIRM
+}
+
+set block [ord::get_db_block]
+
+# FIND THE MACROS
+# The queue is the one 512x32. A 256x32 whose writes come from axi_wdata is write-buffer
+# macro k (bits 32k+31:32k); one whose reads go to axi_rdata is read-buffer macro k.
+set queue {}
+set write_buffer [dict create]
+set read_buffer [dict create]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match sky130_sram_2kbyte_1rw1r_32x512_8 $master]} {
+    lappend queue $inst
+  } elseif {[string match sky130_sram_1kbyte_1rw1r_32x256_8 $master]} {
+    set written [reached_slices $inst din0* back {axi_wdata phy_rddata} 3]
+    set read [reached_slices $inst dout1* forward {axi_rdata phy_wrdata} 3]
+    set slice [best_slice $written axi_wdata]
+    if {$slice ne ""} {
+      dict set write_buffer $slice $inst
+      continue
+    }
+    set slice [best_slice $read axi_rdata]
+    if {$slice ne ""} {
+      dict set read_buffer $slice $inst
+      continue
+    }
+    utl::error FLW 910 "[$inst getName]: neither a write- nor a read-buffer macro."
+  }
+}
+if {[llength $queue] != 1 || [dict size $write_buffer] != 4 || [dict size $read_buffer] != 4} {
+  utl::error FLW 911 "Expected one queue and 4 + 4 buffer macros, found [llength $queue],\
+    [dict keys $write_buffer] and [dict keys $read_buffer]."
+}
+foreach {role macros} [list write $write_buffer read $read_buffer] {
+  dict for {slice inst} $macros {
+    utl::info FLW 912 "Macro [$inst getName]: $role buffer, bits [expr {32 * $slice + 31}]:[expr {32 * $slice}]."
+  }
+}
+
+set shape [outline]
+lassign [dict get $shape core] core_x0 core_y0 core_x1 core_y1
+lassign [dict get $shape core_notch] core_notch_x core_notch_y
+
+# WRITE-BUFFER ROW
+# Queue and write buffer in one row under the AXI band, mirrored so that port 0 (writes from
+# AXI, south face in R0) faces the band and port 1 (reads) faces the logic strip below.
+set row [concat $queue [dict get $write_buffer 0] [dict get $write_buffer 1] \
+  [dict get $write_buffer 2] [dict get $write_buffer 3]]
+# The width left after the row ends goes to the four channels.
+set macros_width 0.0
+foreach inst $row {
+  set macros_width [expr {$macros_width + [um [[$inst getMaster] getWidth]]}]
+}
+set row_channel [expr {($core_x1 - $core_x0 - 2 * $::row_ends - $macros_width) / ([llength $row] - 1)}]
+if {$row_channel < $::channel} {
+  utl::error FLW 915 "The write-buffer row leaves [format %.1f $row_channel] um channels, under $::channel um."
+}
+set x [on_site [expr {$core_x0 + $::row_ends}]]
+set top [top_edge_below [expr {$core_y1 - $::axi_band}]]
+foreach inst $row {
+  set height [um [[$inst getMaster] getHeight]]
+  place_fixed $inst $x [expr {$top - $height}] MX
+  set x [on_site [expr {$x + [um [[$inst getMaster] getWidth]] + $row_channel}]]
+}
+
+# READ BUFFER
+# 2 x 2 in the lower arm, unmirrored: port 1 (reads toward AXI R) on the north face, port 0
+# (writes of decoded PHY data) on the south face, each onto a logic strip.
+set macro_height [um [[[dict get $read_buffer 0] getMaster] getHeight]]
+set macro_width [um [[[dict get $read_buffer 0] getMaster] getWidth]]
+set lower_top [top_edge_above [expr {$core_y0 + $::south_strip + $macro_height}]]
+set upper_top [top_edge_above [expr {$lower_top + $::read_rows_gap + $macro_height}]]
+set west [on_site [expr {$core_x0 + $::west_strip}]]
+set east [on_site [expr {$west + $macro_width + $::channel}]]
+place_fixed [dict get $read_buffer 0] $west [expr {$upper_top - $macro_height}] R0
+place_fixed [dict get $read_buffer 1] $east [expr {$upper_top - $macro_height}] R0
+place_fixed [dict get $read_buffer 2] $west [expr {$lower_top - $macro_height}] R0
+place_fixed [dict get $read_buffer 3] $east [expr {$lower_top - $macro_height}] R0
+
+# CHANNELS
+# Soft blockages between side-by-side macros, whose facing sides carry only address and select
+# pins. Data faces open onto unblocked strips.
+proc ::block_channel {left right} {
+  set a [$left getBBox]
+  set b [$right getBBox]
+  set y0 [expr {max([$a yMin], [$b yMin])}]
+  set y1 [expr {min([$a yMax], [$b yMax])}]
+  set blockage [odb::dbBlockage_create [ord::get_db_block] [$a xMax] $y0 [$b xMin] $y1]
+  $blockage setSoft
+}
+for {set i 1} {$i < [llength $row]} {incr i} {
+  block_channel [lindex $row [expr {$i - 1}]] [lindex $row $i]
+}
+block_channel [dict get $read_buffer 0] [dict get $read_buffer 1]
+block_channel [dict get $read_buffer 2] [dict get $read_buffer 3]
+
+# CLEARANCE
+foreach inst [concat $row [dict values $read_buffer]] {
+  set box [$inst getBBox]
+  set x0 [um [$box xMin]]
+  set y0 [um [$box yMin]]
+  set x1 [um [$box xMax]]
+  set y1 [um [$box yMax]]
+  set east_edge [expr {$y0 < $core_notch_y ? $core_notch_x : $core_x1}]
+  set gaps [list [expr {$x0 - $core_x0}] [expr {$y0 - $core_y0}] [expr {$core_y1 - $y1}] [expr {$east_edge - $x1}]]
+  if {$x1 > $core_notch_x && $y0 < $core_notch_y} {
+    lappend gaps [expr {$y0 - $core_notch_y}]
+  }
+  if {[tcl::mathfunc::min {*}$gaps] < $::edge_clearance} {
+    utl::error FLW 913 "[$inst getName] is [format %.1f [tcl::mathfunc::min {*}$gaps]] um from a core edge."
+  }
+  utl::info FLW 914 "[$inst getName] [$inst getOrient] at ([format %.2f $x0], [format %.2f $y0])."
+}

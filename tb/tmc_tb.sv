@@ -1,0 +1,1720 @@
+module tmc_tb;
+  import tmc_tb_pkg::*;
+
+  // CLOCKS
+  real period_ns = 12.5;
+  logic clk = 1'b0;
+  logic ring_clk = 1'b0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  // The ring clock starts off the core clock's edges and drifts against it (40 ns is
+  // 3.2 core periods).
+  initial begin
+    #3.7;
+    forever begin
+      #20.0;
+      ring_clk = ~ring_clk;
+    end
+  end
+
+  // RESETS AND TEST PORTS
+  // Both resets start high and fall 1 ns later. Outputs are judged only from the third
+  // clock edge on, since a flop whose reset input never changed takes its reset at an edge.
+  logic rst_n = 1'b1;
+  logic ring_rst_n = 1'b1;
+  logic scan_en = 1'b0;
+  logic scan_mode = 1'b0;
+  logic [8:0] scan_in = '0;
+  logic [8:0] scan_out;
+
+  // AXI
+  logic [3:0]   axi_awid = '0;
+  logic [31:0]  axi_awaddr = '0;
+  logic [7:0]   axi_awlen = '0;
+  logic [2:0]   axi_awsize = '0;
+  logic [1:0]   axi_awburst = '0;
+  logic         axi_awvalid = 1'b0;
+  logic         axi_awready;
+  logic [127:0] axi_wdata = '0;
+  logic [15:0]  axi_wstrb = '1;
+  logic         axi_wlast = 1'b0;
+  logic         axi_wvalid = 1'b0;
+  logic         axi_wready;
+  logic [3:0]   axi_bid;
+  logic [1:0]   axi_bresp;
+  logic         axi_bvalid;
+  logic         axi_bready = 1'b0;
+  logic [3:0]   axi_arid = '0;
+  logic [31:0]  axi_araddr = '0;
+  logic [7:0]   axi_arlen = '0;
+  logic [2:0]   axi_arsize = '0;
+  logic [1:0]   axi_arburst = '0;
+  logic         axi_arvalid = 1'b0;
+  logic         axi_arready;
+  logic [3:0]   axi_rid;
+  logic [127:0] axi_rdata;
+  logic [1:0]   axi_rresp;
+  logic         axi_rlast;
+  logic         axi_rvalid;
+  logic         axi_rready = 1'b0;
+
+  // PHY
+  logic         phy_cs_n;
+  logic         phy_ras_n;
+  logic         phy_cas_n;
+  logic         phy_we_n;
+  logic         phy_cke;
+  logic [1:0]   phy_ba;
+  logic [13:0]  phy_addr;
+  logic [143:0] phy_wrdata;
+  logic         phy_wrdata_en;
+  logic [143:0] phy_rddata;
+  logic         phy_rddata_valid;
+
+  // RING
+  logic         ring_in_valid = 1'b0;
+  logic [15:0]  ring_in_data = '0;
+  logic         ring_out_valid;
+  logic [15:0]  ring_out_data;
+
+  // DESIGN UNDER TEST
+  tomelloso_mc dut (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .axi_awid         (axi_awid),
+    .axi_awaddr       (axi_awaddr),
+    .axi_awlen        (axi_awlen),
+    .axi_awsize       (axi_awsize),
+    .axi_awburst      (axi_awburst),
+    .axi_awvalid      (axi_awvalid),
+    .axi_awready      (axi_awready),
+    .axi_wdata        (axi_wdata),
+    .axi_wstrb        (axi_wstrb),
+    .axi_wlast        (axi_wlast),
+    .axi_wvalid       (axi_wvalid),
+    .axi_wready       (axi_wready),
+    .axi_bid          (axi_bid),
+    .axi_bresp        (axi_bresp),
+    .axi_bvalid       (axi_bvalid),
+    .axi_bready       (axi_bready),
+    .axi_arid         (axi_arid),
+    .axi_araddr       (axi_araddr),
+    .axi_arlen        (axi_arlen),
+    .axi_arsize       (axi_arsize),
+    .axi_arburst      (axi_arburst),
+    .axi_arvalid      (axi_arvalid),
+    .axi_arready      (axi_arready),
+    .axi_rid          (axi_rid),
+    .axi_rdata        (axi_rdata),
+    .axi_rresp        (axi_rresp),
+    .axi_rlast        (axi_rlast),
+    .axi_rvalid       (axi_rvalid),
+    .axi_rready       (axi_rready),
+    .phy_cs_n         (phy_cs_n),
+    .phy_ras_n        (phy_ras_n),
+    .phy_cas_n        (phy_cas_n),
+    .phy_we_n         (phy_we_n),
+    .phy_cke          (phy_cke),
+    .phy_ba           (phy_ba),
+    .phy_addr         (phy_addr),
+    .phy_wrdata       (phy_wrdata),
+    .phy_wrdata_en    (phy_wrdata_en),
+    .phy_rddata       (phy_rddata),
+    .phy_rddata_valid (phy_rddata_valid),
+    .ring_clk         (ring_clk),
+    .ring_rst_n       (ring_rst_n),
+    .ring_in_valid    (ring_in_valid),
+    .ring_in_data     (ring_in_data),
+    .ring_out_valid   (ring_out_valid),
+    .ring_out_data    (ring_out_data),
+    .scan_en          (scan_en),
+    .scan_mode        (scan_mode),
+    .scan_in          (scan_in),
+    .scan_out         (scan_out)
+  );
+
+  // SDRAM AND PHY
+  tmc_sdram_model sdram (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .phy_cs_n         (phy_cs_n),
+    .phy_ras_n        (phy_ras_n),
+    .phy_cas_n        (phy_cas_n),
+    .phy_we_n         (phy_we_n),
+    .phy_cke          (phy_cke),
+    .phy_ba           (phy_ba),
+    .phy_addr         (phy_addr),
+    .phy_wrdata       (phy_wrdata),
+    .phy_wrdata_en    (phy_wrdata_en),
+    .phy_rddata       (phy_rddata),
+    .phy_rddata_valid (phy_rddata_valid)
+  );
+
+  // SCOREBOARD
+  tmc_ref_model ref_model (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .axi_awid    (axi_awid),
+    .axi_awaddr  (axi_awaddr),
+    .axi_awlen   (axi_awlen),
+    .axi_awsize  (axi_awsize),
+    .axi_awburst (axi_awburst),
+    .axi_awvalid (axi_awvalid),
+    .axi_awready (axi_awready),
+    .axi_wdata   (axi_wdata),
+    .axi_wlast   (axi_wlast),
+    .axi_wvalid  (axi_wvalid),
+    .axi_wready  (axi_wready),
+    .axi_bid     (axi_bid),
+    .axi_bresp   (axi_bresp),
+    .axi_bvalid  (axi_bvalid),
+    .axi_bready  (axi_bready),
+    .axi_arid    (axi_arid),
+    .axi_araddr  (axi_araddr),
+    .axi_arlen   (axi_arlen),
+    .axi_arsize  (axi_arsize),
+    .axi_arburst (axi_arburst),
+    .axi_arvalid (axi_arvalid),
+    .axi_arready (axi_arready),
+    .axi_rid     (axi_rid),
+    .axi_rdata   (axi_rdata),
+    .axi_rresp   (axi_rresp),
+    .axi_rlast   (axi_rlast),
+    .axi_rvalid  (axi_rvalid),
+    .axi_rready  (axi_rready)
+  );
+
+  // RUN SELECTION
+  string test_name = "";
+  int seed = 1;
+  longint cycle = 0;
+
+  // TRAFFIC GENERATOR
+  localparam int GEN_OFF = 0;
+  localparam int GEN_SHARED = 1;                 // one sequential stream shared by the clients
+  localparam int GEN_STREAM = 2;                 // own sequential stream in own region
+  localparam int GEN_RANDOM = 3;                 // any bank, row tagged with the client
+  localparam int GEN_RECENT = 4;                 // reads of lines the client wrote lately
+  localparam int GEN_REGION = 5;                 // random lines of own region
+  localparam int GEN_SHARED_ROWS = 6;            // random lines of three rows in two banks, shared
+
+  int read_mode [CLIENTS];
+  int write_mode [CLIENTS];
+  int read_pct [CLIENTS];                        // chance to offer a read when the AR channel asks
+  int write_pct [CLIENTS];
+  logic [22:0] region_base [CLIENTS];
+  int region_lines [CLIENTS];
+  int stream_read [CLIENTS];
+  int stream_write [CLIENTS];
+  logic [22:0] shared_line = '0;
+  logic [22:0] recent_lines [CLIENTS][$];
+  int read_limit [CLIENTS];
+  int write_limit [CLIENTS];
+  int total_limit [CLIENTS];
+  bit traffic_hold = 1'b0;
+
+  // MASTER STATE
+  tmc_request directed_list [CLIENTS][$];              // directed requests, issued in order
+  bit directed_waiting [CLIENTS];
+  int reads_out [CLIENTS];
+  int writes_out [CLIENTS];
+  int ar_pointer = 0;
+  int aw_pointer = 0;
+  tmc_request ar_item = null;
+  tmc_request aw_item = null;
+  bit ar_busy = 1'b0;
+  bit aw_busy = 1'b0;
+  tmc_request w_queue [$];
+  int w_beat = 0;
+  int rready_pct = 100;
+  int bready_pct = 100;
+  int wvalid_pct = 100;
+  int write_serial = 0;
+  int ar_stall = 0;
+  int aw_stall = 0;
+  int max_ar_stall = 0;
+  int max_aw_stall = 0;
+  longint last_ar_cycle = -1;
+  longint last_aw_cycle = -1;
+  longint last_wlast_cycle = -1;
+  bit master_in_reset = 1'b0;
+
+  // PIN MONITOR
+  longint last_column_cycle = -1;
+  bit last_column_write = 1'b0;
+  logic [22:0] last_column_line = '0;
+  longint last_refresh_cycle = -1;
+  longint columns_seen = 0;
+
+  initial begin
+    for (int c = 0; c < CLIENTS; c++) begin
+      read_mode[c] = GEN_OFF;
+      write_mode[c] = GEN_OFF;
+      read_pct[c] = 100;
+      write_pct[c] = 100;
+      region_base[c] = '0;
+      region_lines[c] = 128;
+      stream_read[c] = 0;
+      stream_write[c] = 0;
+      read_limit[c] = 16;
+      write_limit[c] = 2;
+      total_limit[c] = QUEUE_ENTRIES;
+      directed_waiting[c] = 1'b0;
+      reads_out[c] = 0;
+      writes_out[c] = 0;
+    end
+  end
+
+  function automatic int chance(int pct);
+    return int'($urandom_range(99, 0) < pct);
+  endfunction
+
+  function automatic logic [22:0] line_at(int bank, int row, int column);
+    return {14'(row), 2'(bank), 7'(column)};
+  endfunction
+
+  // New request of a client's generator, or null.
+  function automatic tmc_request generate_request(int c, bit write);
+    tmc_request request;
+    int mode;
+    logic [22:0] line;
+    mode = write ? write_mode[c] : read_mode[c];
+    if (mode == GEN_OFF || traffic_hold) return null;
+    if (!chance(write ? write_pct[c] : read_pct[c])) return null;
+    case (mode)
+      GEN_SHARED: begin
+        line = shared_line;
+        shared_line = shared_line + 1;
+      end
+      GEN_STREAM: begin
+        if (write) begin
+          line = region_base[c] + 23'(stream_write[c] % region_lines[c]);
+          stream_write[c]++;
+        end else begin
+          line = region_base[c] + 23'(stream_read[c] % region_lines[c]);
+          stream_read[c]++;
+        end
+      end
+      GEN_RANDOM: begin
+        line = line_at($urandom_range(3, 0), {c[3:0], 10'($urandom_range(1023, 0))}, $urandom_range(127, 0));
+      end
+      GEN_SHARED_ROWS: begin
+        line = line_at($urandom_range(1, 0), 60 + $urandom_range(2, 0), $urandom_range(7, 0));
+      end
+      GEN_RECENT: begin
+        if (recent_lines[c].size() == 0) return null;
+        line = recent_lines[c][$urandom_range(recent_lines[c].size() - 1, 0)];
+      end
+      default: begin
+        line = region_base[c] + 23'($urandom_range(region_lines[c] - 1, 0));
+      end
+    endcase
+    request = new();
+    request.write = write;
+    request.id = 4'(c);
+    request.addr = {3'b000, line, 6'b000000};
+    request.len = 8'd3;
+    request.size = 3'd4;
+    request.burst = 2'b01;
+    if (write) begin
+      recent_lines[c].push_back(line);
+      if (recent_lines[c].size() > 32) void'(recent_lines[c].pop_front());
+    end
+    return request;
+  endfunction
+
+  function automatic bit room_for(int c, bit write);
+    if (reads_out[c] + writes_out[c] >= total_limit[c]) return 1'b0;
+    return write ? writes_out[c] < write_limit[c] : reads_out[c] < read_limit[c];
+  endfunction
+
+  function automatic tmc_request pick(bit write);
+    int start;
+    start = write ? aw_pointer : ar_pointer;
+    for (int k = 0; k < CLIENTS; k++) begin
+      int c;
+      tmc_request request;
+      c = (start + k) % CLIENTS;
+      request = null;
+      if (directed_list[c].size() > 0) begin
+        if (directed_list[c][0].write == write && !directed_waiting[c] && directed_list[c][0].not_before <= cycle + 1 &&
+            room_for(c, write)) begin
+          request = directed_list[c].pop_front();
+          directed_waiting[c] = 1'b1;
+        end
+      end else if (room_for(c, write)) begin
+        request = generate_request(c, write);
+      end
+      if (request != null) begin
+        if (write) aw_pointer = (c + 1) % CLIENTS;
+        else ar_pointer = (c + 1) % CLIENTS;
+        return request;
+      end
+    end
+    return null;
+  endfunction
+
+  function automatic void fill_write_data(tmc_request request);
+    if (request.malformed) return;
+    write_serial++;
+    if (write_serial > 65535) $error("bench: more than 65535 writes in one run");
+    for (int k = 0; k < LINE_BEATS; k++) begin
+      request.data[k] = {write_word(write_serial, 2 * k + 1, {$urandom, $urandom}),
+                         write_word(write_serial, 2 * k, {$urandom, $urandom})};
+    end
+  endfunction
+
+  // DIRECTED REQUESTS
+  function automatic tmc_request make_request(bit write, int id, logic [31:0] addr, int len = 3, int size = 4,
+                                              int burst_type = 1);
+    tmc_request request;
+    request = new();
+    request.write = write;
+    request.id = 4'(id);
+    request.addr = addr;
+    request.len = 8'(len);
+    request.size = 3'(size);
+    request.burst = 2'(burst_type);
+    request.malformed = is_malformed(addr, 8'(len), 3'(size), 2'(burst_type));
+    request.directed = 1'b1;
+    return request;
+  endfunction
+
+  function automatic void add(bit write, int id, logic [31:0] addr, longint not_before = 0, int len = 3,
+                              int size = 4, int burst_type = 1);
+    tmc_request request;
+    request = make_request(write, id, addr, len, size, burst_type);
+    request.not_before = not_before;
+    directed_list[id].push_back(request);
+  endfunction
+
+  // AXI CHANNELS
+  task automatic drive_ar();
+    tmc_request request;
+    if (axi_arvalid && axi_arready) begin
+      last_ar_cycle = cycle;
+      if (ar_item.directed) directed_waiting[ar_item.id] = 1'b0;
+      ar_busy = 1'b0;
+      axi_arvalid <= 1'b0;
+      ar_stall = 0;
+    end else if (axi_arvalid && sdram.init_step == 0 && sdram.mode_set) begin
+      ar_stall++;
+      if (ar_stall > max_ar_stall) max_ar_stall = ar_stall;
+    end
+    if (!ar_busy && rst_n && !master_in_reset) begin
+      request = pick(1'b0);
+      if (request != null) begin
+        ar_item = request;
+        ar_busy = 1'b1;
+        reads_out[request.id]++;
+        axi_arvalid <= 1'b1;
+        axi_arid <= request.id;
+        axi_araddr <= request.addr;
+        axi_arlen <= request.len;
+        axi_arsize <= request.size;
+        axi_arburst <= request.burst;
+      end
+    end
+  endtask
+
+  task automatic drive_aw();
+    tmc_request request;
+    if (axi_awvalid && axi_awready) begin
+      last_aw_cycle = cycle;
+      if (aw_item.directed) directed_waiting[aw_item.id] = 1'b0;
+      aw_busy = 1'b0;
+      axi_awvalid <= 1'b0;
+      aw_stall = 0;
+    end else if (axi_awvalid && sdram.init_step == 0 && sdram.mode_set) begin
+      aw_stall++;
+      if (aw_stall > max_aw_stall) max_aw_stall = aw_stall;
+    end
+    if (!aw_busy && rst_n && !master_in_reset) begin
+      request = pick(1'b1);
+      if (request != null) begin
+        aw_item = request;
+        aw_busy = 1'b1;
+        fill_write_data(request);
+        writes_out[request.id]++;
+        w_queue.push_back(request);
+        axi_awvalid <= 1'b1;
+        axi_awid <= request.id;
+        axi_awaddr <= request.addr;
+        axi_awlen <= request.len;
+        axi_awsize <= request.size;
+        axi_awburst <= request.burst;
+      end
+    end
+  endtask
+
+  task automatic drive_w();
+    if (axi_wvalid && axi_wready) begin
+      if (axi_wlast) last_wlast_cycle = cycle;
+      w_beat++;
+      if (w_beat == int'(w_queue[0].len) + 1) begin
+        void'(w_queue.pop_front());
+        w_beat = 0;
+      end
+      axi_wvalid <= 1'b0;
+    end
+    if (!(axi_wvalid && !axi_wready) && rst_n && !master_in_reset) begin
+      if (w_queue.size() > 0 && chance(wvalid_pct) && (w_beat > 0 || w_queue[0].w_not_before <= cycle + 1)) begin
+        tmc_request request;
+        request = w_queue[0];
+        axi_wvalid <= 1'b1;
+        axi_wlast <= w_beat == int'(request.len);
+        axi_wdata <= request.malformed ? {4{$urandom}} : request.data[w_beat];
+      end else begin
+        axi_wvalid <= 1'b0;
+      end
+    end
+  endtask
+
+  task automatic drive_responses();
+    if (axi_bvalid && axi_bready) writes_out[axi_bid]--;
+    if (axi_rvalid && axi_rready && axi_rlast) reads_out[axi_rid]--;
+    axi_bready <= rst_n && chance(bready_pct);
+    axi_rready <= rst_n && chance(rready_pct);
+  endtask
+
+  // Everything a core reset throws away on the master side.
+  task automatic master_reset();
+    master_in_reset = 1'b1;
+    ar_busy = 1'b0;
+    aw_busy = 1'b0;
+    w_queue.delete();
+    w_beat = 0;
+    // called between clock edges only, so plain assignments cannot race the DUT
+    axi_arvalid = 1'b0;
+    axi_awvalid = 1'b0;
+    axi_wvalid = 1'b0;
+    for (int c = 0; c < CLIENTS; c++) begin
+      reads_out[c] = 0;
+      writes_out[c] = 0;
+      directed_waiting[c] = 1'b0;
+    end
+  endtask
+
+  // PIN MONITOR
+  logic last_arready = 1'b0;
+  logic last_awready = 1'b0;
+  bit ar_ready_phase [4] = '{1'b0, 1'b0, 1'b0, 1'b0};  // slot phases in which AR was seen ready
+
+  task automatic watch_pins();
+    logic [3:0] command;
+    command = {phy_cs_n, phy_ras_n, phy_cas_n, phy_we_n};
+    if (command == CMD_READ || command == CMD_WRITE) begin
+      last_column_cycle = cycle;
+      last_column_write = command == CMD_WRITE;
+      last_column_line = {sdram.open_row(int'(phy_ba)), phy_ba, phy_addr[9:3]};
+      columns_seen++;
+    end
+    if (command == CMD_REF || (command == CMD_PRE && phy_addr[10])) last_refresh_cycle = cycle;
+
+    // nothing is accepted in reset or before the SDRAM is initialised
+    if ((axi_arvalid && axi_arready) || (axi_awvalid && axi_awready) || (axi_wvalid && axi_wready)) begin
+      if (!rst_n || !sdram.mode_set || sdram.init_step != 0 || sdram.in_reset) begin
+        $error("[cycle %0d] AXI handshake during reset or SDRAM initialisation", cycle);
+      end
+    end
+    if (cycle <= 2) return;
+    if (!rst_n && sdram.reset_edges > 0 && (axi_arready || axi_awready || axi_wready)) begin
+      $error("[cycle %0d] AXI ready during core reset", cycle);
+    end
+    if ((axi_arready && last_arready) || (axi_awready && last_awready)) begin
+      $error("[cycle %0d] AXI AR or AW ready high in two consecutive cycles", cycle);
+    end
+    last_arready = axi_arready;
+    last_awready = axi_awready;
+    if (axi_arready && !axi_arvalid && last_column_cycle > 0) ar_ready_phase[(cycle - last_column_cycle) % 4] = 1'b1;
+  endtask
+
+  // Outputs must follow the reset as soon as it is asserted, without a clock edge.
+  task automatic check_core_reset_outputs();
+    #0.2;
+    if (axi_arready || axi_awready || axi_wready || axi_bvalid || axi_rvalid) begin
+      $error("AXI ready or valid high right after the assertion of rst_n");
+    end
+    if (!phy_cs_n || !phy_ras_n || !phy_cas_n || !phy_we_n || phy_wrdata_en || !phy_cke) begin
+      $error("PHY command %b%b%b%b, cke %b, wrdata_en %b right after the assertion of rst_n", phy_cs_n, phy_ras_n,
+             phy_cas_n, phy_we_n, phy_cke, phy_wrdata_en);
+    end
+  endtask
+
+  task automatic check_ring_reset_outputs();
+    #0.2;
+    if (ring_out_valid) $error("ring_out_valid high right after the assertion of ring_rst_n");
+  endtask
+
+  always @(posedge clk) begin
+    cycle = cycle + 1;
+    while (sdram.events.size() > 0) ref_model.column_event(sdram.events.pop_front());
+    watch_pins();
+    drive_ar();
+    drive_aw();
+    drive_w();
+    drive_responses();
+    if (!rst_n) master_in_reset = 1'b1;
+  end
+
+  // RING MASTER
+  typedef struct packed {
+    logic [15:0] header;
+    logic [31:0] data;
+  } ring_packet_t;
+
+  logic [15:0] ring_words [$];
+  ring_packet_t ring_received [$];
+  logic [15:0] ring_partial [$];
+  longint ring_cycle = 0;
+  int ring_reset_edges = 0;
+  int ring_tx_index = 0;
+  longint ring_tx_start = -1;                    // ring cycle of the latest packet's first word out
+  longint ring_rx_start = -1;                    // ring cycle of the latest received packet's first word
+  longint ring_rx_first = -1;
+  bit core_ready_expected = 1'b1;
+
+  always @(posedge ring_clk) begin
+    ring_cycle = ring_cycle + 1;
+    if (!ring_rst_n) begin
+      ring_reset_edges++;
+      ring_words.delete();
+      ring_tx_index = 0;
+      ring_in_valid <= 1'b0;
+      if (ring_out_valid && ring_reset_edges > 0 && ring_cycle > 2) begin
+        $error("[ring cycle %0d] ring_out_valid during ring reset", ring_cycle);
+      end
+      ring_partial.delete();
+    end else begin
+      ring_reset_edges = 0;
+      if (ring_words.size() > 0) begin
+        if (ring_tx_index == 0) ring_tx_start = ring_cycle;
+        ring_tx_index = (ring_tx_index + 1) % 3;
+        ring_in_valid <= 1'b1;
+        ring_in_data <= ring_words.pop_front();
+      end else begin
+        ring_in_valid <= 1'b0;
+        ring_in_data <= 16'h0000;
+      end
+      if (ring_out_valid) begin
+        if (ring_partial.size() == 0) ring_rx_first = ring_cycle;
+        ring_partial.push_back(ring_out_data);
+        if (ring_partial.size() == 3) begin
+          ring_rx_start = ring_rx_first;
+          ring_received.push_back({ring_partial[0], ring_partial[1], ring_partial[2]});
+          ring_partial.delete();
+        end
+      end else if (ring_partial.size() != 0) begin
+        $error("[ring cycle %0d] ring packet broken after %0d words", ring_cycle, ring_partial.size());
+      end
+    end
+  end
+
+  function automatic logic [15:0] ring_header(logic [1:0] op, logic [2:0] node, logic [9:0] address,
+                                              bit status = 1'b0);
+    return {op, status, node, address};
+  endfunction
+
+  task automatic ring_send(ring_packet_t packet);
+    ring_words.push_back(packet.header);
+    ring_words.push_back(packet.data[31:16]);
+    ring_words.push_back(packet.data[15:0]);
+  endtask
+
+  task automatic ring_receive(output ring_packet_t packet, output bit got, input int limit = 300,
+                              input bit silence_allowed = 1'b0);
+    int waited;
+    waited = 0;
+    got = 1'b0;
+    packet = '0;
+    while (ring_received.size() == 0) begin
+      @(posedge ring_clk);
+      waited++;
+      if (waited > limit) begin
+        if (!silence_allowed) $error("[ring cycle %0d] no ring packet within %0d ring cycles", ring_cycle, limit);
+        return;
+      end
+    end
+    packet = ring_received.pop_front();
+    got = 1'b1;
+  endtask
+
+  // One access to this node; a request that comes back untaken is sent again. Right after a
+  // ring reset the node may drop a packet that no idle cycle preceded, so that first
+  // request may also meet silence.
+  task automatic ring_access(bit write, logic [9:0] address, logic [31:0] value, output logic [31:0] result,
+                             output bit status, input bit may_be_dropped = 1'b0);
+    ring_packet_t request;
+    ring_packet_t packet;
+    bit got;
+    int tries;
+    request.header = ring_header(write ? RING_WRITE : RING_READ, RING_NODE, address);
+    request.data = write ? value : 32'h0;
+    tries = 0;
+    forever begin
+      while (ring_words.size() > 0) @(posedge ring_clk);
+      ring_send(request);
+      ring_receive(packet, got, may_be_dropped ? 40 : 300, may_be_dropped);
+      may_be_dropped = 1'b0;
+      if (!got) continue;
+      if (packet == request) begin
+        tries++;
+        if (tries > 40) $error("[ring cycle %0d] request %h never taken", ring_cycle, request.header);
+        repeat (2) @(posedge ring_clk);
+        continue;
+      end
+      break;
+    end
+    if (packet.header[15:14] != (request.header[15:14] | 2'b10) || packet.header[12:0] != request.header[12:0]) begin
+      $error("[ring cycle %0d] response header %h to request %h", ring_cycle, packet.header, request.header);
+    end
+    status = packet.header[13];
+    result = packet.data;
+    if (status && result != 32'h0) $error("[ring cycle %0d] error response with data %h", ring_cycle, result);
+    if (!status && write && result != value) begin
+      $error("[ring cycle %0d] write response data %h for written %h", ring_cycle, result, value);
+    end
+  endtask
+
+  // REGISTERS
+  logic [31:0] register_expect [int];
+
+  function automatic logic [31:0] register_mask(logic [9:0] address);
+    if (address < 10'h100) return 32'h1F;
+    if (address < 10'h110) return 32'hFFF;
+    if (address < 10'h120) return 32'hFF;
+    case (address)
+      REG_TRCD, REG_TRP, REG_TRAS, REG_TWR, REG_TMRD: return 32'hF;
+      REG_TRC: return 32'h1F;
+      REG_TRFC: return 32'h3F;
+      REG_TREFI: return 32'hFFFF;
+      default: return 32'h0;
+    endcase
+  endfunction
+
+  function automatic logic [31:0] register_default(logic [9:0] address);
+    if (address < 10'h100) return {27'd0, 1'b0, address[3:0]};
+    if (address < 10'h110) return DEFAULT_RATE;
+    if (address < 10'h120) return DEFAULT_BURST;
+    case (address)
+      REG_TRCD: return DEFAULT_TRCD;
+      REG_TRP: return DEFAULT_TRP;
+      REG_TRAS: return DEFAULT_TRAS;
+      REG_TRC: return DEFAULT_TRC;
+      REG_TWR: return DEFAULT_TWR;
+      REG_TRFC: return DEFAULT_TRFC;
+      REG_TMRD: return DEFAULT_TMRD;
+      REG_TREFI: return DEFAULT_TREFI;
+      default: return 32'h0;
+    endcase
+  endfunction
+
+  function automatic logic [31:0] register_value(logic [9:0] address);
+    if (register_expect.exists(int'(address))) return register_expect[int'(address)];
+    return register_default(address);
+  endfunction
+
+  // Mirrors a register write into the models.
+  function automatic void note_register(logic [9:0] address, logic [31:0] value);
+    logic [31:0] kept;
+    kept = value & register_mask(address);
+    if (register_mask(address) == 0) return;
+    register_expect[int'(address)] = kept;
+    if (address < 10'h100) begin
+      ref_model.set_slot(int'(address), int'(kept[3:0]), kept[4]);
+    end else if (address < 10'h120) begin
+      int c;
+      c = int'(address[3:0]);
+      ref_model.set_bucket(c, int'(register_value(REG_RATE + 10'(c))), int'(register_value(REG_BURST + 10'(c))));
+    end else begin
+      sdram.set_timing(int'(register_value(REG_TRCD)), int'(register_value(REG_TRP)),
+                       int'(register_value(REG_TRAS)), int'(register_value(REG_TRC)),
+                       int'(register_value(REG_TWR)), int'(register_value(REG_TRFC)),
+                       int'(register_value(REG_TMRD)), int'(register_value(REG_TREFI)));
+    end
+  endfunction
+
+  task automatic reg_write(logic [9:0] address, logic [31:0] value);
+    logic [31:0] result;
+    bit status;
+    if (address >= REG_TRCD && address <= REG_TREFI && (value & register_mask(address)) < register_value(address)) begin
+      note_register(address, value);
+    end
+    ring_access(1'b1, address, value, result, status);
+    if (status) $error("[ring cycle %0d] write of register %h answered with error status", ring_cycle, address);
+    note_register(address, value);
+  endtask
+
+  task automatic reg_read(logic [9:0] address, output logic [31:0] value);
+    bit status;
+    ring_access(1'b0, address, 32'h0, value, status);
+    if (status) $error("[ring cycle %0d] read of register %h answered with error status", ring_cycle, address);
+  endtask
+
+  task automatic reg_check(logic [9:0] address, logic [31:0] expected);
+    logic [31:0] value;
+    reg_read(address, value);
+    if (value != expected) begin
+      $error("[ring cycle %0d] register %h reads %h, expected %h", ring_cycle, address, value, expected);
+    end
+  endtask
+
+  // Every register defaults to reset values in the core and the models.
+  function automatic void forget_registers();
+    register_expect.delete();
+    sdram.set_timing(DEFAULT_TRCD, DEFAULT_TRP, DEFAULT_TRAS, DEFAULT_TRC, DEFAULT_TWR, DEFAULT_TRFC,
+                     DEFAULT_TMRD, DEFAULT_TREFI);
+  endfunction
+
+  // RUN HELPERS
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_ring_cycles(int count);
+    repeat (count) @(posedge ring_clk);
+  endtask
+
+  task automatic wait_init(int limit = 400);
+    int waited;
+    waited = 0;
+    while (!(sdram.mode_set && sdram.init_step == 0 && !sdram.in_reset)) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) $error("[cycle %0d] SDRAM initialisation not finished after %0d cycles", cycle, limit);
+    end
+    wait_cycles(4);
+  endtask
+
+  task automatic power_up();
+    #1.0;
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    wait_cycles(10);
+    #(period_ns / 3.0);
+    rst_n = 1'b1;
+    // a read and a write wait from the first cycle after the reset until init is done
+    master_in_reset = 1'b0;
+    add(1'b0, 15, address_of(3, 5, 1));
+    add(1'b1, 14, address_of(3, 5, 2));
+    @(posedge ring_clk);
+    #7.0;
+    ring_rst_n = 1'b1;
+    wait_init();
+    wait_response_all();
+  endtask
+
+  function automatic bit master_idle();
+    if (ar_busy || aw_busy || w_queue.size() > 0) return 1'b0;
+    for (int c = 0; c < CLIENTS; c++) begin
+      if (directed_list[c].size() > 0 || reads_out[c] > 0 || writes_out[c] > 0) return 1'b0;
+    end
+    return ref_model.outstanding_all() == 0;
+  endfunction
+
+  task automatic drain(int limit = 6000);
+    int waited;
+    traffic_hold = 1'b1;
+    waited = 0;
+    while (!master_idle()) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        for (int c = 0; c < CLIENTS; c++) begin
+          if (reads_out[c] > 0 || writes_out[c] > 0 || directed_list[c].size() > 0) begin
+            $display("client %0d: %0d reads, %0d writes outstanding, %0d directed left", c, reads_out[c],
+                     writes_out[c], directed_list[c].size());
+          end
+        end
+        $error("[cycle %0d] traffic did not drain within %0d cycles", cycle, limit);
+      end
+    end
+    wait_cycles(20);
+  endtask
+
+  task automatic finish_run();
+    drain();
+    ref_model.final_check();
+    $display("reads %0d, writes %0d, error reads %0d, error writes %0d, columns %0d, refreshes %0d, lines cut by reset %0d",
+             ref_model.reads_done, ref_model.writes_done, ref_model.error_reads_done, ref_model.error_writes_done,
+             sdram.read_commands + sdram.write_commands, sdram.ref_commands, sdram.poisoned.size());
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  function automatic void clients_off();
+    for (int c = 0; c < CLIENTS; c++) begin
+      read_mode[c] = GEN_OFF;
+      write_mode[c] = GEN_OFF;
+    end
+  endfunction
+
+  // Bus figure over a window: busy SDRAM clocks over all SDRAM clocks.
+  task automatic measure_bus(int window, output real busy_pct);
+    longint busy_start;
+    busy_start = sdram.busy_clocks;
+    wait_cycles(window);
+    busy_pct = 100.0 * real'(sdram.busy_clocks - busy_start) / real'(2 * window);
+  endtask
+
+  // RESERVATION TABLE
+  // Reserved slots follow the layout rules of the interface specification (section
+  // Reservation limit): slots 240 to 255 and every slot with number mod 3 = 2 stay free.
+  // Owners are shuffled over the allowed slots, so that one alignment of the frame
+  // explains the grants far better than any other.
+  task automatic program_reservation(int first_client, int clients, int slots_each, int rate_value, int burst_value);
+    int owners [$];
+    int allowed [$];
+    int reserved;
+    reserved = clients * slots_each;
+    for (int c = 0; c < clients; c++) begin
+      for (int k = 0; k < slots_each; k++) owners.push_back(first_client + c);
+    end
+    owners.shuffle();
+    for (int slot = 0; slot < FRAME_SLOTS - 16; slot++) begin
+      if (slot % 3 != 2) allowed.push_back(slot);
+    end
+    // spread the reserved slots evenly over the allowed ones
+    for (int k = 0; k < reserved; k++) begin
+      reg_write(10'(allowed[k * allowed.size() / reserved]), {27'd0, 1'b1, 4'(owners[k])});
+    end
+    for (int c = first_client; c < first_client + clients; c++) begin
+      reg_write(REG_RATE + 10'(c), 32'(rate_value));
+      reg_write(REG_BURST + 10'(c), 32'(burst_value));
+    end
+  endtask
+
+  // RUN: ROW-HIT STREAMS
+  task automatic run_rowhit(bit write);
+    real busy;
+    shared_line = line_at(0, 100, 0);
+    for (int c = 0; c < 8; c++) begin
+      if (write) begin
+        write_mode[c] = GEN_SHARED;
+        write_limit[c] = 2;
+      end else if (c < 4) begin
+        read_mode[c] = GEN_SHARED;
+        read_limit[c] = 16;
+      end
+    end
+    wait_cycles(400);
+    measure_bus(3000, busy);
+    $display("FIGURE rowhit_bus_busy_pct %0.1f", busy);
+    clients_off();
+  endtask
+
+  // RUN: WORKLOAD
+  task automatic run_workload();
+    real busy;
+    for (int c = 0; c < CLIENTS; c++) begin
+      region_base[c] = line_at(c % 4, 200 + 8 * c, 0);
+      region_lines[c] = 512;
+      stream_write[c] = $urandom_range(63, 0);
+      write_mode[c] = GEN_STREAM;
+      read_mode[c] = GEN_RECENT;
+      read_limit[c] = 6;
+      write_limit[c] = 2;
+      read_pct[c] = 50;
+      write_pct[c] = 50;
+    end
+    wait_cycles(300);
+    $display("FIGURE workload_start_ns %0.1f", $realtime);
+    measure_bus(4000, busy);
+    $display("FIGURE workload_end_ns %0.1f", $realtime);
+    $display("FIGURE mixed_bus_busy_pct %0.1f", busy);
+    $display("FIGURE cycles %0d", cycle);
+    clients_off();
+  endtask
+
+  // RUN: IDLE LATENCY
+  // One request at a time. A sample whose window meets a refresh is dropped and taken again.
+  // A write's arrival is its last W beat, placed in each phase of the slot. A read arrives
+  // with its AR handshake, and AR is ready at most every other cycle, so reads cover the
+  // phases in which AR was seen ready.
+  function automatic int idle_cases_left(bit covered [2][3][4]);
+    int left;
+    left = 0;
+    for (int state = 0; state < 3; state++) begin
+      for (int phase = 0; phase < 4; phase++) begin
+        if (!covered[1][state][phase]) left++;
+        if (!covered[0][state][phase] && ar_ready_phase[phase]) left++;
+      end
+    end
+    return left;
+  endfunction
+
+  task automatic run_idle_latency();
+    bit covered [2][3][4];
+    int worst;
+    int attempts;
+    int id;
+    int samples;
+    string state_name [3];
+    state_name[0] = "bank closed";
+    state_name[1] = "row hit";
+    state_name[2] = "other row open";
+    foreach (covered[d, s, p]) covered[d][s][p] = 1'b0;
+    worst = 0;
+    attempts = 0;
+    samples = 0;
+    id = 0;
+    // a column command gives the slot phase
+    add(1'b0, 15, address_of(3, 7, 0));
+    wait_response_all();
+    while (idle_cases_left(covered) > 0) begin
+      int bank;
+      int state;
+      bit write;
+      int phase_wanted;
+      int row;
+      longint arrival;
+      longint column;
+      logic [22:0] line;
+      bit clash;
+      attempts++;
+      if (attempts > 200) begin
+        for (int d = 0; d < 2; d++) begin
+          for (int st = 0; st < 3; st++) begin
+            for (int p = 0; p < 4; p++) begin
+              if (!covered[d][st][p] && (d == 1 || ar_ready_phase[p])) $display("not covered: %s %s phase %0d", d ? "write" : "read", state_name[st], p);
+            end
+          end
+        end
+        $error("idle_latency: cases left uncovered after %0d attempts", attempts);
+      end
+      // a closed bank while closed-bank cases are open, otherwise a random open bank
+      state = -1;
+      bank = 0;
+      for (int b = 0; b < BANKS; b++) begin
+        bit wanted;
+        wanted = 1'b0;
+        for (int p = 0; p < 4; p++) wanted |= !covered[1][0][p] || (!covered[0][0][p] && ar_ready_phase[p]);
+        if (state < 0 && wanted && !sdram.is_open(b)) begin
+          bank = b;
+          state = 0;
+        end
+      end
+      if (state < 0) begin
+        bank = $urandom_range(3, 0);
+        state = sdram.is_open(bank) ? 1 + $urandom_range(1, 0) : 0;
+      end
+      write = 1'($urandom_range(1, 0));
+      phase_wanted = $urandom_range(3, 0);
+      row = state == 0 ? $urandom_range(2000, 1000) :
+            state == 1 ? int'(sdram.open_row(bank)) : int'(sdram.open_row(bank)) + 1 + $urandom_range(50, 0);
+      line = line_at(bank, row, $urandom_range(127, 0));
+      id = (id + 1) % CLIENTS;
+
+      // arrival in the wanted phase of the slot grid set by the last column command
+      begin
+        longint target;
+        tmc_request request;
+        target = cycle + 8;
+        while ((target - last_column_cycle) % 4 != phase_wanted) target++;
+        request = make_request(write, id, {3'b000, line, 6'b0});
+        request.not_before = write ? target - 6 : target;
+        request.w_not_before = target - 3;
+        directed_list[id].push_back(request);
+      end
+      wait_response_all();
+      arrival = write ? (last_wlast_cycle > last_aw_cycle ? last_wlast_cycle : last_aw_cycle) : last_ar_cycle;
+      column = last_column_cycle;
+      clash = last_refresh_cycle >= arrival - 8;
+      if (last_column_line != line || column <= arrival) begin
+        $error("idle_latency: column command for line %h at cycle %0d does not answer the request for line %h at cycle %0d",
+               last_column_line, column, line, arrival);
+      end
+      if (!clash) begin
+        int phase;
+        int latency;
+        phase = int'(((arrival - column) % 4 + 4) % 4);
+        latency = int'(column - arrival);
+        covered[write][state][phase] = 1'b1;
+        samples++;
+        if (latency > worst) worst = latency;
+        $display("idle %s %s, phase %0d: %0d cycles", write ? "write" : "read", state_name[state], phase, latency);
+      end
+      wait_cycles(16);
+    end
+    $display("idle_latency: %0d samples, read arrivals in phases %0d%0d%0d%0d", samples, ar_ready_phase[0], ar_ready_phase[1],
+             ar_ready_phase[2], ar_ready_phase[3]);
+    $display("FIGURE idle_request_latency_cycles %0d", worst);
+  endtask
+
+  // Waits until one client has sent its directed requests and has every response.
+  task automatic wait_client(int id, int limit);
+    int waited;
+    waited = 0;
+    while (directed_list[id].size() > 0 || reads_out[id] > 0 || writes_out[id] > 0) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) $error("[cycle %0d] client %0d still has requests open after %0d cycles", cycle, id, limit);
+    end
+  endtask
+
+  // Waits until every request of the master has its response.
+  task automatic wait_response_all(int limit = 3000);
+    int waited;
+    waited = 0;
+    while (!master_idle()) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) $error("[cycle %0d] responses missing after %0d cycles", cycle, limit);
+    end
+  endtask
+
+  // RUN: RANDOM MIX AT THE MAXIMUM RESERVATION
+  // Reference layout at R_max = 112: reserved slot i (0 to 111) is slot floor(15i/7) and
+  // goes to client i mod 16, and slots 240 to 255 stay unreserved. Buckets stay at reset.
+  task automatic run_random_mix();
+    longint traffic_start;
+    longint traffic_end;
+    int result;
+    int frames;
+    int worst_client;
+    int worst_grants;
+    int matched;
+    int reserved;
+    reserved = 0;
+    for (int index = 0; index < 112; index++) begin
+      reg_write(10'((15 * index) / 7), {27'd0, 1'b1, 4'(index % CLIENTS)});
+      reserved++;
+    end
+    for (int c = 0; c < CLIENTS; c++) begin
+      read_mode[c] = GEN_RANDOM;
+      write_mode[c] = GEN_RANDOM;
+      read_limit[c] = 8;
+      write_limit[c] = 2;
+      read_pct[c] = 60;
+      write_pct[c] = 40;
+    end
+    traffic_start = cycle;
+    wait_cycles(6 * FRAME_SLOTS * SLOT_CYCLES + 200);
+    traffic_end = cycle;
+    clients_off();
+    drain();
+    result = ref_model.shortfall(traffic_start + FRAME_SLOTS * SLOT_CYCLES / 2, traffic_end, 12, frames, worst_client,
+                                 worst_grants, matched);
+    $display("random_mix: %0d reserved slots, %0d complete frames, %0d%% of reserved slots granted to their owners, worst client %0d with %0d lines",
+             reserved, frames, matched, worst_client, worst_grants);
+    if (frames < 4) $error("random_mix: only %0d complete frames with backlogged reserved clients", frames);
+    $display("FIGURE reserved_slot_shortfall %0d", result);
+  endtask
+
+  // RUN: ECC
+  task automatic run_ecc();
+    logic [LINE_WORDS-1:0][71:0] flips;
+    logic [31:0] value;
+    int lines;
+    lines = 12;
+    for (int k = 0; k < lines; k++) add(1'b1, 2, address_of(k % 4, 300 + k, 5 * k));
+    wait_response_all();
+    reg_check(REG_ECC_CORRECTED, 32'h0);
+    reg_check(REG_ECC_UNCORRECTABLE, 32'h0);
+    for (int round = 0; round < 2; round++) begin
+      for (int k = 0; k < lines; k++) begin
+        logic [22:0] line;
+        line = line_of(address_of(k % 4, 300 + k, 5 * k));
+        flips = '0;
+        case (k)
+          0: ;
+          1: flips[0][$urandom_range(63, 0)] = 1'b1;
+          2: flips[7][64 + $urandom_range(7, 0)] = 1'b1;
+          3: begin
+            flips[2][3] = 1'b1;
+            flips[3][60] = 1'b1;
+          end
+          4: begin
+            flips[4][10] = 1'b1;
+            flips[4][11] = 1'b1;
+          end
+          5: begin
+            flips[5][0] = 1'b1;
+            flips[5][70] = 1'b1;
+          end
+          6: begin
+            flips[6][65] = 1'b1;
+            flips[6][66] = 1'b1;
+          end
+          7: begin
+            flips[0][20] = 1'b1;
+            flips[0][40] = 1'b1;
+            flips[1][33] = 1'b1;
+          end
+          8: begin
+            for (int w = 0; w < LINE_WORDS; w++) flips[w][$urandom_range(71, 0)] = 1'b1;
+          end
+          9: begin
+            for (int w = 0; w < LINE_WORDS; w++) begin
+              int first;
+              first = $urandom_range(70, 0);
+              flips[w][first] = 1'b1;
+              flips[w][first + 1 + $urandom_range(70 - first, 0)] = 1'b1;
+            end
+          end
+          10: flips[3][63] = 1'b1;
+          default: flips[1][71] = 1'b1;
+        endcase
+        sdram.inject(line, flips);
+        add(1'b0, 2 + round, {3'b000, line, 6'b0});
+      end
+      wait_response_all();
+      reg_check(REG_ECC_CORRECTED, 32'(ref_model.ecc_corrected));
+      reg_check(REG_ECC_UNCORRECTABLE, 32'(ref_model.ecc_uncorrectable));
+      $display("ecc round %0d: %0d corrected, %0d uncorrectable beats", round, ref_model.ecc_corrected,
+               ref_model.ecc_uncorrectable);
+      if (round == 0) begin
+        reg_write(REG_ECC_CORRECTED, 32'h1234);
+        reg_check(REG_ECC_CORRECTED, 32'h0);
+        reg_check(REG_ECC_UNCORRECTABLE, 32'(ref_model.ecc_uncorrectable));
+        reg_write(REG_ECC_UNCORRECTABLE, 32'h0);
+        reg_check(REG_ECC_UNCORRECTABLE, 32'h0);
+        ref_model.clear_ecc_counts();
+      end
+    end
+    // clean reads after the errors
+    for (int k = 0; k < lines; k++) add(1'b0, 7, address_of(k % 4, 300 + k, 5 * k));
+    wait_response_all();
+  endtask
+
+  // RUN: MALFORMED BURSTS
+  task automatic run_malformed();
+    int id;
+    id = 3;
+    rready_pct = 70;
+    bready_pct = 60;
+    // a valid write waiting for its B, then a malformed AW on the same id
+    add(1'b1, id, address_of(1, 40, 0));
+    add(1'b1, id, address_of(1, 40, 1), 0, 0);
+    add(1'b0, id, address_of(1, 40, 0));
+    add(1'b0, id, address_of(1, 40, 2), 0, 7);
+    add(1'b0, id, address_of(1, 40, 0));
+    add(1'b0, id, address_of(1, 40, 3), 0, 3, 3);
+    add(1'b0, id, address_of(1, 40, 4), 0, 3, 4, 0);
+    add(1'b0, id, address_of(1, 40, 5), 0, 3, 4, 2);
+    add(1'b0, id, address_of(1, 40, 6) | 32'h20, 0, 3);
+    add(1'b0, id, address_of(1, 40, 7) | 32'h2000_0000, 0, 3);
+    add(1'b0, id, address_of(1, 40, 8), 0, 15);
+    add(1'b1, id, address_of(1, 40, 9), 0, 3, 3);
+    add(1'b1, id, address_of(1, 40, 10), 0, 1);
+    add(1'b1, id, address_of(1, 40, 11) | 32'h8000_0000, 0, 3);
+    add(1'b1, id, address_of(1, 40, 12), 0, 3, 4, 2);
+    add(1'b0, id, address_of(1, 40, 0));
+    // random mix of valid and malformed bursts on one id, with valid traffic beside it
+    read_mode[9] = GEN_REGION;
+    write_mode[9] = GEN_REGION;
+    region_base[9] = line_at(1, 40, 0);
+    region_lines[9] = 16;
+    read_pct[9] = 40;
+    write_pct[9] = 30;
+    for (int k = 0; k < 60; k++) begin
+      bit write;
+      int kind;
+      logic [31:0] addr;
+      write = 1'($urandom_range(1, 0));
+      kind = $urandom_range(9, 0);
+      addr = address_of(1, 40, $urandom_range(15, 0));
+      case (kind)
+        0: add(write, id, addr, 0, $urandom_range(2, 0));
+        1: add(write, id, addr, 0, 4 + $urandom_range(11, 0));
+        2: add(write, id, addr, 0, 3, $urandom_range(3, 0));
+        3: add(write, id, addr, 0, 3, 4, 2 * $urandom_range(1, 0));
+        4: add(write, id, addr | 32'(8 * (1 + $urandom_range(6, 0))), 0, 3);
+        5: add(write, id, addr | {3'(1 + $urandom_range(6, 0)), 29'd0}, 0, 3);
+        default: add(write, id, addr);
+      endcase
+    end
+    read_limit[id] = 8;
+    write_limit[id] = 2;
+    wait_client(id, 8000);
+    clients_off();
+  endtask
+
+  // RUN: SLOW CLIENTS
+  localparam int SLOW_RATE = 16;
+
+  task automatic run_slow_clients();
+    longint traffic_start;
+    longint traffic_end;
+    int result;
+    int frames;
+    int worst_client;
+    int worst_grants;
+    int matched;
+    // four reserved clients with 32 slots each; their buckets allow 40 lines a frame, a
+    // quarter above the reservation, since a bucket set exactly at it may lose a line
+    program_reservation(0, 4, 32, 40 * 4, 4);
+    for (int c = 12; c < 14; c++) begin
+      reg_write(REG_RATE + 10'(c), SLOW_RATE);
+      reg_write(REG_BURST + 10'(c), 2);
+    end
+    ref_model.strict_order = 1'b0;
+    for (int c = 0; c < 4; c++) begin
+      read_mode[c] = GEN_RANDOM;
+      write_mode[c] = GEN_RANDOM;
+      read_limit[c] = 10;
+      write_limit[c] = 2;
+    end
+    // unreserved clients at full rate take every slot they can
+    for (int c = 4; c < 12; c++) begin
+      read_mode[c] = GEN_RANDOM;
+      write_mode[c] = GEN_RANDOM;
+      read_limit[c] = 8;
+      write_limit[c] = 2;
+    end
+    // the slow clients flood both queues up to the full 32 entries
+    for (int c = 12; c < 14; c++) begin
+      read_mode[c] = GEN_RANDOM;
+      write_mode[c] = GEN_RANDOM;
+      read_limit[c] = 24;
+      write_limit[c] = 8;
+      total_limit[c] = QUEUE_ENTRIES;
+    end
+    traffic_start = cycle;
+    wait_cycles(5 * FRAME_SLOTS * SLOT_CYCLES);
+    traffic_end = cycle;
+    for (int c = 12; c < 14; c++) begin
+      int lines;
+      int most;
+      // the bucket bounds a client from above only, since a client without credit may
+      // wait while its bucket is full
+      lines = ref_model.grants_between(c, traffic_start, traffic_end);
+      most = 2 + int'((longint'(SLOW_RATE) * (traffic_end - traffic_start)) / LEVEL_ONE_LINE) + 1;
+      $display("slow client %0d: %0d lines in %0d cycles (bucket allows at most %0d)", c, lines,
+               traffic_end - traffic_start, most);
+      if (lines > most) $error("slow_clients: client %0d got %0d lines, its bucket allows %0d", c, lines, most);
+      if (lines == 0) $error("slow_clients: client %0d got no line in %0d cycles", c, traffic_end - traffic_start);
+    end
+    clients_off();
+    for (int c = 12; c < 14; c++) reg_write(REG_RATE + 10'(c), DEFAULT_RATE);
+    drain(8000);
+    result = ref_model.shortfall(traffic_start + FRAME_SLOTS * SLOT_CYCLES / 2, traffic_end, 12, frames, worst_client,
+                                 worst_grants, matched);
+    $display("slow_clients: %0d complete frames, worst reserved client %0d with %0d lines, AR stall %0d, AW stall %0d cycles",
+             frames, worst_client, worst_grants, max_ar_stall, max_aw_stall);
+    if (max_ar_stall > 8 || max_aw_stall > 8) begin
+      $error("slow_clients: AR or AW held off for %0d / %0d cycles", max_ar_stall, max_aw_stall);
+    end
+    if (frames < 2) $error("slow_clients: only %0d complete frames with backlogged reserved clients", frames);
+    if (result > 0) $error("slow_clients: reserved client %0d got %0d lines of its %0d slots", worst_client, worst_grants,
+                           ref_model.reserved_slots(worst_client));
+  endtask
+
+  // RUN: ROW CONFLICTS
+  // Each request must be answered well before a refresh could break a deadlock.
+  task automatic expect_quick(int limit);
+    wait_response_all(limit);
+  endtask
+
+  task automatic run_row_conflict();
+    longint traffic_start;
+    longint traffic_end;
+    int result;
+    int frames;
+    int worst_client;
+    int worst_grants;
+    int matched;
+    // one client: X (bank 0 row 2), Y (bank 0 row 1), Z (bank 0 row 2)
+    for (int variant = 0; variant < 4; variant++) begin
+      int bank;
+      bank = variant;
+      add(variant[0], 5, address_of(bank, 2, 1));
+      add(variant[1], 5, address_of(bank, 1, 2));
+      add(1'b0, 5, address_of(bank, 2, 3));
+      add(1'b1, 5, address_of(bank, 1, 4));
+      add(1'b0, 5, address_of(bank, 2, 5));
+      expect_quick(200);
+    end
+    // two clients crossing banks with both second rows open
+    add(1'b0, 9, address_of(1, 8, 0));
+    add(1'b0, 10, address_of(0, 6, 0));
+    expect_quick(200);
+    add(1'b0, 6, address_of(0, 5, 1));
+    add(1'b0, 6, address_of(1, 8, 2));
+    add(1'b1, 7, address_of(1, 3, 3));
+    add(1'b1, 7, address_of(0, 6, 4));
+    expect_quick(200);
+    // an out-of-budget client's open row must not hold off another client
+    reg_write(REG_BURST + 10'd11, 1);
+    reg_write(REG_RATE + 10'd11, 4);
+    add(1'b0, 11, address_of(2, 10, 0));
+    add(1'b0, 11, address_of(2, 10, 1));
+    add(1'b0, 11, address_of(2, 10, 2));
+    wait_cycles(60);
+    add(1'b0, 12, address_of(2, 11, 0));
+    add(1'b1, 12, address_of(2, 12, 0));
+    wait_client(12, 150);
+    reg_write(REG_RATE + 10'd11, DEFAULT_RATE);
+    wait_response_all();
+    // alternating owners on one bank, another client on that bank and one elsewhere
+    for (int s = 0; s < 32; s++) reg_write(10'(s), {27'd0, 1'b1, s[0] ? 4'd3 : 4'd2});
+    region_base[2] = line_at(3, 40, 0);
+    region_base[3] = line_at(3, 41, 0);
+    region_base[4] = line_at(3, 42, 0);
+    region_base[8] = line_at(1, 43, 0);
+    for (int c = 2; c <= 8; c++) begin
+      if (c > 4 && c < 8) continue;
+      read_mode[c] = GEN_STREAM;
+      write_mode[c] = GEN_STREAM;
+      region_lines[c] = 128;
+      read_limit[c] = 8;
+      write_limit[c] = 2;
+      write_pct[c] = 30;
+    end
+    traffic_start = cycle;
+    wait_cycles(3 * FRAME_SLOTS * SLOT_CYCLES + 200);
+    traffic_end = cycle;
+    clients_off();
+    drain();
+    result = ref_model.shortfall(traffic_start + FRAME_SLOTS * SLOT_CYCLES / 2, traffic_end, 12, frames, worst_client,
+                                 worst_grants, matched);
+    $display("row_conflict: %0d complete frames, worst owner %0d with %0d lines; client 4 %0d lines, client 8 %0d lines",
+             frames, worst_client, worst_grants, ref_model.grants_between(4, traffic_start, traffic_end),
+             ref_model.grants_between(8, traffic_start, traffic_end));
+    if (frames < 2) $error("row_conflict: only %0d complete frames", frames);
+    if (result > 0) $error("row_conflict: owner %0d got %0d lines for %0d reserved slots", worst_client, worst_grants,
+                           ref_model.reserved_slots(worst_client));
+    if (ref_model.grants_between(4, traffic_start, traffic_end) < 2 * frames) begin
+      $error("row_conflict: client 4 starved behind the owners of its bank");
+    end
+  endtask
+
+  // RESETS
+  task automatic core_reset_pulse(int cycles, real offset_ns);
+    @(posedge clk);
+    #(offset_ns);
+    rst_n = 1'b0;
+    master_reset();
+    forget_registers();
+    check_core_reset_outputs();
+    #(cycles * period_ns - 0.2);
+    rst_n = 1'b1;
+  endtask
+
+  // Mixed traffic on shared lines of a few rows, so reads see other clients' writes and
+  // banks change rows often.
+  task automatic shared_traffic(int clients);
+    for (int c = 0; c < clients; c++) begin
+      read_mode[c] = GEN_SHARED_ROWS;
+      write_mode[c] = GEN_SHARED_ROWS;
+      read_limit[c] = 6;
+      write_limit[c] = 2;
+      read_pct[c] = 50;
+      write_pct[c] = 50;
+    end
+  endtask
+
+  task automatic run_core_reset();
+    logic [31:0] value;
+    bit status;
+    shared_traffic(6);
+    traffic_hold = 1'b0;
+    reg_write(REG_RATE + 10'd5, 2000);
+    reg_write(10'h07, 32'h15);
+    wait_cycles(400 + $urandom_range(800, 0));
+
+    // minimum reset from a random point, an AXI read waiting in the first cycle after it
+    @(posedge clk);
+    #(1.0 + real'($urandom_range(90, 0)) * period_ns / 100.0);
+    rst_n = 1'b0;
+    master_reset();
+    forget_registers();
+    add(1'b0, 0, address_of(0, 60, 3));
+    check_core_reset_outputs();
+    #(4 * period_ns - 0.2);
+    rst_n = 1'b1;
+    master_in_reset = 1'b0;
+    wait_init();
+    wait_cycles(300);
+    reg_check(REG_RATE + 10'd5, DEFAULT_RATE);
+    reg_check(10'h07, 32'h07);
+
+    // reset right behind a WRITE on the pins, so its data never leaves
+    begin
+      int waited;
+      waited = 0;
+      while (!(last_column_write && last_column_cycle == cycle)) begin
+        @(posedge clk);
+        waited++;
+        if (waited > 2000) $error("core_reset: no WRITE seen to reset behind");
+      end
+    end
+    core_reset_pulse(4, period_ns * 0.4);
+    master_in_reset = 1'b0;
+    wait_init();
+    wait_cycles(300);
+
+    // a long reset: the ring node must answer core registers with an error meanwhile
+    @(posedge clk);
+    #(period_ns / 2.0);
+    rst_n = 1'b0;
+    master_reset();
+    forget_registers();
+    check_core_reset_outputs();
+    wait_ring_cycles(3);
+    ring_access(1'b0, REG_STATUS, 32'h0, value, status);
+    if (!status) $error("core_reset: ring read during core reset answered without error (data %h)", value);
+    ring_access(1'b1, REG_RATE + 10'd2, 32'd77, value, status);
+    if (!status) $error("core_reset: ring write during core reset answered without error");
+    rst_n = 1'b1;
+    master_in_reset = 1'b0;
+    // a ring access in the first ring cycle after the reset ends
+    ring_access(1'b0, REG_STATUS, 32'h0, value, status);
+    if (!status && value[31:1] != 0) $error("core_reset: status register reads %h", value);
+    wait_init();
+    reg_check(REG_RATE + 10'd2, DEFAULT_RATE);
+    reg_check(REG_STATUS, 32'h1);
+    wait_cycles(600);
+    clients_off();
+  endtask
+
+  // RING RESET
+  task automatic ring_reset_pulse(real offset_ns);
+    #(offset_ns);
+    ring_rst_n = 1'b0;
+    check_ring_reset_outputs();
+    #(4 * 40.0 - 0.2);
+    ring_rst_n = 1'b1;
+  endtask
+
+  task automatic register_sweep();
+    logic [31:0] value;
+    // reset values
+    for (int s = 0; s < FRAME_SLOTS; s += 37) reg_check(10'(s), register_default(10'(s)));
+    reg_check(10'hFF, register_default(10'hFF));
+    for (int c = 0; c < CLIENTS; c += 5) begin
+      reg_check(REG_RATE + 10'(c), DEFAULT_RATE);
+      reg_check(REG_BURST + 10'(c), DEFAULT_BURST);
+      reg_check(REG_CREDIT + 10'(c), 32'h0);
+    end
+    reg_check(REG_LEVEL + 10'd14, DEFAULT_BURST * LEVEL_ONE_LINE);
+    for (int a = REG_TRCD; a <= REG_TREFI; a++) reg_check(10'(a), register_default(10'(a)));
+    reg_check(REG_STATUS, 32'h1);
+    reg_check(REG_ECC_CORRECTED, 32'h0);
+    reg_check(REG_ECC_UNCORRECTABLE, 32'h0);
+    // unmapped and read-only addresses
+    reg_check(10'h12F, 32'h0);
+    reg_check(10'h200, 32'h0);
+    reg_check(10'h3FF, 32'h0);
+    reg_write(10'h3FF, 32'hDEAD_BEEF);
+    reg_check(10'h3FF, 32'h0);
+    reg_write(REG_STATUS, 32'h0);
+    reg_check(REG_STATUS, 32'h1);
+    reg_write(REG_CREDIT + 10'd3, 32'h55);
+    reg_check(REG_CREDIT + 10'd3, 32'h0);
+    // field widths
+    reg_write(10'h5A, 32'hFFFF_FFEB);
+    reg_check(10'h5A, 32'h0B);
+    reg_check(10'h4A, register_default(10'h4A));
+    reg_write(10'h5A, 32'h0000_0010);
+    reg_check(10'h5A, 32'h10);
+    reg_write(REG_RATE + 10'd9, 32'hFFFF_F3FF);
+    reg_check(REG_RATE + 10'd9, 32'h3FF);
+    reg_write(REG_BURST + 10'd9, 32'hFFFF_FF06);
+    reg_check(REG_BURST + 10'd9, 32'h06);
+    reg_write(REG_RATE + 10'd9, DEFAULT_RATE);
+    reg_write(REG_BURST + 10'd9, DEFAULT_BURST);
+    // slower SDRAM timing, kept for the traffic that follows
+    reg_write(REG_TRCD, 32'hFFFF_FFF3);
+    reg_write(REG_TRP, 32'hFFFF_FFF3);
+    reg_write(REG_TRAS, 32'hFFFF_FFF7);
+    reg_write(REG_TRC, 32'hFFFF_FFEA);
+    reg_write(REG_TWR, 32'hFFFF_FFF7);
+    reg_write(REG_TRFC, 32'hFFFF_FFC9);
+    reg_write(REG_TMRD, 32'hFFFF_FFF2);
+    reg_write(REG_TREFI, 32'hFFFF_0190);
+    for (int a = REG_TRCD; a <= REG_TREFI; a++) reg_check(10'(a), register_value(10'(a)));
+    reg_read(REG_LEVEL + 10'd0, value);
+  endtask
+
+  // Packets for other nodes and responses pass through unchanged and in order, also
+  // behind a request this node takes.
+  task automatic ring_forwarding();
+    ring_packet_t packets [$];
+    ring_packet_t packet;
+    ring_packet_t own;
+    int own_seen;
+    int total;
+    bit got;
+    own.header = ring_header(RING_READ, RING_NODE, REG_TREFI);
+    own.data = 32'h0;
+    packets.push_back('{ring_header(RING_READ, 3'd2, 10'h130), 32'h0});
+    packets.push_back('{ring_header(RING_WRITE, 3'd0, 10'h101), 32'hCAFE_0001});
+    packets.push_back('{ring_header(RING_READ_RESPONSE, RING_NODE, 10'h120), 32'h0000_0002});
+    packets.push_back('{ring_header(RING_WRITE_RESPONSE, 3'd7, 10'h3FF, 1'b1), 32'h0});
+    packets.push_back('{ring_header(RING_WRITE, 3'd5, 10'h005), 32'h8765_4321});
+    while (ring_words.size() > 0) @(posedge ring_clk);
+    wait_ring_cycles(20);
+    // back to back: two own requests, so that the node is busy for the second, then the others
+    ring_send(own);
+    ring_send(own);
+    foreach (packets[k]) ring_send(packets[k]);
+    own_seen = 0;
+    total = packets.size() + 2;
+    for (int k = 0; k < total; k++) begin
+      ring_receive(packet, got);
+      if (packet.header == own.header) begin
+        own_seen++;
+        continue;
+      end
+      if (packet.header[15:14] == RING_READ_RESPONSE && packet.header[12:0] == own.header[12:0]) begin
+        if (packet.data != register_value(REG_TREFI) || packet.header[13]) $error("ring: response %h %h to the own read", packet.header, packet.data);
+        continue;
+      end
+      if (packets.size() == 0 || packet != packets[0]) begin
+        $error("[ring cycle %0d] forwarded packet %h %h out of order or changed", ring_cycle, packet.header, packet.data);
+      end
+      void'(packets.pop_front());
+    end
+    if (packets.size() != 0) $error("ring: %0d forwarded packets lost", packets.size());
+    if (own_seen != 1) $error("ring: the own request sent to a busy node came back %0d times", own_seen);
+    wait_ring_cycles(40);
+    if (ring_received.size() != 0) $error("ring: unexpected packet %h", ring_received[0].header);
+    // a lone forwarded packet takes three ring cycles from ring_in to ring_out
+    ring_send('{ring_header(RING_READ, 3'd4, 10'h011), 32'h0});
+    ring_receive(packet, got);
+    if (ring_rx_start - ring_tx_start != 4) begin
+      $error("ring: forwarded word out %0d ring cycles after it was on ring_in, expected 3", ring_rx_start - ring_tx_start - 1);
+    end
+  endtask
+
+  task automatic run_ring_reset();
+    logic [31:0] value;
+    logic [31:0] old_value;
+    bit status;
+    register_sweep();
+    ring_forwarding();
+    shared_traffic(4);
+    old_value = 32'h10;
+    // a ring reset in each ring cycle of one access, then an access straight after it
+    for (int k = 0; k < 22; k++) begin
+      ring_packet_t request;
+      logic [31:0] written;
+      written = {27'd0, 1'b1, 4'(k % 16)};
+      request.header = ring_header(RING_WRITE, RING_NODE, 10'h5A);
+      request.data = written;
+      while (ring_words.size() > 0) @(posedge ring_clk);
+      @(posedge ring_clk);
+      ring_send(request);
+      repeat (k) @(posedge ring_clk);
+      ring_reset_pulse(9.0 + real'(k % 5) * 6.0);
+      ring_received.delete();
+      ring_access(1'b0, 10'h5A, 32'h0, value, status, 1'b1);
+      if (status) $error("ring_reset: read after ring reset answered with error");
+      if (value != old_value && value != written) begin
+        $error("ring_reset: slot 0x5A reads %h after a ring reset %0d cycles into the write of %h (before %h)", value, k,
+               written, old_value);
+      end
+      old_value = value;
+      note_register(10'h5A, value);
+      reg_check(10'h4A, register_default(10'h4A));
+      reg_check(10'h5B, register_default(10'h5B));
+      reg_check(10'h1A, register_default(10'h1A));
+    end
+    // ring reset with no access: configuration and traffic carry on
+    ring_reset_pulse(11.0);
+    ring_access(1'b0, REG_TREFI, 32'h0, value, status, 1'b1);
+    if (status || value != register_value(REG_TREFI)) $error("ring_reset: tREFI reads %h status %0d after a ring reset", value, status);
+    reg_check(10'h5A, register_value(10'h5A));
+    wait_cycles(300);
+    clients_off();
+    drain();
+    for (int a = REG_TRCD; a <= REG_TREFI; a++) reg_write(10'(a), register_default(10'(a)));
+  endtask
+
+  // BOTH RESETS
+  task automatic run_both_resets();
+    logic [31:0] value;
+    bit status;
+    shared_traffic(6);
+    reg_write(REG_RATE + 10'd3, 500);
+    reg_write(10'h07, 32'h13);
+    reg_write(REG_TREFI, 500);
+    wait_cycles(300 + $urandom_range(600, 0));
+    // a ring access under way when both resets hit
+    begin
+      ring_packet_t request;
+      request.header = ring_header(RING_WRITE, RING_NODE, REG_RATE + 10'd4);
+      request.data = 32'd900;
+      ring_send(request);
+    end
+    wait_ring_cycles($urandom_range(8, 1));
+    #(1.0 + real'($urandom_range(30, 0)));
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    master_reset();
+    forget_registers();
+    check_core_reset_outputs();
+    if (ring_out_valid) $error("ring_out_valid high right after the assertion of ring_rst_n");
+    fork
+      begin
+        #(4 * period_ns - 0.2);
+        rst_n = 1'b1;
+        master_in_reset = 1'b0;
+      end
+      begin
+        #(4 * 40.0 - 0.2);
+        ring_rst_n = 1'b1;
+      end
+    join
+    // the access that the reset cut is lost
+    ring_received.delete();
+    add(1'b0, 1, address_of(1, 61, 2));
+    ring_access(1'b0, REG_STATUS, 32'h0, value, status, 1'b1);
+    if (status && value != 0) $error("both_resets: error response carries data");
+    wait_init();
+    wait_cycles(10);
+    reg_check(REG_RATE + 10'd3, DEFAULT_RATE);
+    reg_check(REG_RATE + 10'd4, DEFAULT_RATE);
+    reg_check(10'h07, 32'h07);
+    reg_check(REG_TREFI, DEFAULT_TREFI);
+    reg_check(REG_STATUS, 32'h1);
+    wait_cycles(1200);
+    clients_off();
+  endtask
+
+  // WATCHDOG
+  longint watchdog_cycles = 60000;
+
+  always @(posedge clk) begin
+    if (cycle > watchdog_cycles) $error("watchdog: run %s still going after %0d cycles", test_name, cycle);
+  end
+
+  // MAIN
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) test_name = "rowhit_read";
+    if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
+    $display("run %s, clk period %0.2f ns", test_name, period_ns);
+    power_up();
+    case (test_name)
+      "rowhit_read": run_rowhit(1'b0);
+      "rowhit_write": run_rowhit(1'b1);
+      "workload": run_workload();
+      "idle_latency": run_idle_latency();
+      "random_mix": begin
+        watchdog_cycles = 80000;
+        run_random_mix();
+      end
+      "ecc": run_ecc();
+      "malformed": run_malformed();
+      "slow_clients": begin
+        watchdog_cycles = 80000;
+        run_slow_clients();
+      end
+      "row_conflict": run_row_conflict();
+      "core_reset": run_core_reset();
+      "ring_reset": run_ring_reset();
+      "both_resets": run_both_resets();
+      default: $error("unknown run %s", test_name);
+    endcase
+    finish_run();
+  end
+
+endmodule
