@@ -107,7 +107,7 @@ bus overlap and the write latency through the SDRAM and PHY model.
        four faces.
      - No macro within 40 um of a core edge. The write buffer is one row of
        four under the AXI band, beside the queue macro.
-     - ``scripts/check_floorplan.py`` (macro keep-outs), the global-route
+     - ``scripts/check_floorplan.tcl`` (macro keep-outs), the global-route
        congestion map committed in ``runs/``
    * - DR9
      - serious
@@ -118,7 +118,7 @@ bus overlap and the write latency through the SDRAM and PHY model.
      - Every data face opens onto an unblocked logic strip with its capture
        flops within 120 um of each pin. Soft blockages only where no data
        face opens.
-     - ``scripts/check_floorplan.py`` (data pin to capture flop distance),
+     - ``scripts/check_floorplan.tcl`` (data pin to capture flop distance),
        sign-off slew and capacitance at the ``dout`` pins
    * - DR10
      - serious

@@ -526,7 +526,7 @@ Own scripts
 * The three layout rules in the routed database.
 * The utilization over the L.
 * The row-hit bus figure at head depths 2 to 6.
-* ``scripts/check_floorplan.py`` in CI, which holds the placed design and the
+* ``scripts/check_floorplan.tcl`` in CI, which holds the placed design and the
   flow's settings to the floorplan and scan targets: utilization, macro
   keep-outs from the core edges, pin sides, macro orientation, the distance
   from each SRAM data pin to its capture flop, chains and routing layers.
