@@ -31,3 +31,14 @@ exists. A dash means the stage was not reached.
      - 707,741 (cells) + 1,810,240 (macros)
      - 48.4%
      - run_01_first_placement.rst
+   * - 2
+     - ``HEAD_DEPTH`` 2, R arrival stage (commit 383a1b5)
+     - detailed placement
+     - -0.83
+     - -18.10
+     - --
+     - --
+     - --
+     - 651,895 (cells) + 1,810,240 (macros)
+     - 45.7% after global placement, 47.4% after repair
+     - run_02_r_arrival_stage.rst
