@@ -61,6 +61,10 @@ Open (each stands in `signoff/pending` or below):
 - Placed slack -0.83 ns against -0.63 ns. The worst path still starts at
   `axi_rready` (5.6 ns input delay) and ends at the R output register through
   the select of 128 data flops. TNS is -18.1 ns.
+- A trial global route on run 1's placed database (depth 4) overflowed in
+  about 12,600 gcells (total overflow about 26,000) around the logic cluster
+  and the inner corner, and had not converged after 40 minutes. Routing is the
+  main risk of the next stage; the route was not repeated on run 2.
 - The row-preparation rules of the RTL and of the slot-pipeline model
   (`model/README.rst`) were written apart; they have not been compared rule
   by rule.
