@@ -17,11 +17,12 @@ RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('$(ROOT)/de
 SCRIPTS = $(ROOT)/flow/scripts
 PHY_VIEW = $(ROOT)/views/phy/tomelloso_phy.lef $(ROOT)/views/phy/tomelloso_phy.lib
 
-# A stage runs again when the content of its inputs changes: the stamp holds their hash.
+# A stage runs again when the content of its inputs or the variables set on make's command line
+# change: the stamp holds their hash.
 # $(1) stamp, $(2) inputs (the previous stage's stamp among them), $(3) command
 define stage
 	@mkdir -p $(STAMPS)
-	@hash=$$(cat $(2) | sha256sum | cut -d' ' -f1); \
+	@hash=$$( (cat $(2); echo '$(filter-out NUM_CORES=%,$(MAKEOVERRIDES))') | sha256sum | cut -d' ' -f1); \
 	if [ "$$hash" = "$$(cat $(STAMPS)/$(1) 2>/dev/null)" ]; then \
 	  echo "$(1): inputs unchanged"; \
 	else \
@@ -30,7 +31,7 @@ define stage
 endef
 
 .PHONY: all test model build-dir platform views synth floorplan place early check-floorplan picture \
-  ci route gds signoff clean-flow
+  ci detail-place cts grt route gds signoff clean-flow
 
 all: place
 
@@ -81,14 +82,28 @@ picture: place
 
 ci: test place check-floorplan early
 
-route: place
-	$(ORFS) route
+# The placement stages after global placement, the tree, routing and the GDS. Each saves its
+# database in $(RESULTS), and a stage runs again only when its inputs' content changes.
+detail-place: place
+	$(call stage,detail-place,$(STAMPS)/place $(SCRIPTS)/padding.tcl,\
+	  $(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
+
+cts: detail-place
+	$(call stage,cts,$(STAMPS)/detail-place $(ROOT)/constraints/func.sdc \
+	  $(addprefix $(SCRIPTS)/,clock.tcl clock_post.tcl padding.tcl),\
+	  $(ORFS) do-cts)
+
+grt: cts
+	$(call stage,grt,$(STAMPS)/cts $(SCRIPTS)/padding.tcl,\
+	  $(ORFS) do-5_1_grt)
+
+route: grt
+	$(call stage,route,$(STAMPS)/grt,\
+	  $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 gds: route
-	$(ORFS) finish
-
-signoff: gds
-	signoff run $(SIGNOFF_CONFIG)
+	$(call stage,gds,$(STAMPS)/route,\
+	  $(ORFS) do-finish do-gds)
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(FLOW_BUILD)/objects $(STAMPS)

@@ -76,7 +76,9 @@ export MIN_CLK_ROUTING_LAYER = met3
 # Timing-driven global placement repairs the whole design at each timing iteration; at 62,000
 # cells one repair ran past half an hour, so placement is wirelength-driven by default and the
 # resizer and repair steps after it close timing.
-export PLACE_DENSITY ?= 0.55
+# At 0.55 the logic packed into one cluster under the write buffer that a trial global route
+# overflowed in about 12,600 gcells on met1-met4; 0.38 spreads it over the logic strips.
+export PLACE_DENSITY ?= 0.38
 export GPL_ROUTABILITY_DRIVEN ?= 0
 export GPL_TIMING_DRIVEN ?= 0
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/global_place_post.tcl
@@ -87,3 +89,17 @@ export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_SCRIPTS)/padding.tcl
 export SETUP_SLACK_MARGIN ?= 0.05
 export HOLD_SLACK_MARGIN ?= 0.05
 export TNS_END_PERCENT ?= 100
+
+# CLOCK TREE
+# Our own tree settings and the post-tree repair on budgets that follow the tree.
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/clock.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/clock_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export TMC_SDC = $(TMC_ROOT)/constraints/func.sdc
+
+# ROUTING
+# Signals on met1-met4 and the trunk on met3-met4 come from the platform copy's
+# fastroute.tcl. Antennas are repaired after global route and again after detailed route.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/padding.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5

@@ -665,29 +665,45 @@ module tmc_axi_front (
     end
   end
 
+  // The output select looks only at the skid count, so RREADY, which arrives
+  // late from the interconnect, drives nothing but the load enable.
+  logic         skid_any;
+  logic         r_load;
+  logic [127:0] next_rdata;
+  logic         next_rerror;
+  logic         next_rlast;
+  logic [3:0]   next_rid;
+  logic         next_normal;
+
+  assign skid_any    = skid_count != 3'd0;
+  assign r_load      = r_open & (skid_any | arrive_valid);
+  assign next_rdata  = skid_any ? skid_data[skid_out] : arrive_data;
+  assign next_rerror = skid_any ? skid_error[skid_out] : arrive_error;
+  assign next_rlast  = skid_any ? skid_last[skid_out] : arrive_last;
+  assign next_rid    = skid_any ? skid_client[skid_out] : arrive_client;
+  assign next_normal = skid_any ? skid_normal[skid_out] : arrive_normal;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      axi_rvalid   <= 1'b0;
+      axi_rvalid <= 1'b0;
+    end else if (r_open) begin
+      axi_rvalid <= r_to_output;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       axi_rid      <= 4'd0;
       axi_rdata    <= '0;
       axi_rresp    <= 2'b00;
       axi_rlast    <= 1'b0;
       r_out_normal <= 1'b0;
-    end else if (r_open) begin
-      axi_rvalid <= r_to_output;
-      if (skid_pop) begin
-        axi_rid      <= skid_client[skid_out];
-        axi_rdata    <= skid_data[skid_out];
-        axi_rresp    <= {skid_error[skid_out], 1'b0};
-        axi_rlast    <= skid_last[skid_out];
-        r_out_normal <= skid_normal[skid_out];
-      end else if (bypass) begin
-        axi_rid      <= arrive_client;
-        axi_rdata    <= arrive_data;
-        axi_rresp    <= {arrive_error, 1'b0};
-        axi_rlast    <= arrive_last;
-        r_out_normal <= arrive_normal;
-      end
+    end else if (r_load) begin
+      axi_rid      <= next_rid;
+      axi_rdata    <= next_rdata;
+      axi_rresp    <= {next_rerror, 1'b0};
+      axi_rlast    <= next_rlast;
+      r_out_normal <= next_normal;
     end
   end
 

@@ -108,3 +108,59 @@ modes = ["shift"]
 output_ns = [0.0, 18.0]
 driver = "sky130_fd_sc_hd__buf_2"
 load_ff = 10
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.meta", "u_core_reset.released"]
+reason = "core reset pin, asserted asynchronously and released through the core reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset.meta", "u_ring_reset.released"]
+reason = "ring reset pin, asserted asynchronously and released through the ring reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.access_req", "u_config.access_ack", "u_config.core_ready"]
+reason = "four-phase request and acknowledge of a ring access, and the core-ready flag, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.access_addr", "u_ring_node.access_wdata", "u_ring_node.access_write"]
+reason = "holding registers of a ring access, stable from before the request rises until the acknowledge returns; the core takes them only after its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.access_rdata"]
+reason = "read-data holding register, stable from before the acknowledge rises; the ring node takes it only after its synchronized acknowledge"
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "responses are OKAY or SLVERR only, so the low bit of the response code is always 0"
+
+[[allow]]
+what = "constant_output"
+names = ["phy_cke"]
+reason = "the SDRAM clock enable is 1 at all times, in reset too (no power-down mode)"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_wstrb"]
+reason = "every write stores its whole line, so the write strobes are not used"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched after global placement; the RTL ties the scan outputs low"
+
+# SRAM PINS
+[[timing.macro_pin]]
+name = ["*.u_macro/addr0", "*.u_macro/addr1", "*.u_macro/wmask0"]
+reason = "the SRAM view limits these pins to a 0.04 ns transition that no cell meets at the slow corner; the SDC's 0.75 ns limit holds for them"

@@ -1,0 +1,51 @@
+source $::env(FLOW_SCRIPTS)/outline.tcl
+source $::env(FLOW_SCRIPTS)/padding.tcl
+
+set block [ord::get_db_block]
+
+# ROOTS
+# Each tree has one root, its clock port: clk on the notch edge beside the PHY, ring_clk on
+# the west edge with the ring pins. The builder starts at the port, so a port off its edge
+# would move the whole trunk.
+set shape [outline]
+lassign [dict get $shape die] die_x0 die_y0 die_x1 die_y1
+lassign [dict get $shape notch] notch_x notch_y
+foreach {port edge} {clk notch ring_clk west} {
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL"} {
+    utl::error FLW 920 "Clock port $port is missing."
+  }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+  if {$edge eq "notch"} {
+    set on_edge [expr {abs($x - $notch_x) < 1.0 && $y < $notch_y}]
+  } else {
+    set on_edge [expr {abs($x - $die_x0) < 1.0}]
+  }
+  if {!$on_edge} {
+    utl::error FLW 921 "Clock port $port at ($x, $y) is not on the $edge edge."
+  }
+  utl::info FLW 922 "Clock root $port at ([format %.1f $x], [format %.1f $y]) on the $edge edge."
+}
+
+# WIRES
+# The trunk is routed on met3 (horizontal) and met4 (vertical) only, so the tree is built
+# with their mean resistance and capacitance instead of the platform's met3 alone.
+set_wire_rc -clock -layers {met3 met4}
+
+# TREE SETTINGS
+# clkbuf_16 at the root drives the trunk across the 3.2 mm die; clkbuf_8 and clkbuf_4 fill
+# the levels below. Levels are balanced, so the registers behind the clock gates (frame
+# table, heads, configuration) get as many buffer levels as the free registers.
+# Sinks are clustered by 24 within 60 um, about one logic strip's height.
+set ::env(CTS_ARGS) [list \
+  -root_buf sky130_fd_sc_hd__clkbuf_16 \
+  -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
+  -sink_clustering_enable \
+  -sink_clustering_size 24 \
+  -sink_clustering_max_diameter 60 \
+  -distance_between_buffers 120 \
+  -balance_levels \
+  -repair_clock_nets]
+utl::info FLW 923 "Clock tree arguments: $::env(CTS_ARGS)"
