@@ -65,7 +65,7 @@
       "+test=random_mix +seed=7",
       "+test=ecc",
       "+test=malformed",
-      "+test=slow_clients",
+      "+test=slow_clients +seed=7",
       "+test=row_conflict",
       "+test=core_reset +seed=3",
       "+test=ring_reset",

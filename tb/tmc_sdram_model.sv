@@ -135,7 +135,7 @@ module tmc_sdram_model
     return bank_row[bank];
   endfunction
 
-  // CHECK HELPERS
+  // CHECKS
   function automatic void violation(string what);
     $error("[cycle %0d] SDRAM model: %s", now, what);
   endfunction

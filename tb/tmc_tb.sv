@@ -198,12 +198,12 @@ module tmc_tb;
 
   // TRAFFIC GENERATOR
   localparam int GEN_OFF = 0;
-  localparam int GEN_SHARED = 1;                 // one sequential stream shared by the clients
+  localparam int GEN_ONE_STREAM = 1;                 // one sequential stream for all its clients
   localparam int GEN_STREAM = 2;                 // own sequential stream in own region
   localparam int GEN_RANDOM = 3;                 // any bank, row tagged with the client
   localparam int GEN_RECENT = 4;                 // reads of lines the client wrote lately
   localparam int GEN_REGION = 5;                 // random lines of own region
-  localparam int GEN_SHARED_ROWS = 6;            // random lines of three rows in two banks, shared
+  localparam int GEN_FEW_ROWS = 6;            // random lines of three rows in two banks, common to all
 
   int read_mode [CLIENTS];
   int write_mode [CLIENTS];
@@ -213,7 +213,7 @@ module tmc_tb;
   int region_lines [CLIENTS];
   int stream_read [CLIENTS];
   int stream_write [CLIENTS];
-  logic [22:0] shared_line = '0;
+  logic [22:0] stream_line = '0;
   logic [22:0] recent_lines [CLIENTS][$];
   int read_limit [CLIENTS];
   int write_limit [CLIENTS];
@@ -289,9 +289,9 @@ module tmc_tb;
     if (mode == GEN_OFF || traffic_hold) return null;
     if (!chance(write ? write_pct[c] : read_pct[c])) return null;
     case (mode)
-      GEN_SHARED: begin
-        line = shared_line;
-        shared_line = shared_line + 1;
+      GEN_ONE_STREAM: begin
+        line = stream_line;
+        stream_line = stream_line + 1;
       end
       GEN_STREAM: begin
         if (write) begin
@@ -305,7 +305,7 @@ module tmc_tb;
       GEN_RANDOM: begin
         line = line_at($urandom_range(3, 0), {c[3:0], 10'($urandom_range(1023, 0))}, $urandom_range(127, 0));
       end
-      GEN_SHARED_ROWS: begin
+      GEN_FEW_ROWS: begin
         line = line_at($urandom_range(1, 0), 60 + $urandom_range(2, 0), $urandom_range(7, 0));
       end
       GEN_RECENT: begin
@@ -773,7 +773,7 @@ module tmc_tb;
                      DEFAULT_TMRD, DEFAULT_TREFI);
   endfunction
 
-  // RUN HELPERS
+  // RUN STEPS
   task automatic wait_cycles(int count);
     repeat (count) @(posedge clk);
   endtask
@@ -865,26 +865,16 @@ module tmc_tb;
   endtask
 
   // RESERVATION TABLE
-  // Reserved slots follow the layout rules of the interface specification (section
-  // Reservation limit): slots 240 to 255 and every slot with number mod 3 = 2 stay free.
-  // Owners are shuffled over the allowed slots, so that one alignment of the frame
-  // explains the grants far better than any other.
+  // Reserved slot i sits in slot floor(15i/7), as in the layout of the interface
+  // specification (section Reservation limit), so no three are adjacent and slots 240 to
+  // 255 stay free. Owners are shuffled over these slots.
   task automatic program_reservation(int first_client, int clients, int slots_each, int rate_value, int burst_value);
     int owners [$];
-    int allowed [$];
-    int reserved;
-    reserved = clients * slots_each;
     for (int c = 0; c < clients; c++) begin
       for (int k = 0; k < slots_each; k++) owners.push_back(first_client + c);
     end
     owners.shuffle();
-    for (int slot = 0; slot < FRAME_SLOTS - 16; slot++) begin
-      if (slot % 3 != 2) allowed.push_back(slot);
-    end
-    // spread the reserved slots evenly over the allowed ones
-    for (int k = 0; k < reserved; k++) begin
-      reg_write(10'(allowed[k * allowed.size() / reserved]), {27'd0, 1'b1, 4'(owners[k])});
-    end
+    foreach (owners[i]) reg_write(10'((15 * i) / 7), {27'd0, 1'b1, 4'(owners[i])});
     for (int c = first_client; c < first_client + clients; c++) begin
       reg_write(REG_RATE + 10'(c), 32'(rate_value));
       reg_write(REG_BURST + 10'(c), 32'(burst_value));
@@ -894,13 +884,13 @@ module tmc_tb;
   // RUN: ROW-HIT STREAMS
   task automatic run_rowhit(bit write);
     real busy;
-    shared_line = line_at(0, 100, 0);
+    stream_line = line_at(0, 100, 0);
     for (int c = 0; c < 8; c++) begin
       if (write) begin
-        write_mode[c] = GEN_SHARED;
+        write_mode[c] = GEN_ONE_STREAM;
         write_limit[c] = 2;
       end else if (c < 4) begin
-        read_mode[c] = GEN_SHARED;
+        read_mode[c] = GEN_ONE_STREAM;
         read_limit[c] = 16;
       end
     end
@@ -1248,14 +1238,17 @@ module tmc_tb;
     int worst_client;
     int worst_grants;
     int matched;
-    // four reserved clients with 32 slots each; their buckets allow 40 lines a frame, a
-    // quarter above the reservation, since a bucket set exactly at it may lose a line
-    program_reservation(0, 4, 32, 40 * 4, 4);
+    // four reserved clients with 28 slots each, 112 in all (R_max); their buckets allow 35
+    // lines a frame, a quarter above the reservation, since a bucket set exactly at it
+    // may lose a line
+    program_reservation(0, 4, 28, 35 * 4, 4);
     for (int c = 12; c < 14; c++) begin
       reg_write(REG_RATE + 10'(c), SLOW_RATE);
       reg_write(REG_BURST + 10'(c), 2);
     end
     ref_model.strict_order = 1'b0;
+    // a slow client's 32 entries take 32 x 256 cycles to drain at its rate
+    ref_model.response_limit = 12000;
     for (int c = 0; c < 4; c++) begin
       read_mode[c] = GEN_RANDOM;
       write_mode[c] = GEN_RANDOM;
@@ -1278,7 +1271,7 @@ module tmc_tb;
       total_limit[c] = QUEUE_ENTRIES;
     end
     traffic_start = cycle;
-    wait_cycles(5 * FRAME_SLOTS * SLOT_CYCLES);
+    wait_cycles(8 * FRAME_SLOTS * SLOT_CYCLES);
     traffic_end = cycle;
     for (int c = 12; c < 14; c++) begin
       int lines;
@@ -1398,12 +1391,12 @@ module tmc_tb;
     rst_n = 1'b1;
   endtask
 
-  // Mixed traffic on shared lines of a few rows, so reads see other clients' writes and
+  // Mixed traffic on the same few rows for every client, so reads see other clients' writes and
   // banks change rows often.
-  task automatic shared_traffic(int clients);
+  task automatic common_traffic(int clients);
     for (int c = 0; c < clients; c++) begin
-      read_mode[c] = GEN_SHARED_ROWS;
-      write_mode[c] = GEN_SHARED_ROWS;
+      read_mode[c] = GEN_FEW_ROWS;
+      write_mode[c] = GEN_FEW_ROWS;
       read_limit[c] = 6;
       write_limit[c] = 2;
       read_pct[c] = 50;
@@ -1414,7 +1407,7 @@ module tmc_tb;
   task automatic run_core_reset();
     logic [31:0] value;
     bit status;
-    shared_traffic(6);
+    common_traffic(6);
     traffic_hold = 1'b0;
     reg_write(REG_RATE + 10'd5, 2000);
     reg_write(10'h07, 32'h15);
@@ -1591,7 +1584,7 @@ module tmc_tb;
     bit status;
     register_sweep();
     ring_forwarding();
-    shared_traffic(4);
+    common_traffic(4);
     old_value = 32'h10;
     // a ring reset in each ring cycle of one access, then an access straight after it
     for (int k = 0; k < 22; k++) begin
@@ -1633,7 +1626,7 @@ module tmc_tb;
   task automatic run_both_resets();
     logic [31:0] value;
     bit status;
-    shared_traffic(6);
+    common_traffic(6);
     reg_write(REG_RATE + 10'd3, 500);
     reg_write(10'h07, 32'h13);
     reg_write(REG_TREFI, 500);
