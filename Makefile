@@ -31,7 +31,8 @@ define stage
 endef
 
 .PHONY: all test model build-dir platform views synth floorplan place early check-floorplan picture \
-  ci detail-place cts grt route gds signoff clean-flow
+  ci detail-place cts grt route gds signoff own-checks \
+  own-scan own-reset own-rowhit own-rules own-utilization own-sram-pins clean-flow
 
 all: place
 
@@ -104,6 +105,43 @@ route: grt
 gds: route
 	$(call stage,gds,$(STAMPS)/route,\
 	  $(ORFS) do-finish do-gds)
+
+# SIGN-OFF
+# The sign-off command, then our own checks of what it does not measure. Every own check
+# runs even when an earlier one fails, and make fails if any of them fails.
+SIGNOFF_JOBS ?= 7
+OWN = $(BUILD)/own
+OPENROAD = openroad -no_init -no_splash -exit
+OWN_CHECKS = own-scan own-reset own-rowhit own-rules own-utilization own-sram-pins
+
+signoff: gds
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/tomelloso_mc -j $(SIGNOFF_JOBS); \
+	  status=$$?; \
+	  $(MAKE) --no-print-directory -k own-checks || status=1; \
+	  exit $$status
+
+own-checks: $(OWN_CHECKS)
+
+own-scan:
+	@mkdir -p $(OWN)
+	python3 $(ROOT)/scripts/sim/scan_shift.py $(RESULTS)/6_final.v --build $(OWN)/scan
+
+own-reset:
+	@mkdir -p $(OWN)
+	python3 $(ROOT)/scripts/sim/reset_x.py --build $(OWN)/reset_x
+
+own-rowhit:
+	@mkdir -p $(OWN)
+	python3 $(ROOT)/scripts/sim/rowhit_depths.py --threads 3 --build $(OWN)/rowhit
+
+own-rules:
+	CHECK_ODB=$(RESULTS)/6_final.odb $(OPENROAD) $(ROOT)/scripts/layout/rules.tcl
+
+own-utilization:
+	CHECK_ODB=$(RESULTS)/6_final.odb $(OPENROAD) $(ROOT)/scripts/layout/utilization.tcl
+
+own-sram-pins:
+	CHECK_ODB=$(RESULTS)/6_final.odb $(OPENROAD) $(ROOT)/scripts/layout/sram_pins.tcl
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)/results $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(FLOW_BUILD)/objects $(STAMPS)

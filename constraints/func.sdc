@@ -118,3 +118,11 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 set_max_delay -ignore_clock_latency 10.0 -from [get_clocks clk] -to [get_clocks ring_clk]
 # Asynchronous clocks: no hold relation on the core-to-ring crossing.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+
+# FLOW ONLY: FREE SCAN PORTS
+if {[info exists ::env(FLOW_SCAN_FREE)]} {
+  # scan_en and scan_mode are timed against clk here, so at the ring_clk registers they would
+  # fall under the 10 ns bound of the clk-to-ring_clk crossing, which is meant for the ring
+  # handshake. They change only between shift and capture, a whole 40 ns ring_clk period.
+  set_max_delay 30.0 -from [get_ports {scan_en scan_mode}] -to [get_clocks ring_clk]
+}

@@ -35,17 +35,20 @@ foreach {port edge} {clk notch ring_clk west} {
 set_wire_rc -clock -layers {met3 met4}
 
 # TREE SETTINGS
-# clkbuf_16 at the root drives the trunk across the 3.2 mm die; clkbuf_8 and clkbuf_4 fill
-# the levels below. Levels are balanced, so the registers behind the clock gates (frame
-# table, heads, configuration) get as many buffer levels as the free registers.
-# Sinks are clustered by 24 within 60 um, about one logic strip's height.
+# A sky130hd clock buffer costs about 0.2 ns at the slow corner, and a met3 or met4 run of
+# 600 um adds only a few picoseconds, so the trunk gets a buffer every 600 um, not every
+# 120 um: at 120 um the first trial built 21 levels and 6.6 to 9.4 ns of latency. The builder
+# treats the clock gates as macros; they are clustered by 8 within 150 um so that gated
+# branches start close to their registers. Register sinks are clustered by 24 within 60 um,
+# about one logic strip's height.
 set ::env(CTS_ARGS) [list \
   -root_buf sky130_fd_sc_hd__clkbuf_16 \
   -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
   -sink_clustering_enable \
   -sink_clustering_size 24 \
   -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 120 \
-  -balance_levels \
+  -macro_clustering_size 8 \
+  -macro_clustering_max_diameter 150 \
+  -distance_between_buffers 600 \
   -repair_clock_nets]
 utl::info FLW 923 "Clock tree arguments: $::env(CTS_ARGS)"

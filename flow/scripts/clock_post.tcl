@@ -12,18 +12,14 @@ estimate_parasitics -placement
 set tolerance 0.15
 set block [ord::get_db_block]
 
+# Rising-edge arrival at a clock pin, which is its latency (the fall arrival carries the
+# half period).
 proc ::clock_arrival {pin} {
-  set values {}
-  foreach property {arrival_max_rise arrival_max_fall} {
-    set value [get_property $pin $property]
-    if {$value ne "" && [string is double $value] && abs($value) < 1e6} {
-      lappend values $value
-    }
-  }
-  if {$values eq ""} {
+  set value [get_property $pin arrival_max_rise]
+  if {$value eq "" || ![string is double $value] || abs($value) > 1e6} {
     return ""
   }
-  return [tcl::mathfunc::max {*}$values]
+  return $value
 }
 
 proc ::sram_partner_flops {inst} {
