@@ -119,7 +119,10 @@ bus overlap and the write latency through the SDRAM and PHY model.
        flops within 120 um of each pin. Soft blockages only where no data
        face opens.
      - ``scripts/check_floorplan.tcl`` (data pin to capture flop distance),
-       sign-off slew and capacitance at the ``dout`` pins
+       ``scripts/layout/sram_pins.tcl`` on the final layout (every ``dout``
+       pin passes on run 2's placed database, longest 20.9 um; the ``din0``
+       pins of the read buffer are 577 to 1,243 um from their launch flops,
+       which is open), sign-off slew and capacitance at the ``dout`` pins
    * - DR10
      - serious
      - With the column command and the write-buffer address registered on

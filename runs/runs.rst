@@ -3,7 +3,8 @@ Run table
 
 Each row is one flow run of the whole block. Slack figures are OpenROAD's at
 the slow corner (ss, 1.60 V, 100 C, 5% derate, 0.375 ns setup uncertainty),
-with ideal clocks before the clock tree. Hold is judged only once a tree
+with ideal clocks before the clock tree and placement parasitics up to global
+route. Hold is judged only once a tree
 exists. A dash means the stage was not reached.
 
 .. list-table::
@@ -42,3 +43,25 @@ exists. A dash means the stage was not reached.
      - 651,895 (cells) + 1,810,240 (macros)
      - 45.7% after global placement, 47.4% after repair
      - run_02_r_arrival_stage.rst
+   * - 3a
+     - as run 2, R output select off RREADY, density 0.38 (commit ea08685)
+     - clock tree, global route stopped
+     - -2.67 placed; -6.05 after the tree
+     - -124.0 placed; -1,611 after the tree
+     - +0.04
+     - not converged after 3 h
+     - --
+     - 676,961 placed, 734,755 after the tree, before its repair (cells) + 1,810,240 (macros)
+     - 48.5% placed (run 2 database)
+     - run_03_clock_tree.rst
+   * - 3b
+     - as 3a, tree settings of commit ccdad7f
+     - clock tree
+     - +0.05 after the tree
+     - 0.00
+     - +0.04
+     - GR3B
+     - --
+     - 734,755 before the post-tree repair (cells) + 1,810,240 (macros)
+     - --
+     - run_03_clock_tree.rst

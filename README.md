@@ -14,65 +14,67 @@ over the chip's register ring. The block is one flat level on sky130hd at
 
 ![Placed block: write-buffer row and queue SRAM under the AXI band, read buffer in the lower arm, PHY notch to the south-east](runs/placed.png)
 
-The picture is the detailed-placement database of run 2 (commit 383a1b5, see `runs/runs.rst`).
+The picture is the detailed-placement database of run 2 (commit 383a1b5, see `runs/runs.rst`); run 3 spreads the logic further.
 
 ## Results
 
-All figures below come from commit 383a1b5, whose RTL, bench and flow are
-those of d09bccb (which adds port budgets for the early sign-off). The bench figures are from
-`signoff run signoff/tomelloso_mc.toml --only lock,design,bench` (the `make
-test` step of `.ci/run`); the flow figures from the CI run through global
-placement and its continuation through `repair_design` and detailed placement
-with eight threads (run 2). Figures that depend on the SRAM timing rest on the
-macros' typical-only Liberty view and are estimates.
+Bench figures are from `signoff run signoff/tomelloso_mc.toml --only lock,design,bench`
+on commit 140bcaa (RTL of ea08685). Flow figures are from run 3 (commit ea08685 for
+placement, ccdad7f for the clock tree, seven threads, `runs/run_03_clock_tree.rst`) and
+run 2 (commit 383a1b5). Figures that depend on the SRAM timing rest on the macros'
+typical-only Liberty view and are estimates.
 
 | target | requirement | measured | source |
 |---|---|---|---|
-| core clock | 12.5 ns (80 MHz) at ss 1.60 V 100 C | placed WNS -0.83 ns, TNS -18.10 ns (ideal clocks) | run 2, detailed placement |
-| placed slack for this stage | -0.63 ns or better | -0.83 ns, **not met** | run 2 |
-| row-hit bus busy | at least 90% | 98% (reads and writes) | bench `rowhit_read`, `rowhit_write` |
+| placed slack, ideal clocks | -0.63 ns or better at ss 1.60 V 100 C | -2.67 ns, TNS -124.0 ns, **not met** (run 2 at density 0.55: -0.83 ns) | run 3, detailed placement |
+| slack after the clock tree | 0 or better | setup +0.05 ns, TNS 0, hold +0.04 ns (placement parasitics, slow and fast corners) | run 3b, clock tree step |
+| clock tree | one root on the notch edge, trunk on met3-met4 | 5 to 6 levels, latency 1.9 to 4.2 ns, setup skew 2.58 ns (**too high** for port registers) | run 3b |
+| global route | no overflow | **not converged**: run 3a stopped after 3 h; see `runs/runs.rst` for run 3b | run 3 |
+| row-hit bus busy | at least 90% at every head depth | 98% (reads and writes) at depths 2 to 6 | bench `rowhit_read`, `rowhit_write`; `scripts/sim/rowhit_depths.py` |
 | mixed-direction bus busy | reported | 90.6% | bench `workload` |
 | idle request latency | at most 12 cycles | 11 cycles | bench `idle_latency` |
-| reserved slot shortfall | 0 at the derived maximum (112 slots) | 2 lines, **not met** | bench `random_mix` |
-| cells after synthesis | about 33,000 (estimate) | 59,269 at `HEAD_DEPTH` 2 (delay-mapped); 63,825 at depth 4 | run 2, run 1 |
-| utilization over the L | 46% at the start | 45.7% after global placement | `scripts/check_floorplan.tcl`, run 2 |
+| reserved slot shortfall | 0 at the derived maximum (112 slots) | 2 lines (seed 7), 1 to 4 on seeds 1 to 8, **not met** | bench `random_mix` |
+| coverage | 90% of lines and branches | 99.0% of lines, 97.8% of branches | `signoff run --only coverage` on the RTL of ea08685 and the bench of 140bcaa, before `slow_clients` got its seed |
+| cells after synthesis | about 33,000 (estimate); 66,000 in the locked limits | 59,241 at `HEAD_DEPTH` 2 (delay-mapped) | run 3 |
+| utilization over the L | 46% at the start | 45.7% after global placement, 48.5% after repair | run 2, `scripts/layout/utilization.tcl` |
 | outline | 3:2 box, SE quarter notched | die 3,260 x 2,174 um, notch 1,630 x 1,087 um | `flow/config.mk` |
-| hold, routing, IR drop, DRC, LVS | met | not run yet | |
-
+| routing, GDS, IR drop, DRC, LVS | met | not reached | |
 
 ## Status
 
-Closed at commit d09bccb (figures from 383a1b5):
+Closed (commits up to the one that carries this README):
 
 - the specification (`doc/`), the two Murphi models (`make model`, all
-  properties pass), the whole RTL and the self-checking bench;
-- eleven of the twelve bench runs pass; `lock`, `design` and `bench` give
-  SIGNOFF PARTIAL with the open rows below;
-- the flow through detailed placement on the L-shaped floorplan, with the
-  three manufacturability rules applied to a platform copy, nine scan chains
-  stitched after global placement, `signoff run --early` passing (lock, sdc,
-  constrained, exceptions, taps) and the floorplan check passing (40 of 40).
+  properties pass), the whole RTL and the self-checking bench; coverage passes;
+- `structure` and `crossings` of the sign-off command pass on run 2's placed
+  netlist, with every crossing and allowance listed in `signoff/tomelloso_mc.toml`;
+- the flow through the clock tree on the L-shaped floorplan with the three
+  manufacturability rules applied to a platform copy; our own clock hooks
+  (`flow/scripts/clock.tcl`, `clock_post.tcl`);
+- our own checks for `make signoff`: the scan shift simulation (all nine
+  chains shift on run 2's placed netlist), the four-state reset check (pass),
+  the row-hit figure at head depths 2 to 6 (pass), the layout rules, the
+  utilization over the L and the SRAM pin-to-flop distance; each is shown
+  failing on a bad input in `tests/cases/`.
 
 Open (each stands in `signoff/pending` or below):
 
-- `slow_clients` bench run and the reservation shortfall (2 lines at 112
-  reserved slots): the credit step gives repayments to any client with credit
-  left. A fix in the arbitration rule is the next RTL change.
-- Placed slack -0.83 ns against -0.63 ns. The worst path still starts at
-  `axi_rready` (5.6 ns input delay) and ends at the R output register through
-  the select of 128 data flops. TNS is -18.1 ns.
-- A trial global route on run 1's placed database (depth 4) overflowed in
-  about 12,600 gcells (total overflow about 26,000) around the logic cluster
-  and the inner corner, and had not converged after 40 minutes. Routing is the
-  main risk of the next stage; the route was not repeated on run 2.
-- The row-preparation rules of the RTL and of the slot-pipeline model
-  (`model/README.rst`) were written apart; they have not been compared rule
-  by rule.
-- Mutants and coverage are not run in CI yet, since the bench does not pass
-  in full. Clock tree, routing, GDS and the full sign-off have not been run.
+- Reservation shortfall and the `slow_clients` run (seed 7): the bank tracker
+  picks non-owner row targets in round robin without regard to credit, while
+  the interface specification (Row policy) puts clients with credit left first.
+  An arbiter-only change (owed clients first) was tried and did not close it.
+- Mutants: the sign-off command does not start them while a bench run fails.
+- Placed slack -2.67 ns on the R output: the output select and its load enable
+  are placed with the skid registers below the write-buffer row, while the
+  output registers sit at the R pins above it. The skid must move to the AXI band.
+- Clock skew of 2.58 ns; twelve SRAM clock pins 0.2 to 1.2 ns later than their flops.
+- Global routing has not converged on any run; detailed routing, GDS and
+  `make signoff` have not been run, so the RTL is not frozen.
+- The SRAM pin check fails on the write side of the read buffer: its `din0`
+  pins are 577 to 1,243 um from the decode flops by the PHY data path (run 2's
+  placed database). The design review's rule (DR9) names only the read data.
 - The planned size of 66,000 cells in the locked limits is read as the
-  delay-mapped count of the flow's synthesis, about twice the 33,000 estimate
-  of area-mapped cells; the size check was not run.
+  delay-mapped count of the flow's synthesis, about twice the 33,000 estimate.
 
 The design is not signed off.
 
@@ -94,6 +96,8 @@ tools and installs the Debian packages that the scripts use.
 | `make synth`, `make floorplan`, `make place` | the flow through global placement; each stage saves its database |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | the placed design and flow settings against the floorplan and scan targets |
+| `make detail-place`, `make cts`, `make grt`, `make route`, `make gds` | the later stages, each restarting from its saved database |
+| `make signoff` | the sign-off command on the final layout, then our own checks (`make own-checks`) |
 | `bash .ci/run` | what CI runs |
 
 `build/` holds every generated file and may be a link to a cache folder.
