@@ -691,6 +691,12 @@ At the start of slot 0 every client's credit is loaded with the number of
 reserved slots that it owns in the table. A grant decrements the winner's
 credit if it is above 0, whether or not the winner owns the slot.
 
+A client is owed lines when its credit is greater than the number of its own
+reserved slots after the current slot in the frame. It has then lost more of
+its slots than it has been repaid. Only a grant to the client or the start of
+the next frame can end this status. The grant does not use it, but the row
+policy (below) does.
+
 Row policy
 ----------
 
@@ -700,10 +706,15 @@ prepares a row. Targets are chosen in this order:
 #. The oldest entries of the next two owners (the owners of the next two
    reserved slots not yet granted). They replace any other target of their
    bank.
-#. Other in-budget oldest entries, clients with credit left first, each group
-   in round robin from the grant pointer. Such a target is kept until that
-   client is granted or its oldest entry no longer needs the bank, so that
-   two clients do not close each other's rows in turn.
+#. Other in-budget oldest entries, in three groups: owed clients first, then
+   other clients with credit left, then the rest. Within a group the choice is
+   round robin from a pointer of the bank, which moves to one past each client
+   chosen at this step. Such a target is kept until that client is granted or
+   its oldest entry no longer needs the bank, so that two clients do not close
+   each other's rows in turn. The one exception is an owed client, which
+   replaces a target that is neither one of the next two owners nor owed. An
+   owed target is replaced only by one of the next two owners, so this cannot
+   alternate between two clients.
 #. Deeper head entries, only into banks that no target needs, and only with
    an ACT into a closed bank.
 
@@ -877,6 +888,10 @@ factor of two, not a bound, and it does not follow which client a repayment
 reaches. The credit step gives a lost slot to any client with credit left,
 including one whose own slots are still ahead, and that client later wins its
 own slots at zero credit, so what is owed moves toward the end of the frame.
+A repayment also needs the owed client to be eligible in a free slot. For
+this, the row policy prepares rows for owed clients before all other clients
+except the next two owners. Without that order, an owed client can wait behind
+the held target of a client without credit for most of a frame.
 The random_mix bench run measures the shortfall at R_max with this layout, all
 16 clients backlogged with random lines and default buckets, and it is what
 confirms R_max. The plain budget without the factor of two would allow 160

@@ -49,7 +49,9 @@ module tmc_arbiter (
   output logic [3:0]   err_client,
   output logic [7:0]   err_len,
 
-  output logic [143:0] credit_left_value
+  output logic [143:0] credit_left_value,
+  output logic [15:0]  owed_mask,       // credit left above own slots ahead
+  output logic [15:0]  credit_mask
 );
 
   function automatic logic [15:0] first_one(input logic [15:0] bits);
@@ -261,13 +263,17 @@ module tmc_arbiter (
     end
   end
 
-  // ROUND-ROBIN POINTER AND CREDITS
-  // Both change in the first cycle of a slot, after the grant register.
+  // ROUND-ROBIN POINTER, CREDITS AND OWN SLOTS AHEAD
+  // All change in the first cycle of a slot, after the grant register, when
+  // the owner mask already shows the new slot.
+  logic [8:0] ahead [16];        // own reserved slots after the current one
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rotate <= '1;
       for (int c = 0; c < 16; c++) begin
         credit[c] <= 9'd0;
+        ahead[c]  <= 9'd0;
       end
       credit_any <= '0;
     end else begin
@@ -286,9 +292,34 @@ module tmc_arbiter (
             credit_any[c] <= credit[c] != 9'd1;
           end
         end
+        // A table write within the frame can leave the count short, hence the floor.
+        for (int c = 0; c < 16; c++) begin
+          if (frame_first) begin
+            ahead[c] <= reserved_count[9*c +: 9] -
+                        9'(owner_cur_mask[c] && reserved_count[9*c +: 9] != 9'd0);
+          end else if (owner_cur_mask[c] && ahead[c] != 9'd0) begin
+            ahead[c] <= ahead[c] - 9'd1;
+          end
+        end
       end
     end
   end
+
+  // OWED AND CREDIT MASKS
+  // A client is owed lines when more credit is left than own slots remain
+  // ahead, that is when it has lost more of its slots than it was repaid.
+  // Registered, as the bank tracker uses them in its target choice.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      owed_mask <= '0;
+    end else begin
+      for (int c = 0; c < 16; c++) begin
+        owed_mask[c] <= credit[c] > ahead[c];
+      end
+    end
+  end
+
+  assign credit_mask = credit_any;
 
   always_comb begin
     for (int c = 0; c < 16; c++) begin

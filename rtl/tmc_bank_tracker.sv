@@ -21,6 +21,8 @@ module tmc_bank_tracker (
   input  logic         reserved_cur,
   input  logic [15:0]  owner_cur_mask,
   input  logic [15:0]  owner_next1_mask,
+  input  logic [15:0]  owed_mask,
+  input  logic [15:0]  credit_mask,
 
   input  logic [47:0]  head_count,
   input  logic [511:0] head_oldest,
@@ -152,10 +154,13 @@ module tmc_bank_tracker (
 
   // TARGETS
   // One target client per bank. The oldest entries of the owners of the
-  // current and next slot come first, then other oldest entries in round
+  // current and next slot come first, then other oldest entries of owed
+  // clients, of clients with credit left and of the rest, each in round
   // robin, then second entries into closed banks. A target is held until it
   // is granted or stops needing the bank, so two clients cannot take turns
-  // closing each other's row.
+  // closing each other's row. Only an owner, or an owed client in place of
+  // a target that is neither owner nor owed, takes the bank earlier. An owed
+  // target gives way to owners only, so no two clients take turns.
   logic [15:0] target    [4];    // one-hot client
   logic [3:0]  target_valid;
   logic [3:0]  target_deep;      // target is a second entry
@@ -185,6 +190,10 @@ module tmc_bank_tracker (
   logic [3:0]  keep_deep;
   logic [15:0] pick_old [4];
   logic [15:0] pick_sec [4];
+  logic [15:0] owed_old [4];
+  logic [15:0] credit_old [4];
+  logic [15:0] group_old [4];    // first non-empty group of oldest entries
+  logic [3:0]  owed_waits;       // owed candidate behind a target that is not owed
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
@@ -198,12 +207,17 @@ module tmc_bank_tracker (
       own_a[b]     = |(cand_old[b] & owner_a);
       own_b[b]     = |(cand_old[b] & owner_b);
       is_owner[b]  = |(target[b] & (owner_a | owner_b));
-      keep_old[b]  = target_valid[b] & ~target_deep[b] & (|(target[b] & cand_old[b])) &
-                     ~((own_a[b] | own_b[b]) & ~is_owner[b]);
-      keep_deep[b] = target_valid[b] & target_deep[b] & ~bank_open[b] & ~(|cand_old[b]) &
-                     (|(target[b] & cand_sec[b]));
-      pick_old[b]  = rotate_pick(cand_old[b], target_rotate[b]);
-      pick_sec[b]  = rotate_pick(cand_sec[b], target_rotate[b]);
+      owed_old[b]   = cand_old[b] & owed_mask;
+      credit_old[b] = cand_old[b] & credit_mask;
+      owed_waits[b] = (|owed_old[b]) & ~(|(target[b] & owed_mask)) & ~is_owner[b];
+      keep_old[b]   = target_valid[b] & ~target_deep[b] & (|(target[b] & cand_old[b])) &
+                      ~((own_a[b] | own_b[b]) & ~is_owner[b]) & ~owed_waits[b];
+      keep_deep[b]  = target_valid[b] & target_deep[b] & ~bank_open[b] & ~(|cand_old[b]) &
+                      (|(target[b] & cand_sec[b]));
+      group_old[b]  = (|owed_old[b])   ? owed_old[b] :
+                      (|credit_old[b]) ? credit_old[b] : cand_old[b];
+      pick_old[b]   = rotate_pick(group_old[b], target_rotate[b]);
+      pick_sec[b]   = rotate_pick(cand_sec[b], target_rotate[b]);
 
       target_next[b]       = target[b];
       target_valid_next[b] = 1'b1;

@@ -112,6 +112,8 @@ module tomelloso_mc #(
   logic [1:0]   ecc_corrected_inc;
   logic [1:0]   ecc_uncorrectable_inc;
   logic [143:0] credit_left_value;
+  logic [15:0]  owed_mask;
+  logic [15:0]  credit_mask;
   logic [319:0] bucket_level;
   logic         init_done;
 
@@ -445,7 +447,9 @@ module tomelloso_mc #(
     .err_write         (err_write),
     .err_client        (err_client),
     .err_len           (err_len),
-    .credit_left_value (credit_left_value)
+    .credit_left_value (credit_left_value),
+    .owed_mask         (owed_mask),
+    .credit_mask       (credit_mask)
   );
 
   tmc_bank_tracker u_bank_tracker (
@@ -468,6 +472,8 @@ module tomelloso_mc #(
     .reserved_cur     (reserved_cur),
     .owner_cur_mask   (owner_cur_mask),
     .owner_next1_mask (owner_next1_mask),
+    .owed_mask        (owed_mask),
+    .credit_mask      (credit_mask),
     .head_count     (head_count),
     .head_oldest    (head_oldest),
     .head_second    (head_second),
