@@ -1,7 +1,8 @@
 ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8
-TEST_CHECKS ?= lock,design,bench
+TEST_CHECKS ?= lock,design,bench,mutants
+TEST_JOBS ?= 8
 
 BUILD = $(ROOT)/build
 FLOW_BUILD = $(BUILD)/flow
@@ -37,7 +38,7 @@ endef
 all: place
 
 test: build-dir
-	signoff run $(SIGNOFF_CONFIG) --only $(TEST_CHECKS)
+	signoff run $(SIGNOFF_CONFIG) --only $(TEST_CHECKS) -j $(TEST_JOBS)
 
 model:
 	$(MAKE) -C model

@@ -103,8 +103,14 @@ Global route
 
 The global route of 3a ran for 3 hours and 6 minutes on seven threads without
 finishing its second round of 30 extra iterations, and was stopped. It printed
-no overflow figure before it was stopped. See the table in ``runs.rst`` for the
-diagnostic global route of 3b.
+no overflow figure before it was stopped. A diagnostic global route of 3b's
+database (``global_route -congestion_iterations 5 -allow_congestion``, seven
+threads) disabled the non-default rules of most gated clock nets to relieve
+congestion and was still iterating after 33 minutes and more than 100 extra
+iterations, again without an overflow figure. The congestion report and map of
+a finished global route are still to come; the next step is to make the
+router stop early (fewer iterations) and read where the overflow lies, before
+any change to density, layer adjustments or the clock gates' 256 small trees.
 
 What was not run
 ----------------

@@ -60,7 +60,7 @@ exists. A dash means the stage was not reached.
      - +0.05 after the tree
      - 0.00
      - +0.04
-     - GR3B
+     - not converged: a diagnostic route (5 extra iterations a round, congestion allowed) was still iterating after 33 min and 100 rounds
      - --
      - 734,755 before the post-tree repair (cells) + 1,810,240 (macros)
      - --

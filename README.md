@@ -18,10 +18,10 @@ The picture is the detailed-placement database of run 2 (commit 383a1b5, see `ru
 
 ## Results
 
-Bench figures are from `signoff run signoff/tomelloso_mc.toml --only lock,design,bench`
-on commit 140bcaa (RTL of ea08685). Flow figures are from run 3 (commit ea08685 for
-placement, ccdad7f for the clock tree, seven threads, `runs/run_03_clock_tree.rst`) and
-run 2 (commit 383a1b5). Figures that depend on the SRAM timing rest on the macros'
+Bench figures are from `signoff run signoff/tomelloso_mc.toml --only lock,design,bench,goals`
+on commit 9154cc8. Flow figures are from run 3 (RTL of commit ea08685, before the bank
+tracker's credit order of 9154cc8; commit ccdad7f for the clock tree; seven threads;
+`runs/run_03_clock_tree.rst`) and run 2 (commit 383a1b5). Figures that depend on the SRAM timing rest on the macros'
 typical-only Liberty view and are estimates.
 
 | target | requirement | measured | source |
@@ -33,8 +33,9 @@ typical-only Liberty view and are estimates.
 | row-hit bus busy | at least 90% at every head depth | 98% (reads and writes) at depths 2 to 6 | bench `rowhit_read`, `rowhit_write`; `scripts/sim/rowhit_depths.py` |
 | mixed-direction bus busy | reported | 90.6% | bench `workload` |
 | idle request latency | at most 12 cycles | 11 cycles | bench `idle_latency` |
-| reserved slot shortfall | 0 at the derived maximum (112 slots) | 2 lines (seed 7), 1 to 4 on seeds 1 to 8, **not met** | bench `random_mix` |
-| coverage | 90% of lines and branches | 99.0% of lines, 97.8% of branches | `signoff run --only coverage` on the RTL of ea08685 and the bench of 140bcaa, before `slow_clients` got its seed |
+| reserved slot shortfall | 0 at the derived maximum (112 slots) | 0 (seed 7 in the bench; 0 on seeds 1 to 96) | bench `random_mix` |
+| mutants caught | 85% general, 70% control | 60%, **not met**; 75% | `signoff run --only mutants`, commit 9154cc8 |
+| coverage | 90% of lines and branches | 99.0% of lines, 97.8% of branches | `signoff run --only coverage`, commit 9154cc8 |
 | cells after synthesis | about 33,000 (estimate); 66,000 in the locked limits | 59,241 at `HEAD_DEPTH` 2 (delay-mapped) | run 3 |
 | utilization over the L | 46% at the start | 45.7% after global placement, 48.5% after repair | run 2, `scripts/layout/utilization.tcl` |
 | outline | 3:2 box, SE quarter notched | die 3,260 x 2,174 um, notch 1,630 x 1,087 um | `flow/config.mk` |
@@ -45,7 +46,9 @@ typical-only Liberty view and are estimates.
 Closed (commits up to the one that carries this README):
 
 - the specification (`doc/`), the two Murphi models (`make model`, all
-  properties pass), the whole RTL and the self-checking bench; coverage passes;
+  properties pass), the whole RTL and the self-checking bench; every bench run
+  passes, with the reservation shortfall at 0 after the bank tracker's credit
+  order (9154cc8); coverage passes;
 - `structure` and `crossings` of the sign-off command pass on run 2's placed
   netlist, with every crossing and allowance listed in `signoff/tomelloso_mc.toml`;
 - the flow through the clock tree on the L-shaped floorplan with the three
@@ -59,11 +62,15 @@ Closed (commits up to the one that carries this README):
 
 Open (each stands in `signoff/pending` or below):
 
-- Reservation shortfall and the `slow_clients` run (seed 7): the bank tracker
-  picks non-owner row targets in round robin without regard to credit, while
-  the interface specification (Row policy) puts clients with credit left first.
-  An arbiter-only change (owed clients first) was tried and did not close it.
-- Mutants: the sign-off command does not start them while a bench run fails.
+- Mutants run in CI since 9154cc8 and miss their bar: 60% of the 30 general
+  mutants caught (85% needed), 75% of the 20 in control logic (70% needed,
+  met). The twelve survivors (frame-table count, frame start, slot write
+  decode and prefetch, a clock-gate input, a bucket debit, the tracker's ACT
+  wait, target hold and owed test, the write-line done decode) need sharper
+  bench checks.
+- The slot-pipeline model (`model/`) still chooses row targets with credit
+  first and has no owed group; it has not been brought in line with the bank
+  tracker's order of 9154cc8.
 - Placed slack -2.67 ns on the R output: the output select and its load enable
   are placed with the skid registers below the write-buffer row, while the
   output registers sit at the R pins above it. The skid must move to the AXI band.
@@ -91,7 +98,7 @@ tools and installs the Debian packages that the scripts use.
 
 | command | what it does |
 |---|---|
-| `make test` | the README test command: `signoff run signoff/tomelloso_mc.toml --only lock,design,bench` (and mutants) |
+| `make test` | the README test command: `signoff run signoff/tomelloso_mc.toml --only lock,design,bench,mutants` |
 | `make model` | the two Murphi models (outside CI) |
 | `make synth`, `make floorplan`, `make place` | the flow through global placement; each stage saves its database |
 | `make early` | `signoff run --early` on the placed database |
