@@ -30,7 +30,7 @@ typical-only Liberty view and are estimates.
 | slack after the clock tree | 0 or better | setup +0.05 ns, TNS 0, hold +0.04 ns (placement parasitics, slow and fast corners) | run 3b, clock tree step |
 | clock tree | one root on the notch edge, trunk on met3-met4 | 5 to 6 levels, latency 1.9 to 4.2 ns, setup skew 2.58 ns (**too high** for port registers) | run 3b |
 | global route | no overflow | **not converged**: run 3a stopped after 3 h; see `runs/runs.rst` for run 3b | run 3 |
-| row-hit bus busy | at least 90% at every head depth | 98% (reads and writes) at depths 2 to 6 | bench `rowhit_read`, `rowhit_write`; `scripts/sim/rowhit_depths.py` |
+| row-hit bus busy | at least 90% at every head depth | 98% (reads and writes) at depths 2 to 6 | bench `rowhit_read`, `rowhit_write`; `scripts/sim/rowhit_depths.py` on 9154cc8 |
 | mixed-direction bus busy | reported | 90.6% | bench `workload` |
 | idle request latency | at most 12 cycles | 11 cycles | bench `idle_latency` |
 | reserved slot shortfall | 0 at the derived maximum (112 slots) | 0 (seed 7 in the bench; 0 on seeds 1 to 96) | bench `random_mix` |
@@ -55,8 +55,9 @@ Closed (commits up to the one that carries this README):
   manufacturability rules applied to a platform copy; our own clock hooks
   (`flow/scripts/clock.tcl`, `clock_post.tcl`);
 - our own checks for `make signoff`: the scan shift simulation (all nine
-  chains shift on run 2's placed netlist), the four-state reset check (pass),
-  the row-hit figure at head depths 2 to 6 (pass), the layout rules, the
+  chains shift on run 2's placed netlist), the four-state reset check (pass
+  on 9154cc8), the row-hit figure at head depths 2 to 6 (98% at each on
+  9154cc8, 517 s), the layout rules, the
   utilization over the L and the SRAM pin-to-flop distance; each is shown
   failing on a bad input in `tests/cases/`.
 
