@@ -5,6 +5,7 @@ const
   BANKS: 2;
   ROWS: 2;
   SLOTS: 4;                        -- frame length
+  POINTER_BANKS: 1;                -- banks from bank 0 that keep a target pointer
 
 -- TIMING IN CORE CYCLES
   TRP: 2;
@@ -19,6 +20,7 @@ const
   ALL_RESERVED: 1;                 -- 1: owners 0, 1, 0, 1; 0: owners 0, 1, 0 and slot 3 unreserved
   BUCKET_CHANGES: 1;               -- the bucket of client 2 runs dry at a grant and refills
   REFRESH_TICKS: 0;                -- refresh requests arrive
+  NON_OWNER_ROW: 1;                -- row of bank 0 that client 2 uses
 
 type
   client_t: 0..CLIENTS-1;
@@ -57,6 +59,8 @@ type
     row: row_t;
   end;
 
+  window_t: array [0..2] of client_or_none_t;   -- listed owners, nearest first
+
   refresh_state_t: enum { REFRESH_IDLE, REFRESH_DRAIN, REFRESH_PRECHARGED, REFRESH_BUSY };
 
   command_kind_t: enum { CMD_NOP, CMD_ACT, CMD_PRE, CMD_PREA, CMD_READ, CMD_REF };
@@ -79,6 +83,7 @@ var
   grant: grant_t;
   bank: array [bank_t] of bank_state_t;
   target: array [bank_t] of client_or_none_t;
+  target_pointer: array [bank_t] of client_t;   -- round robin of non-owner targets
   refresh_pending: 0..2;           -- 2 stands for four or more
   refresh_state: refresh_state_t;
   refresh_count: 0..TRFC-2;
@@ -101,13 +106,14 @@ end;
 
 -- ADDRESSES PER CLIENT
 -- Client 0 has two rows of bank 0 and row 0 of bank 1, client 1 row 1 of both banks, and
--- client 2 row 1 of bank 0, which is enough for both DR1 cases and the starvation case.
+-- client 2 row 1 of bank 0, which is enough for both DR1 cases and the starvation case. The owed
+-- run moves client 2 to row 0, against the row of client 1.
 function allowed(c: client_t; b: bank_t; r: row_t): boolean;
 begin
   switch c
   case 0: return !(b = 1 & r = 1);
   case 1: return r = 1;
-  else return b = 0 & r = 1;
+  else return b = 0 & r = NON_OWNER_ROW;
   end;
 end;
 
@@ -127,6 +133,18 @@ begin
   return n;
 end;
 
+-- credit left above own reserved slots after the current one
+function owed(c: client_t): boolean;
+var
+  ahead: 0..SLOTS;
+begin
+  ahead := 0;
+  for s: slot_t do
+    if s > slot & frame[s].reserved & frame[s].owner = c then ahead := ahead + 1; end;
+  end;
+  return credit[c] > ahead;
+end;
+
 -- a client that can take part: a request in the head and the bucket in budget
 function wants(c: client_t; b: bank_t): boolean;
 begin
@@ -141,6 +159,36 @@ end;
 function pre_pending(b: bank_t): boolean;
 begin
   return bank[b].open & target[b] != CLIENTS & oldest_row(target[b]) != bank[b].row;
+end;
+
+-- TARGET CHOICE
+function listed_pick(i: bank_t; window: window_t; with_credit: boolean): client_or_none_t;
+begin
+  for j: 0..2 do
+    if window[j] != CLIENTS then
+      if wants(window[j], i) & (credit[window[j]] > 0 | !with_credit) then return window[j]; end;
+    end;
+  end;
+  return CLIENTS;
+end;
+
+-- group 0 owed, 1 credit left, 2 any
+-- Bank 1 keeps no pointer, because at this size none of its groups holds two clients, and its
+-- pointer took the refresh run past five minutes. The assertion checks that no pick needs it.
+function round_robin_pick(i: bank_t; group: 0..2): client_or_none_t;
+var
+  c: client_t;
+  picked: client_or_none_t;
+begin
+  picked := CLIENTS;
+  for k: 0..CLIENTS-1 do
+    c := (target_pointer[i] + k) % CLIENTS;
+    if wants(c, i) & (group = 2 | (group = 1 & credit[c] > 0) | (group = 0 & owed(c))) then
+      assert picked = CLIENTS | i < POINTER_BANKS "two target candidates in a bank without a pointer";
+      if picked = CLIENTS then picked := c; end;
+    end;
+  end;
+  return picked;
 end;
 
 -- PRE BLOCKED FOR THE GRANT OR A REGISTERED ELIGIBLE BIT
@@ -167,7 +215,9 @@ var
   winner: client_or_none_t;
   owner: client_or_none_t;
   upcoming: client_or_none_t;
-  window: array [0..2] of client_or_none_t;
+  window: window_t;
+  listed: array [client_t] of boolean;
+  picked: client_or_none_t;
   found: boolean;
   done: boolean;
   all_ready: boolean;
@@ -280,13 +330,13 @@ begin
     bank[cmd_bank].pre_wait := TRAS - 1;
   case CMD_PRE:
     bank[cmd_bank].open := false;
-    bank[cmd_bank].row := 0;
+    undefine bank[cmd_bank].row;
     bank[cmd_bank].act_wait := TRP - 1;
   case CMD_PREA:
     for i: bank_t do
       if bank[i].open then
         bank[i].open := false;
-        bank[i].row := 0;
+        undefine bank[i].row;
         bank[i].act_wait := TRP - 1;
       end;
     end;
@@ -299,9 +349,9 @@ begin
   case CMD_READ:
     bank[cmd_bank].pre_wait := at_least(bank[cmd_bank].pre_wait, TCOL_PRE - 1);
     grant.valid := false;
-    grant.client := 0;
-    grant.bank := 0;
-    grant.row := 0;
+    undefine grant.client;
+    undefine grant.bank;
+    undefine grant.row;
   else
   end;
 
@@ -309,6 +359,7 @@ begin
     if refresh_count = 0 then
       refresh_state := REFRESH_IDLE;
       refresh_pending := refresh_pending - 1;
+      undefine refresh_count;
     else
       refresh_count := refresh_count - 1;
     end;
@@ -370,8 +421,7 @@ begin
       grant.bank := head[winner].entry[0].bank;
       grant.row := oldest_row(winner);
       head[winner].entry[0] := head[winner].entry[1];
-      head[winner].entry[1].bank := 0;
-      head[winner].entry[1].row := 0;
+      undefine head[winner].entry[1];
       head[winner].count := head[winner].count - 1;
       budget[winner] := keep_budget | winner != CLIENTS - 1;
       if credit[winner] > 0 then credit[winner] := credit[winner] - 1; end;
@@ -385,8 +435,11 @@ begin
   eligible := next_eligible;
   conflict := next_conflict;
 
-  -- row targets: the owner whose grant is still to come and the next two owners, clients with
-  -- credit left before those without, then the others in round robin
+  -- ROW TARGETS
+  -- The listed owners are the owner whose grant is still to come and the next two. A free target
+  -- goes to listed owners with credit left (nearest first), then in the bank's round robin to owed
+  -- clients and to other clients with credit left, then to listed owners without credit, then to
+  -- the rest in the bank's round robin.
   if phase = 3 then
     window[0] := owner_of((slot + 1) % SLOTS);
     window[1] := owner_of((slot + 2) % SLOTS);
@@ -396,12 +449,16 @@ begin
     window[1] := owner_of((slot + 1) % SLOTS);
     window[2] := owner_of((slot + 2) % SLOTS);
   end;
+  for k: client_t do
+    listed[k] := exists j: 0..2 do window[j] = k end;
+  end;
+
   for i: bank_t do
     if target[i] != CLIENTS then
       if !wants(target[i], i) then target[i] := CLIENTS; end;
     end;
 
-    -- a window owner with credit left takes the bank from a client with none
+    -- listed owner with credit left takes the bank from a client with none
     if target[i] != CLIENTS then
       if credit[target[i]] = 0 then
         found := false;
@@ -416,15 +473,34 @@ begin
       end;
     end;
 
-    for pass: 0..1 do
-      for j: 0..2 do
-        if target[i] = CLIENTS & window[j] != CLIENTS then
-          if wants(window[j], i) & (pass = 1 | credit[window[j]] > 0) then target[i] := window[j]; end;
+    -- owed client takes the bank from a client that is neither listed nor owed
+    if target[i] != CLIENTS then
+      if !listed[target[i]] & !owed(target[i]) & exists k: client_t do owed(k) & wants(k, i) end then
+        target[i] := CLIENTS;
+      end;
+    end;
+
+    -- free target
+    if target[i] = CLIENTS then
+      target[i] := listed_pick(i, window, true);
+    end;
+    for group: 0..1 do
+      if target[i] = CLIENTS then
+        picked := round_robin_pick(i, group);
+        if picked != CLIENTS then
+          target[i] := picked;
+          if i < POINTER_BANKS then target_pointer[i] := (picked + 1) % CLIENTS; end;
         end;
       end;
-      for k: 0..CLIENTS-1 do
-        c := (round_robin + k) % CLIENTS;
-        if target[i] = CLIENTS & wants(c, i) & (pass = 1 | credit[c] > 0) then target[i] := c; end;
+    end;
+    if target[i] = CLIENTS then
+      target[i] := listed_pick(i, window, false);
+    end;
+    if target[i] = CLIENTS then
+      picked := round_robin_pick(i, 2);
+      if picked != CLIENTS then
+        target[i] := picked;
+        if i < POINTER_BANKS then target_pointer[i] := (picked + 1) % CLIENTS; end;
       end;
     end;
   end;
@@ -475,10 +551,7 @@ begin
   phase := 0;
   for k: client_t do
     head[k].count := 0;
-    for n: 0..DEPTH-1 do
-      head[k].entry[n].bank := 0;
-      head[k].entry[n].row := 0;
-    end;
+    undefine head[k].entry;
     budget[k] := true;
     credit[k] := owned_slots(k);
     eligible[k] := false;
@@ -488,19 +561,20 @@ begin
   end;
   round_robin := 0;
   grant.valid := false;
-  grant.client := 0;
-  grant.bank := 0;
-  grant.row := 0;
+  undefine grant.client;
+  undefine grant.bank;
+  undefine grant.row;
   for i: bank_t do
     bank[i].open := false;
-    bank[i].row := 0;
+    undefine bank[i].row;
     bank[i].pre_wait := 0;
     bank[i].act_wait := 0;
     target[i] := CLIENTS;
+    target_pointer[i] := 0;
   end;
   refresh_pending := 0;
   refresh_state := REFRESH_IDLE;
-  refresh_count := 0;
+  undefine refresh_count;
   idle_slots := 0;
   refresh_in_slot := false;
 end;
