@@ -103,6 +103,14 @@ module tmc_ref_model
   int rate [CLIENTS];
   int burst [CLIENTS];
 
+  // Bucket settings over time, as upper bounds while a register write is in flight. A
+  // row with restart set puts the level back at its reset value.
+  longint bucket_cycle [$];
+  int bucket_client [$];
+  int bucket_rate [$];
+  int bucket_burst [$];
+  bit bucket_restart [$];
+
   initial begin
     trace = $test$plusargs("trace_axi");
     table_defaults();
@@ -127,6 +135,21 @@ module tmc_ref_model
   function automatic void set_bucket(int client, int new_rate, int new_burst);
     rate[client] = new_rate;
     burst[client] = new_burst;
+    bucket_setting(client, new_rate, new_burst, 1'b0);
+  endfunction
+
+  function automatic void bucket_setting(int client, int new_rate, int new_burst, bit restart);
+    bucket_cycle.push_back(now);
+    bucket_client.push_back(client);
+    bucket_rate.push_back(new_rate);
+    bucket_burst.push_back(new_burst);
+    bucket_restart.push_back(restart);
+  endfunction
+
+  // While a rate or burst write is on its way the bucket may run on either value.
+  function automatic void bucket_write_pending(int client, int new_rate, int new_burst);
+    bucket_setting(client, new_rate > rate[client] ? new_rate : rate[client],
+                   new_burst > burst[client] ? new_burst : burst[client], 1'b0);
   endfunction
 
   function automatic int reserved_slots(int client);
@@ -271,6 +294,7 @@ module tmc_ref_model
     ecc_corrected = 0;
     ecc_uncorrectable = 0;
     table_defaults();
+    for (int c = 0; c < CLIENTS; c++) bucket_setting(c, DEFAULT_RATE, DEFAULT_BURST, 1'b1);
   endfunction
 
   always @(negedge rst_n) core_reset();
@@ -562,6 +586,27 @@ module tmc_ref_model
     return count;
   endfunction
 
+  // An ACT must open the row of a request that is still waiting for its column or response.
+  function automatic bit row_needed(logic [1:0] bank, logic [13:0] row);
+    for (int c = 0; c < CLIENTS; c++) begin
+      foreach (reads[c][k]) begin
+        if (!reads[c][k].malformed && bank_of_line(reads[c][k].line) == bank && row_of_line(reads[c][k].line) == row) return 1'b1;
+      end
+      foreach (writes[c][k]) begin
+        if (!writes[c][k].malformed && bank_of_line(writes[c][k].line) == bank && row_of_line(writes[c][k].line) == row) return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // Column cycle of the latest answered request of a client to a line, or -1.
+  function automatic longint column_of(int client, bit write, logic [22:0] line);
+    for (int k = completed[client].size() - 1; k >= 0; k--) begin
+      if (completed[client][k].write == write && completed[client][k].line == line) return completed[client][k].column_cycle;
+    end
+    return -1;
+  endfunction
+
   function automatic int grants_between(int client, longint first_cycle, longint last_cycle);
     int count;
     count = 0;
@@ -589,6 +634,69 @@ module tmc_ref_model
     end
     if (strict_order) check_client_order();
     check_slot_grid();
+    check_buckets();
+  endfunction
+
+  // BUCKET BOUND
+  // Every grant needs a line in the bucket at phase 3. The level is followed from above:
+  // it refills at the rate up to the cap and pays one line per grant, with register
+  // writes taken at the larger of the old and new value while they land. The grant is in
+  // the cycle before its column command, or three cycles before a WRITE that follows a
+  // READ by six cycles. One cycle of refill is allowed for the eligibility look-ahead.
+  function automatic void check_buckets();
+    for (int c = 0; c < CLIENTS; c++) begin
+      longint grants [$];
+      longint level;
+      longint last;
+      int client_rate;
+      int client_cap;
+      int setting;
+      int failures;
+      for (int i = 0; i < column_cycles.size(); i++) begin
+        if (column_clients[i] != c) continue;
+        if (column_writes[i] && i > 0 && !column_writes[i-1] && column_cycles[i] - column_cycles[i-1] == 6) begin
+          grants.push_back(column_cycles[i] - 3);
+        end else begin
+          grants.push_back(column_cycles[i] - 1);
+        end
+      end
+      grants.sort();
+      level = DEFAULT_BURST * LEVEL_ONE_LINE;
+      last = 0;
+      client_rate = DEFAULT_RATE;
+      client_cap = DEFAULT_BURST * LEVEL_ONE_LINE;
+      setting = 0;
+      failures = 0;
+      foreach (grants[g]) begin
+        while (setting < bucket_cycle.size() && bucket_cycle[setting] <= grants[g]) begin
+          if (bucket_client[setting] == c) begin
+            level = refill(level, client_rate, client_cap, bucket_cycle[setting] - last);
+            last = bucket_cycle[setting];
+            if (bucket_restart[setting]) level = DEFAULT_BURST * LEVEL_ONE_LINE;
+            client_rate = bucket_rate[setting];
+            client_cap = (bucket_burst[setting] == 0 ? 1 : bucket_burst[setting]) * LEVEL_ONE_LINE;
+          end
+          setting++;
+        end
+        level = refill(level, client_rate, client_cap, grants[g] - last);
+        last = grants[g];
+        if (level + client_rate < LEVEL_ONE_LINE && failures < 4) begin
+          mismatch($sformatf("client %0d granted at cycle %0d with at most %0d of %0d in its bucket (rate %0d)", c, grants[g],
+                             level, LEVEL_ONE_LINE, client_rate));
+          failures++;
+        end
+        level = level + client_rate - LEVEL_ONE_LINE;
+        if (level < 0) level = 0;
+        last = grants[g] + 1;
+      end
+    end
+  endfunction
+
+  function automatic longint refill(longint level, int step, int cap, longint cycles);
+    longint value;
+    if (cycles <= 0) return level;
+    value = level + longint'(step) * cycles;
+    return value > cap ? cap : value;
   endfunction
 
   // Every column command is in phase 0 of a slot: after the previous one by a whole number
@@ -786,6 +894,82 @@ module tmc_ref_model
       if (slot[k] <= wanted) j = k;
     end
     return column_cycles[columns[j]] + SLOT_CYCLES * (wanted - slot[j]);
+  endfunction
+
+  // OWNER GRANTS
+  // Over a window of READ columns, all on the four-cycle slot grid, the frame alignment is
+  // the one under which most columns fall into slots that their client owns. Every column
+  // in a reserved slot must then belong to the owner whenever the owner had a request
+  // complete for wait_cycles and not yet on the pins. Also gives the first cycle of one
+  // frame under that alignment.
+  function automatic void owner_grants(longint first_cycle, longint last_cycle, int wait_cycles, output int in_reserved,
+                                       output int foreign, output longint frame_start);
+    int columns [$];
+    longint base;
+    int best_offset;
+    int best_score;
+    in_reserved = 0;
+    foreign = 0;
+    frame_start = -1;
+    foreach (column_cycles[i]) begin
+      if (column_epochs[i] == epoch && column_cycles[i] >= first_cycle && column_cycles[i] <= last_cycle) columns.push_back(i);
+    end
+    if (columns.size() < FRAME_SLOTS) begin
+      mismatch($sformatf("only %0d column commands to align with the frame table", columns.size()));
+      return;
+    end
+    base = column_cycles[columns[0]];
+    foreach (columns[k]) begin
+      if (column_writes[columns[k]] || (column_cycles[columns[k]] - base) % SLOT_CYCLES != 0) begin
+        mismatch($sformatf("column command at cycle %0d is a WRITE or off the slot grid of the window", column_cycles[columns[k]]));
+        return;
+      end
+    end
+    best_offset = 0;
+    best_score = -1;
+    for (int offset = 0; offset < FRAME_SLOTS; offset++) begin
+      int score;
+      score = 0;
+      foreach (columns[k]) begin
+        int s;
+        s = int'(((column_cycles[columns[k]] - base) / SLOT_CYCLES + offset) % FRAME_SLOTS);
+        if (slot_reserved[s] && int'(slot_owner[s]) == column_clients[columns[k]]) score++;
+      end
+      if (score > best_score) begin
+        best_score = score;
+        best_offset = offset;
+      end
+    end
+    foreach (columns[k]) begin
+      int s;
+      int owner;
+      longint grant;
+      s = int'(((column_cycles[columns[k]] - base) / SLOT_CYCLES + best_offset) % FRAME_SLOTS);
+      if (!slot_reserved[s]) continue;
+      in_reserved++;
+      owner = int'(slot_owner[s]);
+      grant = column_cycles[columns[k]] - 1;
+      if (column_clients[columns[k]] != owner && waiting_at(owner, grant, wait_cycles)) begin
+        if (foreign < 4) begin
+          mismatch($sformatf("slot %0d, reserved for client %0d, granted to client %0d (column at cycle %0d) while the owner waited",
+                             s, owner, column_clients[columns[k]], column_cycles[columns[k]]));
+        end
+        foreign++;
+      end
+    end
+    frame_start = base + SLOT_CYCLES * ((FRAME_SLOTS - best_offset) % FRAME_SLOTS) - SLOT_CYCLES;
+  endfunction
+
+  function automatic bit waiting_at(int client, longint cycle, int wait_cycles);
+    foreach (completed[client][k]) begin
+      if (!completed[client][k].malformed && completed[client][k].ready_cycle + wait_cycles <= cycle &&
+          completed[client][k].column_cycle > cycle) return 1'b1;
+    end
+    foreach (reads[client][k]) begin
+      if (!reads[client][k].malformed && reads[client][k].ready_cycle + wait_cycles <= cycle &&
+          (reads[client][k].column_index < 0 || reads[client][k].column_cycle > cycle)) return 1'b1;
+    end
+    return 1'b0;
   endfunction
 
   // A client is backlogged through a window when at every cycle of it some request of its

@@ -252,6 +252,7 @@ module tmc_tb;
   logic [22:0] last_column_line = '0;
   longint last_refresh_cycle = -1;
   longint columns_seen = 0;
+  longint act_cycle [logic [15:0]];              // latest ACT of each {bank, row}
 
   initial begin
     for (int c = 0; c < CLIENTS; c++) begin
@@ -518,6 +519,14 @@ module tmc_tb;
     end
     if (command == CMD_REF || (command == CMD_PRE && phy_addr[10])) last_refresh_cycle = cycle;
 
+    // rows are opened only for requests that wait for them
+    if (command == CMD_ACT && rst_n) begin
+      act_cycle[{phy_ba, phy_addr}] = cycle;
+      if (!ref_model.row_needed(phy_ba, phy_addr)) begin
+        $error("[cycle %0d] ACT of bank %0d row %0d, which no waiting request needs", cycle, phy_ba, phy_addr);
+      end
+    end
+
     // nothing is accepted in reset or before the SDRAM is initialised
     if ((axi_arvalid && axi_arready) || (axi_awvalid && axi_awready) || (axi_wvalid && axi_wready)) begin
       if (!rst_n || !sdram.mode_set || sdram.init_step != 0 || sdram.in_reset) begin
@@ -747,6 +756,15 @@ module tmc_tb;
     if (address >= REG_TRCD && address <= REG_TREFI && (value & register_mask(address)) < register_value(address)) begin
       note_register(address, value);
     end
+    if (address >= REG_RATE && address < REG_TRCD) begin
+      int c;
+      c = int'(address[3:0]);
+      if (address < REG_BURST) begin
+        ref_model.bucket_write_pending(c, int'(value & register_mask(address)), int'(register_value(REG_BURST + 10'(c))));
+      end else begin
+        ref_model.bucket_write_pending(c, int'(register_value(REG_RATE + 10'(c))), int'(value & register_mask(address)));
+      end
+    end
     ring_access(1'b1, address, value, result, status);
     if (status) $error("[ring cycle %0d] write of register %h answered with error status", ring_cycle, address);
     note_register(address, value);
@@ -898,6 +916,52 @@ module tmc_tb;
     measure_bus(3000, busy);
     $display("FIGURE rowhit_bus_busy_pct %0.1f", busy);
     clients_off();
+  endtask
+
+  // WRITE-BUFFER LINES
+  // Rate 0 and burst 1 leave each client one more grant, so five writes per client leave
+  // four of them waiting and all 64 lines taken, and every AW must still be accepted. The
+  // buckets are then refilled while new writes with slow W beats take the lines as they
+  // are freed.
+  task automatic all_write_lines();
+    int waited;
+    int held;
+    drain();
+    traffic_hold = 1'b0;
+    for (int round = 0; round < 2; round++) begin
+      for (int c = 0; c < CLIENTS; c++) begin
+        reg_write(REG_RATE + 10'(c), 0);
+        reg_write(REG_BURST + 10'(c), 1);
+        write_limit[c] = 8;
+      end
+      for (int c = 0; c < CLIENTS; c++) begin
+        for (int k = 0; k < 5; k++) add(1'b1, c, address_of(c % 4, 130 + c, 8 * round + k));
+      end
+      waited = 0;
+      while (directed_left() > 0 || aw_busy || w_queue.size() > 0) begin
+        @(posedge clk);
+        waited++;
+        if (waited > 1500) begin
+          $error("[cycle %0d] rowhit_write: %0d writes not accepted with every client within its line quota", cycle,
+                 directed_left() + int'(aw_busy));
+          break;
+        end
+      end
+      wait_cycles(50);
+      held = 0;
+      for (int c = 0; c < CLIENTS; c++) held += ref_model.unissued_writes[c].size();
+      if (held != 64) $error("[cycle %0d] rowhit_write: %0d writes wait for their WRITE, expected 64", cycle, held);
+      wvalid_pct = 25;
+      for (int c = 0; c < CLIENTS; c++) begin
+        for (int k = 5; k < 8; k++) add(1'b1, c, address_of(c % 4, 130 + c, 8 * round + k));
+      end
+      for (int c = 0; c < CLIENTS; c++) begin
+        reg_write(REG_RATE + 10'(c), DEFAULT_RATE);
+        reg_write(REG_BURST + 10'(c), DEFAULT_BURST);
+      end
+      wait_response_all(8000);
+      wvalid_pct = 100;
+    end
   endtask
 
   // RUN: WORKLOAD
@@ -1096,6 +1160,78 @@ module tmc_tb;
              reserved, frames, matched, worst_client, worst_grants);
     if (frames < 4) $error("random_mix: only %0d complete frames with backlogged reserved clients", frames);
     $display("FIGURE reserved_slot_shortfall %0d", result);
+    owner_slots();
+  endtask
+
+  // OWNERS AND CREDITS
+  // Every client reads random lines of one row, so all are eligible together whenever they
+  // have a request waiting, and each reserved slot must go to its owner. Credits are then
+  // checked at rest, where each equals the client's reserved slots, and after two grants
+  // at the start of a frame.
+  task automatic owner_slots();
+    longint first;
+    longint last;
+    longint frame_start;
+    int in_reserved;
+    int foreign;
+    int pending [$];
+    int rounds;
+    for (int c = 0; c < CLIENTS; c++) begin
+      read_mode[c] = GEN_REGION;
+      region_base[c] = line_at(2, 77, 0);
+      region_lines[c] = 128;
+      read_limit[c] = 12;
+      read_pct[c] = 100;
+    end
+    traffic_hold = 1'b0;
+    wait_cycles(200);
+    first = cycle;
+    wait_cycles(2 * FRAME_SLOTS * SLOT_CYCLES + 100);
+    last = cycle;
+    clients_off();
+    drain();
+    ref_model.owner_grants(first, last, 12, in_reserved, foreign, frame_start);
+    $display("random_mix: %0d columns in reserved slots from cycle %0d to %0d, %0d to other clients, frame start at cycle %0d",
+             in_reserved, first, last, foreign, frame_start);
+    if (in_reserved < 150) $error("random_mix: only %0d columns in reserved slots over two frames", in_reserved);
+
+    // at rest, after a frame start
+    wait_cycles(FRAME_SLOTS * SLOT_CYCLES + 50);
+    for (int c = 0; c < CLIENTS; c++) reg_check(REG_CREDIT + 10'(c), 32'(ref_model.reserved_slots(c)));
+
+    // two grants each, early in a frame; a credit read that may span the next frame start is
+    // taken again in a later frame
+    for (int c = 0; c < CLIENTS; c++) pending.push_back(c);
+    traffic_hold = 1'b0;
+    rounds = 0;
+    while (pending.size() > 0) begin
+      longint start;
+      rounds++;
+      if (rounds > 4) begin
+        $error("random_mix: credits of %0d clients not read within a frame", pending.size());
+        break;
+      end
+      start = frame_start;
+      while (start < cycle + 8) start += FRAME_SLOTS * SLOT_CYCLES;
+      wait_cycles(int'(start - cycle) + 4);
+      foreach (pending[k]) begin
+        add(1'b0, pending[k], address_of(2, 77, 2 * k));
+        add(1'b0, pending[k], address_of(2, 77, 2 * k + 1));
+      end
+      wait_response_all();
+      while (pending.size() > 0 && cycle + 100 < start + FRAME_SLOTS * SLOT_CYCLES) begin
+        logic [31:0] value;
+        int c;
+        c = pending[0];
+        reg_read(REG_CREDIT + 10'(c), value);
+        if (cycle + 4 >= start + FRAME_SLOTS * SLOT_CYCLES) break;
+        if (value != 32'(ref_model.reserved_slots(c) - 2)) begin
+          $error("[cycle %0d] credit of client %0d reads %0d after two grants in the frame, expected %0d", cycle, c, value,
+                 ref_model.reserved_slots(c) - 2);
+        end
+        void'(pending.pop_front());
+      end
+    end
   endtask
 
   // RUN: ECC
@@ -1172,6 +1308,71 @@ module tmc_tb;
     // clean reads after the errors
     for (int k = 0; k < lines; k++) add(1'b0, 7, address_of(k % 4, 300 + k, 5 * k));
     wait_response_all();
+    full_buffers();
+  endtask
+
+  function automatic int directed_left();
+    int count;
+    count = 0;
+    for (int c = 0; c < CLIENTS; c++) count += directed_list[c].size();
+    return count;
+  endfunction
+
+  // R is held behind a long error read while 64 reads land, so every read line is taken
+  // and none has been read out yet. The last line ends in an uncorrectable beat and the
+  // first is clean. Then every client's queue is filled to its 32 entries, and one more
+  // read must wait.
+  task automatic full_buffers();
+    longint reads_before;
+    int waited;
+    rready_pct = 0;
+    for (int c = 0; c < CLIENTS; c++) begin
+      read_limit[c] = 4 * QUEUE_ENTRIES;
+      total_limit[c] = 4 * QUEUE_ENTRIES;
+    end
+    add(1'b0, 1, address_of(2, 90, 0), 0, 63);
+    wait_cycles(40);
+    begin
+      logic [LINE_WORDS-1:0][71:0] flips;
+      flips = '0;
+      flips[7][5] = 1'b1;
+      flips[7][40] = 1'b1;
+      sdram.inject(line_of(address_of(2, 91, 63)), flips);
+    end
+    reads_before = sdram.read_commands;
+    for (int k = 0; k < 64; k++) add(1'b0, 0, address_of(2, 91, k));
+    waited = 0;
+    while (sdram.read_commands - reads_before < 64) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 1000) begin
+        $error("[cycle %0d] ecc: only %0d of 64 reads on the pins with R held", cycle, sdram.read_commands - reads_before);
+        break;
+      end
+    end
+    wait_cycles(30);
+    for (int c = 0; c < CLIENTS; c++) begin
+      for (int k = 0; k < QUEUE_ENTRIES; k++) add(1'b0, c, address_of(3, 92 + c, k));
+    end
+    waited = 0;
+    while (directed_left() > 0 || ar_busy) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 1500) begin
+        $error("[cycle %0d] ecc: AR held with %0d reads left to send, although no queue holds 32 entries", cycle,
+               directed_left() + int'(ar_busy));
+        break;
+      end
+    end
+    // the 33rd read of a client stays in the AR input register, so the one after it waits
+    add(1'b0, 9, address_of(3, 92, 100));
+    add(1'b0, 9, address_of(3, 92, 101));
+    wait_cycles(60);
+    if (directed_left() > 0 || !ar_busy) $error("[cycle %0d] ecc: AR accepted two reads beyond a full queue", cycle);
+    rready_pct = 100;
+    wait_response_all(8000);
+    reg_check(REG_ECC_CORRECTED, 32'(ref_model.ecc_corrected));
+    reg_check(REG_ECC_UNCORRECTABLE, 32'(ref_model.ecc_uncorrectable));
   endtask
 
   // RUN: MALFORMED BURSTS
@@ -1225,6 +1426,64 @@ module tmc_tb;
     write_limit[id] = 2;
     wait_client(id, 8000);
     clients_off();
+    queue_depth();
+  endtask
+
+  // QUEUE DEPTH
+  // Rate 0 and burst 1 stop a client after one more grant, so its requests stay queued.
+  // In each pair, one client fills its queue with 32 reads and takes a 33rd into the AR
+  // input register, after which a further read must wait. The other fills its queue with
+  // reads and takes an AW into the AW input register, after which a further write must wait.
+  task automatic queue_depth();
+    rready_pct = 100;
+    bready_pct = 100;
+    for (int pair = 0; pair < CLIENTS / 2; pair++) begin
+      int pair_clients [2];
+      int reader;
+      int writer;
+      int waited;
+      reader = pair;
+      writer = pair + CLIENTS / 2;
+      pair_clients = '{reader, writer};
+      foreach (pair_clients[k]) begin
+        reg_write(REG_RATE + 10'(pair_clients[k]), 0);
+        reg_write(REG_BURST + 10'(pair_clients[k]), 1);
+        read_limit[pair_clients[k]] = QUEUE_ENTRIES + 8;
+        total_limit[pair_clients[k]] = QUEUE_ENTRIES + 8;
+        write_limit[pair_clients[k]] = 4;
+      end
+      add(1'b0, reader, address_of(0, 140, 0));
+      add(1'b0, writer, address_of(0, 140, 1));
+      wait_response_all();
+      for (int k = 0; k < QUEUE_ENTRIES; k++) add(1'b0, writer, address_of(1, 141 + writer, k));
+      waited = 0;
+      while (directed_list[writer].size() > 0 || ar_busy) begin
+        @(posedge clk);
+        waited++;
+        if (waited > 400) begin
+          $error("[cycle %0d] malformed: client %0d took only %0d of 32 reads into its queue", cycle, writer,
+                 ref_model.reads[writer].size());
+          break;
+        end
+      end
+      for (int k = 0; k < QUEUE_ENTRIES + 2; k++) add(1'b0, reader, address_of(2, 141 + reader, k));
+      add(1'b1, writer, address_of(3, 141, 2 * pair));
+      add(1'b1, writer, address_of(3, 141, 2 * pair + 1));
+      wait_cycles(200);
+      if (ref_model.reads[reader].size() != QUEUE_ENTRIES + 1 || !ar_busy || ar_item.id != 4'(reader)) begin
+        $error("[cycle %0d] malformed: client %0d has %0d reads accepted and %0d waiting, expected 33 and 1", cycle, reader,
+               ref_model.reads[reader].size(), directed_list[reader].size() + int'(ar_busy));
+      end
+      if (ref_model.reads[writer].size() != QUEUE_ENTRIES || ref_model.writes[writer].size() != 1 || !aw_busy) begin
+        $error("[cycle %0d] malformed: client %0d with 32 reads queued has %0d writes accepted and %0d waiting, expected 1 and 1",
+               cycle, writer, ref_model.writes[writer].size(), directed_list[writer].size() + int'(aw_busy));
+      end
+      foreach (pair_clients[k]) begin
+        reg_write(REG_RATE + 10'(pair_clients[k]), DEFAULT_RATE);
+        reg_write(REG_BURST + 10'(pair_clients[k]), DEFAULT_BURST);
+      end
+      wait_response_all(4000);
+    end
   endtask
 
   // RUN: SLOW CLIENTS
@@ -1298,6 +1557,45 @@ module tmc_tb;
     if (frames < 2) $error("slow_clients: only %0d complete frames with backlogged reserved clients", frames);
     if (result > 0) $error("slow_clients: reserved client %0d got %0d lines of its %0d slots", worst_client, worst_grants,
                            ref_model.reserved_slots(worst_client));
+    own_rates();
+  endtask
+
+  // EVERY CLIENT AT ITS OWN RATE
+  // Client c refills at 16 + 4c per cycle into a bucket of two lines, and all read one row.
+  // Together they ask for under three quarters of the bus, so each gets close to its rate,
+  // and never more than its bucket allows.
+  task automatic own_rates();
+    longint first;
+    longint last;
+    for (int c = 0; c < CLIENTS; c++) begin
+      reg_write(REG_RATE + 10'(c), 32'(16 + 4 * c));
+      reg_write(REG_BURST + 10'(c), 2);
+      read_mode[c] = GEN_REGION;
+      write_mode[c] = GEN_OFF;
+      region_base[c] = line_at(1, 66, 0);
+      region_lines[c] = 128;
+      read_limit[c] = 6;
+      read_pct[c] = 100;
+      total_limit[c] = QUEUE_ENTRIES;
+    end
+    traffic_hold = 1'b0;
+    wait_cycles(300);
+    first = cycle;
+    wait_cycles(3000);
+    last = cycle;
+    clients_off();
+    for (int c = 0; c < CLIENTS; c++) reg_write(REG_RATE + 10'(c), DEFAULT_RATE);
+    drain();
+    for (int c = 0; c < CLIENTS; c++) begin
+      int lines;
+      real expected;
+      lines = ref_model.grants_between(c, first, last);
+      expected = real'(16 + 4 * c) * real'(last - first) / real'(LEVEL_ONE_LINE);
+      $display("client %0d at rate %0d: %0d lines in %0d cycles, %0.1f by its rate", c, 16 + 4 * c, lines, last - first, expected);
+      if (real'(lines) > expected + 3.0 || real'(lines) < expected - 4.0) begin
+        $error("slow_clients: client %0d got %0d lines in %0d cycles at a rate of %0.1f lines", c, lines, last - first, expected);
+      end
+    end
   endtask
 
   // RUN: ROW CONFLICTS
@@ -1377,6 +1675,78 @@ module tmc_tb;
     if (ref_model.grants_between(4, traffic_start, traffic_end) < 2 * frames) begin
       $error("row_conflict: client 4 starved behind the owners of its bank");
     end
+    owed_clients_first();
+    trc_exact();
+  endtask
+
+  // OWED CLIENTS
+  // Clients 13, 14, 15 and 11 own slots 0 to 3 alone, so after slot 3 each is owed until
+  // its first grant of the frame. In each bank in turn, one of them must take the bank from
+  // the target of client 12, a write without credit whose W beats are held back, and its
+  // READ must come before that WRITE. At a frame start the owed client owns one of the next
+  // slots, which also puts it first.
+  task automatic owed_clients_first();
+    int owed [4] = '{13, 14, 15, 11};
+    for (int s = 0; s < 4; s++) reg_write(10'(s), {27'd0, 1'b1, 4'(owed[s])});
+    wait_cycles(FRAME_SLOTS * SLOT_CYCLES + 50);
+    for (int bank = 0; bank < BANKS; bank++) begin
+      tmc_request request;
+      longint read_column;
+      longint write_column;
+      request = make_request(1'b1, 12, address_of(bank, 500, 0));
+      request.w_not_before = cycle + 100;
+      directed_list[12].push_back(request);
+      wait_cycles(16);
+      add(1'b0, owed[bank], address_of(bank, 501, 0));
+      wait_response_all();
+      read_column = ref_model.column_of(owed[bank], 1'b0, line_of(address_of(bank, 501, 0)));
+      write_column = ref_model.column_of(12, 1'b1, line_of(address_of(bank, 500, 0)));
+      $display("row_conflict: bank %0d, owed READ at cycle %0d, WRITE of the earlier target at cycle %0d", bank, read_column,
+               write_column);
+      if (read_column < 0 || write_column < 0 || read_column > write_column) begin
+        $error("row_conflict: owed client %0d waited in bank %0d behind a target that was neither owner nor owed", owed[bank], bank);
+      end
+    end
+    for (int s = 0; s < 4; s++) reg_write(10'(s), register_default(10'(s)));
+  endtask
+
+  // tRC EXACTLY
+  // With tRC well above tRAS + tRP, a row change in an otherwise idle bank must open the new
+  // row exactly tRC after the old one. Earlier breaks tRC, and later costs the idle latency.
+  localparam int LONG_TRC = 20;
+
+  task automatic trc_exact();
+    int samples;
+    reg_write(REG_TRC, LONG_TRC);
+    samples = 0;
+    for (int k = 0; k < 12 && samples < 4; k++) begin
+      int bank;
+      int row;
+      longint refresh_before;
+      longint first;
+      longint second;
+      bank = k % 4;
+      row = 700 + 2 * k;
+      refresh_before = last_refresh_cycle;
+      add(1'b0, 6, address_of(bank, row, 0));
+      add(1'b0, 6, address_of(bank, row + 1, 0));
+      wait_response_all();
+      wait_cycles(5 + k);
+      if (last_refresh_cycle != refresh_before) continue;
+      if (!act_cycle.exists({2'(bank), 14'(row)}) || !act_cycle.exists({2'(bank), 14'(row + 1)})) begin
+        $error("row_conflict: no ACT seen for rows %0d and %0d of bank %0d", row, row + 1, bank);
+        continue;
+      end
+      first = act_cycle[{2'(bank), 14'(row)}];
+      second = act_cycle[{2'(bank), 14'(row + 1)}];
+      $display("row_conflict: bank %0d opened row %0d at cycle %0d and row %0d at cycle %0d", bank, row, first, row + 1, second);
+      if (second - first != LONG_TRC) begin
+        $error("row_conflict: bank %0d opened its next row %0d cycles after the last, tRC is %0d", bank, second - first, LONG_TRC);
+      end
+      samples++;
+    end
+    if (samples < 4) $error("row_conflict: only %0d row changes without a refresh", samples);
+    reg_write(REG_TRC, DEFAULT_TRC);
   endtask
 
   // RESETS
@@ -1514,17 +1884,27 @@ module tmc_tb;
     reg_check(REG_BURST + 10'd9, 32'h06);
     reg_write(REG_RATE + 10'd9, DEFAULT_RATE);
     reg_write(REG_BURST + 10'd9, DEFAULT_BURST);
-    // slower SDRAM timing, kept for the traffic that follows
+    // slower SDRAM timing, kept for the traffic that follows; tRC is above tRAS + tRP, so it
+    // decides every row change in a bank
     reg_write(REG_TRCD, 32'hFFFF_FFF3);
     reg_write(REG_TRP, 32'hFFFF_FFF3);
     reg_write(REG_TRAS, 32'hFFFF_FFF7);
-    reg_write(REG_TRC, 32'hFFFF_FFEA);
+    reg_write(REG_TRC, 32'hFFFF_FFF0);
     reg_write(REG_TWR, 32'hFFFF_FFF7);
     reg_write(REG_TRFC, 32'hFFFF_FFC9);
     reg_write(REG_TMRD, 32'hFFFF_FFF2);
     reg_write(REG_TREFI, 32'hFFFF_0190);
     for (int a = REG_TRCD; a <= REG_TREFI; a++) reg_check(10'(a), register_value(10'(a)));
     reg_read(REG_LEVEL + 10'd0, value);
+
+    // every frame-table slot written and read back; the owner is s[3:0] ^ s[7:4], so two
+    // slots whose numbers differ in one bit never hold the same value
+    for (int s = 0; s < FRAME_SLOTS; s++) begin
+      logic [31:0] pattern;
+      pattern = {28'd0, 4'(s) ^ 4'(s >> 4)};
+      if (pattern != register_value(10'(s))) reg_write(10'(s), pattern);
+    end
+    for (int s = 0; s < FRAME_SLOTS; s++) reg_check(10'(s), register_value(10'(s)));
   endtask
 
   // Packets for other nodes and responses pass through unchanged and in order, also
@@ -1585,7 +1965,7 @@ module tmc_tb;
     register_sweep();
     ring_forwarding();
     common_traffic(4);
-    old_value = 32'h10;
+    old_value = register_value(10'h5A);
     // a ring reset in each ring cycle of one access, then an access straight after it
     for (int k = 0; k < 22; k++) begin
       ring_packet_t request;
@@ -1607,9 +1987,9 @@ module tmc_tb;
       end
       old_value = value;
       note_register(10'h5A, value);
-      reg_check(10'h4A, register_default(10'h4A));
-      reg_check(10'h5B, register_default(10'h5B));
-      reg_check(10'h1A, register_default(10'h1A));
+      reg_check(10'h4A, register_value(10'h4A));
+      reg_check(10'h5B, register_value(10'h5B));
+      reg_check(10'h1A, register_value(10'h1A));
     end
     // ring reset with no access: configuration and traffic carry on
     ring_reset_pulse(11.0);
@@ -1688,7 +2068,10 @@ module tmc_tb;
     power_up();
     case (test_name)
       "rowhit_read": run_rowhit(1'b0);
-      "rowhit_write": run_rowhit(1'b1);
+      "rowhit_write": begin
+        run_rowhit(1'b1);
+        all_write_lines();
+      end
       "workload": run_workload();
       "idle_latency": run_idle_latency();
       "random_mix": begin
