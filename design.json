@@ -67,9 +67,9 @@
       "+test=malformed",
       "+test=slow_clients +seed=7",
       "+test=row_conflict",
-      "+test=core_reset +seed=3",
+      "+test=core_reset +seed=4",
       "+test=ring_reset",
-      "+test=both_resets +seed=5"
+      "+test=both_resets +seed=3"
     ],
     "timescale": "1ns/1ps"
   },

@@ -701,28 +701,40 @@ Row policy
 ----------
 
 Each bank has at most one target, the head entry for which the bank tracker
-prepares a row. Targets are chosen in this order:
+prepares a row. The listed owners are the owners of the current slot and of
+the next slot, in that order (an unreserved slot lists none). A bank without a
+target takes one from the in-budget head entries that need it, in this order:
 
-#. The oldest entries of the next two owners (the owners of the next two
-   reserved slots not yet granted). They replace any other target of their
-   bank.
-#. Other in-budget oldest entries, in three groups: owed clients first, then
-   other clients with credit left, then the rest. Within a group the choice is
-   round robin from a pointer of the bank, which moves to one past each client
-   chosen at this step. Such a target is kept until that client is granted or
-   its oldest entry no longer needs the bank, so that two clients do not close
-   each other's rows in turn. The one exception is an owed client, which
-   replaces a target that is neither one of the next two owners nor owed. An
-   owed target is replaced only by one of the next two owners, so this cannot
-   alternate between two clients.
-#. Deeper head entries, only into banks that no target needs, and only with
-   an ACT into a closed bank.
+#. Oldest entries of listed owners with credit left, the nearer slot first.
+#. Oldest entries of owed clients.
+#. Oldest entries of other clients with credit left.
+#. Oldest entries of listed owners without credit left, the nearer slot first.
+#. The other oldest entries.
+#. Deeper head entries, only when no oldest entry needs the bank and only
+   with an ACT into a closed bank.
+
+Groups 2, 3, 5 and 6 are searched in round robin from a pointer of the bank,
+which moves to one past each client chosen from them.
+
+A target is kept until its client is granted or goes out of budget, or its
+entry no longer needs the bank, so that two clients do not close each other's
+rows in turn. A deeper entry is kept only while the bank stays closed and no
+oldest entry needs it. There are two further exceptions:
+
+* A listed owner with credit left replaces a target whose client has none.
+  The nearer such owner takes the bank, also when it needs the same row.
+* An owed client replaces a target that is neither a listed owner nor owed,
+  and the target is then chosen again in the order above.
+
+Neither exception can alternate between two clients within a frame, because a
+client loses its credit and its owed status only at its own grant, which also
+ends its target.
 
 An open row is held, and never closed, while it is needed by:
 
 * a registered eligible bit, from the end of phase 2 through the grant
 * the granted entry, until its column command
-* the oldest entry of one of the next two owners
+* the bank's target
 
 Any other open row is closed, once tRAS and tWR or tRTP allow, when the bank's
 target needs another row. An ACT may go on the pins in any cycle that carries no
@@ -1247,6 +1259,16 @@ Core reset alone
   uncorrectable.
 * After the release the SDRAM is initialised, and AXI accepts nothing until
   init is done.
+* The PHY still returns the data of READs sent before the assertion. The read
+  buffer drops every beat that its input flop captures before the 48th
+  ``clk`` edge after the release of the core reset, and such beats are not
+  counted as ECC errors. With a minimum reset and ``scan_mode`` = 1, the last
+  beat of a READ on the pins in the cycle of the assertion is captured at
+  edge d, where d is the PHY's read delay in cycles (READ on the pins to its
+  first cycle of ``phy_rddata_valid``). The PHY's read delay must therefore
+  be at most 47 cycles. In function the synchronizer adds two cycles of
+  margin. A new READ comes after init, at least 56 cycles after the release,
+  so none of its beats is dropped.
 * The ring keeps forwarding. Requests to this node are answered with status 1
   while the core is in reset, and are served again once the core-ready flag is
   seen high.

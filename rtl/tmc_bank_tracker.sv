@@ -153,14 +153,16 @@ module tmc_bank_tracker (
   end
 
   // TARGETS
-  // One target client per bank. The oldest entries of the owners of the
-  // current and next slot come first, then other oldest entries of owed
-  // clients, of clients with credit left and of the rest, each in round
-  // robin, then second entries into closed banks. A target is held until it
-  // is granted or stops needing the bank, so two clients cannot take turns
-  // closing each other's row. Only an owner, or an owed client in place of
-  // a target that is neither owner nor owed, takes the bank earlier. An owed
-  // target gives way to owners only, so no two clients take turns.
+  // One target client per bank, chosen from the oldest entries in this order:
+  // listed owners (current slot, then next) with credit left, owed clients,
+  // other clients with credit left, listed owners without credit, the rest,
+  // then second entries into closed banks. A target is held until it is
+  // granted or stops needing the bank, so two clients cannot take turns
+  // closing each other's row. Two cases take the bank earlier: a listed owner
+  // with credit left from a holder with none, and an owed client from a
+  // holder that is neither listed nor owed. Neither can alternate within a
+  // frame, because a client loses its credit and its owed status only at its
+  // own grant, which also releases its target.
   logic [15:0] target    [4];    // one-hot client
   logic [3:0]  target_valid;
   logic [3:0]  target_deep;      // target is a second entry
@@ -183,9 +185,14 @@ module tmc_bank_tracker (
   assign owner_a = owner_cur_mask;
   assign owner_b = owner_next1_mask;
 
+  logic [15:0] owed_now;
   logic [3:0]  own_a;
   logic [3:0]  own_b;
+  logic [3:0]  own_credit_a;     // owner candidate with credit left
+  logic [3:0]  own_credit_b;
   logic [3:0]  is_owner;
+  logic [3:0]  target_credit;
+  logic [3:0]  owner_takes;      // listed owner with credit displaces the target
   logic [3:0]  keep_old;
   logic [3:0]  keep_deep;
   logic [15:0] pick_old [4];
@@ -194,6 +201,11 @@ module tmc_bank_tracker (
   logic [15:0] credit_old [4];
   logic [15:0] group_old [4];    // first non-empty group of oldest entries
   logic [3:0]  owed_waits;       // owed candidate behind a target that is not owed
+
+  // The owed mask is registered from the credit and lags the credit mask by a
+  // cycle. Masking it keeps a client that has just used its last credit out
+  // of the owed group.
+  assign owed_now = owed_mask & credit_mask;
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
@@ -204,20 +216,24 @@ module tmc_bank_tracker (
                          (sec_bank[c] == 2'(b));
       end
 
-      own_a[b]     = |(cand_old[b] & owner_a);
-      own_b[b]     = |(cand_old[b] & owner_b);
-      is_owner[b]  = |(target[b] & (owner_a | owner_b));
-      owed_old[b]   = cand_old[b] & owed_mask;
-      credit_old[b] = cand_old[b] & credit_mask;
-      owed_waits[b] = (|owed_old[b]) & ~(|(target[b] & owed_mask)) & ~is_owner[b];
-      keep_old[b]   = target_valid[b] & ~target_deep[b] & (|(target[b] & cand_old[b])) &
-                      ~((own_a[b] | own_b[b]) & ~is_owner[b]) & ~owed_waits[b];
-      keep_deep[b]  = target_valid[b] & target_deep[b] & ~bank_open[b] & ~(|cand_old[b]) &
-                      (|(target[b] & cand_sec[b]));
-      group_old[b]  = (|owed_old[b])   ? owed_old[b] :
-                      (|credit_old[b]) ? credit_old[b] : cand_old[b];
-      pick_old[b]   = rotate_pick(group_old[b], target_rotate[b]);
-      pick_sec[b]   = rotate_pick(cand_sec[b], target_rotate[b]);
+      own_a[b]         = |(cand_old[b] & owner_a);
+      own_b[b]         = |(cand_old[b] & owner_b);
+      own_credit_a[b]  = |(cand_old[b] & owner_a & credit_mask);
+      own_credit_b[b]  = |(cand_old[b] & owner_b & credit_mask);
+      is_owner[b]      = |(target[b] & (owner_a | owner_b));
+      target_credit[b] = |(target[b] & credit_mask);
+      owner_takes[b]   = (own_credit_a[b] | own_credit_b[b]) & ~target_credit[b];
+      owed_old[b]      = cand_old[b] & owed_now;
+      credit_old[b]    = cand_old[b] & credit_mask;
+      owed_waits[b]    = (|owed_old[b]) & ~(|(target[b] & owed_now)) & ~is_owner[b];
+      keep_old[b]      = target_valid[b] & ~target_deep[b] & (|(target[b] & cand_old[b])) &
+                         ~owner_takes[b] & ~owed_waits[b];
+      keep_deep[b]     = target_valid[b] & target_deep[b] & ~bank_open[b] & ~(|cand_old[b]) &
+                         (|(target[b] & cand_sec[b]));
+      group_old[b]     = (|owed_old[b])   ? owed_old[b] :
+                         (|credit_old[b]) ? credit_old[b] : cand_old[b];
+      pick_old[b]      = rotate_pick(group_old[b], target_rotate[b]);
+      pick_sec[b]      = rotate_pick(cand_sec[b], target_rotate[b]);
 
       target_next[b]       = target[b];
       target_valid_next[b] = 1'b1;
@@ -226,6 +242,19 @@ module tmc_bank_tracker (
       rotate_move[b]       = 1'b0;
       if (keep_old[b] || keep_deep[b]) begin
         target_next[b] = target[b];
+      end else if (own_credit_a[b]) begin
+        target_next[b]       = owner_a;
+        target_deep_next[b]  = 1'b0;
+        target_owner_next[b] = 1'b1;
+      end else if (own_credit_b[b]) begin
+        target_next[b]       = owner_b;
+        target_deep_next[b]  = 1'b0;
+        target_owner_next[b] = 1'b1;
+      end else if (|(owed_old[b] | credit_old[b])) begin
+        target_next[b]       = pick_old[b];
+        target_deep_next[b]  = 1'b0;
+        target_owner_next[b] = 1'b0;
+        rotate_move[b]       = 1'b1;
       end else if (own_a[b]) begin
         target_next[b]       = owner_a;
         target_deep_next[b]  = 1'b0;

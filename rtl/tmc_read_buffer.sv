@@ -22,6 +22,8 @@ module tmc_read_buffer (
 
   logic [143:0] input_data;
   logic         input_valid;
+  logic [5:0]   since_reset;      // cycles since the release, held at DISCARD_CYCLES
+  logic         accept;
   logic [63:0]  fixed_low;
   logic [63:0]  fixed_high;
   logic         corrected_low;
@@ -36,6 +38,8 @@ module tmc_read_buffer (
   logic [255:0] beat_error;       // per {line, beat}: uncorrectable in either half
   logic [7:0]   read_addr;
 
+  localparam logic [5:0] DISCARD_CYCLES = 6'd48;
+
   // INPUT REGISTER
   always_ff @(posedge clk) begin
     input_data <= phy_rddata;
@@ -48,6 +52,21 @@ module tmc_read_buffer (
       input_valid <= phy_rddata_valid;
     end
   end
+
+  // STALE READ DATA
+  // The PHY and SDRAM run on through a core reset and still return the data of
+  // READs sent before it. Beats captured before the 48th clock after the release
+  // are dropped behind the input flop, which must stay free of logic. Init keeps
+  // every new READ off the pins for longer than that.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      since_reset <= 6'd0;
+    end else if (since_reset != DISCARD_CYCLES) begin
+      since_reset <= since_reset + 6'd1;
+    end
+  end
+
+  assign accept = input_valid & (since_reset == DISCARD_CYCLES);
 
   // DECODE
   tmc_secded_dec u_dec_low (
@@ -73,14 +92,14 @@ module tmc_read_buffer (
       ecc_corrected_inc     <= 2'd0;
       ecc_uncorrectable_inc <= 2'd0;
     end else begin
-      decode_valid          <= input_valid;
-      ecc_corrected_inc     <= {corrected_high, corrected_low} & {2{input_valid}};
-      ecc_uncorrectable_inc <= {uncorrectable_high, uncorrectable_low} & {2{input_valid}};
+      decode_valid          <= accept;
+      ecc_corrected_inc     <= {corrected_high, corrected_low} & {2{accept}};
+      ecc_uncorrectable_inc <= {uncorrectable_high, uncorrectable_low} & {2{accept}};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (input_valid) begin
+    if (accept) begin
       decode_data  <= {fixed_high, fixed_low};
       decode_error <= uncorrectable_low | uncorrectable_high;
     end
