@@ -68,7 +68,8 @@ floorplan: synth
 
 place: floorplan
 	$(call stage,place,$(STAMPS)/floorplan $(ROOT)/flow/config.mk \
-	  $(addprefix $(SCRIPTS)/,padding.tcl global_place_post.tcl capture.tcl scan_stitch.tcl fanout_tree.tcl),\
+	  $(addprefix $(SCRIPTS)/,padding.tcl r_stage.tcl global_place_post.tcl capture.tcl \
+	    scan_stitch.tcl fanout_tree.tcl),\
 	  $(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
 
 early: place
@@ -86,9 +87,12 @@ ci: test place check-floorplan early
 
 # The placement stages after global placement, the tree, routing and the GDS. Each saves its
 # database in $(RESULTS), and a stage runs again only when its inputs' content changes.
+# Detailed placement ends with the flow's timing repair (slow and fast corners), whose database
+# the clock tree reads.
 detail-place: place
 	$(call stage,detail-place,$(STAMPS)/place $(SCRIPTS)/padding.tcl,\
-	  $(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
+	  $(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-3_6_place_repair_timing && \
+	  cp $(RESULTS)/3_6_place_repair_timing.odb $(RESULTS)/3_place.odb)
 
 cts: detail-place
 	$(call stage,cts,$(STAMPS)/detail-place $(ROOT)/constraints/func.sdc \
@@ -96,7 +100,7 @@ cts: detail-place
 	  $(ORFS) do-cts)
 
 grt: cts
-	$(call stage,grt,$(STAMPS)/cts $(SCRIPTS)/padding.tcl,\
+	$(call stage,grt,$(STAMPS)/cts $(addprefix $(SCRIPTS)/,global_route_pre.tcl padding.tcl),\
 	  $(ORFS) do-5_1_grt)
 
 route: grt

@@ -49,7 +49,9 @@ PHY
 The PHY provides ``clk`` at 80 MHz, the SDRAM clock divided by two, and sends
 each command on its first SDRAM clock of the core cycle. It must keep command
 order, accept write data tphy_wrlat = 3 cycles after each WRITE, and return
-read data in command order with ``phy_rddata_valid``. Its port budgets are 4.4
+read data in command order with ``phy_rddata_valid``, at most 47 cycles after
+the READ. The block drops read data for 48 cycles after a core reset, since the
+PHY still returns the data of READs sent before it. Its port budgets are 4.4
 ns of the 12.5 ns cycle in both directions. The black-box view that we deliver
 with the block (LEF, Liberty and a Verilog stub) follows the pin order below.
 

@@ -46,9 +46,12 @@ export DONT_USE_CELLS += sky130_fd_sc_hd__edfxtp_1 sky130_fd_sc_hd__edfxbp_1
 # FLOORPLAN
 # An L: the 3:2 bounding box with its south-east quarter notched out for the PHY. The size
 # puts the first synthesis (scan flops and taps included) at 46% of the L's core.
+# The notch is 1.6 um wider than the quarter so that its west edge, which carries the PHY pins,
+# falls on the global router's 6.9 um grid. At 1,630 um the pins stood in gcells that the notch
+# obstruction nearly filled, and every PHY net overflowed there.
 export DIE_WIDTH ?= 3260
 export DIE_HEIGHT ?= 2174
-export NOTCH_WIDTH ?= 1630
+export NOTCH_WIDTH ?= 1631.6
 export NOTCH_HEIGHT ?= 1087
 export CORE_MARGIN_UM ?= 10
 
@@ -76,8 +79,12 @@ export MIN_CLK_ROUTING_LAYER = met3
 # Timing-driven global placement repairs the whole design at each timing iteration; at 62,000
 # cells one repair ran past half an hour, so placement is wirelength-driven by default and the
 # resizer and repair steps after it close timing.
+# After global placement the R stage (skid and output registers) moves into the band above the
+# north macro row, under the R pins (flow/scripts/r_stage.tcl).
 # At 0.55 the logic packed into one cluster under the write buffer that a trial global route
 # overflowed in about 12,600 gcells on met1-met4; 0.38 spreads it over the logic strips.
+# Routability-driven placement spread the cells over the whole L (+88% inflation) for less
+# overflow than 0.25 without it, and 8.5 ns of slack lost before repair (run 4).
 export PLACE_DENSITY ?= 0.38
 export GPL_ROUTABILITY_DRIVEN ?= 0
 export GPL_TIMING_DRIVEN ?= 0
@@ -100,6 +107,6 @@ export TMC_SDC = $(TMC_ROOT)/constraints/func.sdc
 # ROUTING
 # Signals on met1-met4 and the trunk on met3-met4 come from the platform copy's
 # fastroute.tcl. Antennas are repaired after global route and again after detailed route.
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/padding.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_pre.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5

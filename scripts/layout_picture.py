@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Usage: layout_picture.py RECTS.tsv OUT.png [WIDTH_PX]
+# Usage: layout_picture.py RECTS.tsv OUT.png [WIDTH_PX] [--window X0 Y0 X1 Y1]
 # Cells are drawn as density per pixel (logic blue, flops green, buffers orange); macros grey
 # with their port 0 (write) face in red; soft blockages yellow; pins by interface.
 
@@ -49,8 +49,14 @@ def inside(polygon, x, y):
 
 
 def main():
-    source, target = sys.argv[1], sys.argv[2]
-    width = int(sys.argv[3]) if len(sys.argv) > 3 else 1400
+    arguments = sys.argv[1:]
+    window = None
+    if "--window" in arguments:
+        at = arguments.index("--window")
+        window = [float(v) for v in arguments[at + 1:at + 5]]
+        arguments = arguments[:at] + arguments[at + 5:]
+    source, target = arguments[0], arguments[1]
+    width = int(arguments[2]) if len(arguments) > 2 else 1400
     polygon = []
     rects = []
     with open(source) as handle:
@@ -61,8 +67,18 @@ def main():
                 polygon = list(zip(values[0::2], values[1::2]))
             else:
                 rects.append((fields[0], *[float(v) for v in fields[1:5]]))
-    x_max = max(x for x, _ in polygon)
-    y_max = max(y for _, y in polygon)
+    if not polygon:
+        sys.exit(f"{source}: no die outline")
+
+    # A window is drawn by moving its lower-left corner to the origin.
+    if window:
+        x_shift, y_shift = window[0], window[1]
+        polygon = [(x - x_shift, y - y_shift) for x, y in polygon]
+        rects = [(kind, x0 - x_shift, y0 - y_shift, x1 - x_shift, y1 - y_shift) for kind, x0, y0, x1, y1 in rects]
+        x_max, y_max = window[2] - window[0], window[3] - window[1]
+    else:
+        x_max = max(x for x, _ in polygon)
+        y_max = max(y for _, y in polygon)
     scale = width / x_max
     height = int(y_max * scale) + 1
     pixel_area = (1 / scale) ** 2
@@ -79,6 +95,8 @@ def main():
                 min(width - 1, int(x1 * scale)), min(height - 1, int((y_max - y0) * scale)))
 
     def fill(x0, y0, x1, y1, colour):
+        if x1 < 0 or y1 < 0 or x0 > x_max or y0 > y_max:
+            return
         left, top, right, bottom = box(x0, y0, x1, y1)
         for py in range(top, bottom + 1):
             for px in range(left, right + 1):
@@ -86,8 +104,11 @@ def main():
 
     for kind, x0, y0, x1, y1 in rects:
         if kind in coverage:
-            px = min(width - 1, int((x0 + x1) / 2 * scale))
-            py = min(height - 1, int((y_max - (y0 + y1) / 2) * scale))
+            cx, cy = (x0 + x1) / 2, (y0 + y1) / 2
+            if not (0 <= cx < x_max and 0 <= cy < y_max):
+                continue
+            px = min(width - 1, int(cx * scale))
+            py = min(height - 1, int((y_max - cy) * scale))
             coverage[kind][py * width + px] += (x1 - x0) * (y1 - y0)
         elif kind in ("soft", "hard"):
             fill(x0, y0, x1, y1, COLOURS[kind] if kind == "soft" else (170, 170, 170))

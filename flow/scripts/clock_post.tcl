@@ -7,8 +7,10 @@ estimate_parasitics -placement
 
 # SRAM CLOCK PINS
 # An SRAM's clock pin should see the clock at the same time as the flops that capture its read
-# data and launch its address and write data. Where the macro is early by more than the
-# tolerance, a clock buffer is put in front of its pin; where it is late, the report says so.
+# data and launch its address and write data. Where the macro is late by more than the
+# tolerance, its pin moves up the tree to the input net of the buffer that drives it, as long
+# as that takes it no more than half a nanosecond early; where it is then early, clock buffers
+# are put in front of its pin.
 set tolerance 0.15
 set block [ord::get_db_block]
 
@@ -47,7 +49,21 @@ proc ::sram_partner_flops {inst} {
   return [dict keys $flops]
 }
 
+# The clock buffer that drives a net, if one does.
+proc ::driving_buffer {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set inst [$iterm getInst]
+      if {[regexp {__clkbuf_\d+$} [[$inst getMaster] getName]]} {
+        return $inst
+      }
+    }
+  }
+  return ""
+}
+
 set adjusted 0
+set moved 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {![string match sky130_sram_* $master]} {
@@ -78,6 +94,27 @@ foreach inst [$block getInsts] {
       continue
     }
     set early [expr {$flop_mean - $arrival}]
+    while {$early < -$tolerance} {
+      set iterm [$inst findITerm $clock_pin]
+      set driver [driving_buffer [$iterm getNet]]
+      if {$driver eq ""} {
+        break
+      }
+      set input [get_pins "[$driver getName]/A"]
+      set upper [clock_arrival $input]
+      if {$upper eq "" || $flop_mean - $upper > 0.5} {
+        break
+      }
+      set upper_net [[$driver findITerm A] getNet]
+      $iterm disconnect
+      $iterm connect $upper_net
+      estimate_parasitics -placement
+      set arrival [clock_arrival $pin]
+      utl::info FLW 936 [format "%s/%s: moved up to net %s, clock now at %.3f ns." \
+        $name $clock_pin [$upper_net getName] $arrival]
+      set early [expr {$flop_mean - $arrival}]
+      incr moved
+    }
     utl::info FLW 932 [format "%s/%s: clock at %.3f ns, its %d flops at %.3f ns mean (%.3f to %.3f)" \
       $name $clock_pin $arrival [llength $flop_arrivals] $flop_mean \
       [tcl::mathfunc::min {*}$flop_arrivals] [tcl::mathfunc::max {*}$flop_arrivals]]
@@ -95,7 +132,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-utl::info FLW 935 "SRAM clock pins delayed: $adjusted."
+utl::info FLW 935 "SRAM clock pins: $moved moves up the tree, $adjusted pins delayed."
 
 # REPAIR
 # The stock post-tree repair is skipped (SKIP_CTS_REPAIR_TIMING), so that it runs here on the

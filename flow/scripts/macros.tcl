@@ -22,6 +22,38 @@ proc ::on_site {x} {
   return [expr {$core_x0 + round(($x - $core_x0) / 0.46) * 0.46}]
 }
 
+# Pins on a macro's west and east sides sit in the global router's gcells (6.9 um) that the
+# macro partly covers. On run 3 the write buffer's sides covered 73 to 80% of those gcells, which
+# then had no capacity left, and every side pin overflowed. A macro is moved by at most one gcell
+# so that the larger of its two side gcells is covered least.
+proc ::gcell_offset {x} {
+  set offset [expr {round(1000 * $x) % 6900}]
+  return [expr {$offset / 1000.0}]
+}
+
+proc ::side_cover {x width} {
+  set west [expr {6.9 - [gcell_offset $x]}]
+  set east [gcell_offset [expr {$x + $width}]]
+  if {$east == 0} {
+    set east 6.9
+  }
+  return [expr {max($west, $east)}]
+}
+
+proc ::snap_sides {x width} {
+  set best $x
+  set best_cover [side_cover $x $width]
+  for {set step -15} {$step <= 15} {incr step} {
+    set candidate [expr {$x + 0.46 * $step}]
+    set cover [side_cover $candidate $width]
+    if {$cover < $best_cover - 1e-6} {
+      set best $candidate
+      set best_cover $cover
+    }
+  }
+  return $best
+}
+
 proc ::is_register {inst} {
   return [regexp {__s?e?df\w+$} [[$inst getMaster] getName]]
 }
@@ -153,8 +185,10 @@ set x [on_site [expr {$core_x0 + $::row_ends}]]
 set top [top_edge_below [expr {$core_y1 - $::axi_band}]]
 foreach inst $row {
   set height [um [[$inst getMaster] getHeight]]
+  set width [um [[$inst getMaster] getWidth]]
+  set x [snap_sides $x $width]
   place_fixed $inst $x [expr {$top - $height}] MX
-  set x [on_site [expr {$x + [um [[$inst getMaster] getWidth]] + $row_channel}]]
+  set x [on_site [expr {$x + $width + $row_channel}]]
 }
 
 # READ BUFFER
@@ -164,8 +198,8 @@ set macro_height [um [[[dict get $read_buffer 0] getMaster] getHeight]]
 set macro_width [um [[[dict get $read_buffer 0] getMaster] getWidth]]
 set lower_top [top_edge_above [expr {$core_y0 + $::south_strip + $macro_height}]]
 set upper_top [top_edge_above [expr {$lower_top + $::read_rows_gap + $macro_height}]]
-set west [on_site [expr {$core_x0 + $::west_strip}]]
-set east [on_site [expr {$west + $macro_width + $::channel}]]
+set west [snap_sides [on_site [expr {$core_x0 + $::west_strip}]] $macro_width]
+set east [snap_sides [on_site [expr {$west + $macro_width + $::channel + 3.5}]] $macro_width]
 place_fixed [dict get $read_buffer 0] $west [expr {$upper_top - $macro_height}] R0
 place_fixed [dict get $read_buffer 1] $east [expr {$upper_top - $macro_height}] R0
 place_fixed [dict get $read_buffer 2] $west [expr {$lower_top - $macro_height}] R0

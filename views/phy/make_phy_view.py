@@ -186,7 +186,7 @@ def write_verilog(path, placed):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--width", type=float, default=1630.0, help="notch width, um")
+    parser.add_argument("--width", type=float, default=1631.6, help="notch width, um")
     parser.add_argument("--height", type=float, default=1087.0, help="notch height, um")
     parser.add_argument("--out", default=os.path.dirname(os.path.abspath(__file__)))
     args = parser.parse_args()
