@@ -65,3 +65,25 @@ exists. A dash means the stage was not reached.
      - 734,755 before the post-tree repair (cells) + 1,810,240 (macros)
      - --
      - run_03_clock_tree.rst
+   * - 4
+     - commit 9154cc8; density 0.30, routability-driven, R stage moved
+     - detailed placement
+     - -8.45 before repair
+     - -2,470.9 before repair
+     - --
+     - --
+     - --
+     - --
+     - --
+     - run_04_placement_and_route.rst
+   * - 4/p1
+     - commit 9154cc8; density 0.38, R stage moved, flow of commit 060f919
+     - placement repair; global route judged on the placed database
+     - -1.23 before repair; -0.03 after
+     - -66.5 before repair; -0.06 after
+     - --
+     - 54,299 after 5 iterations, 84,667 after 30 (not converged)
+     - --
+     - --
+     - 48.18% after repair (``scripts/layout/utilization.tcl``)
+     - run_04_placement_and_route.rst
