@@ -26,9 +26,9 @@ bus overlap and the write latency through the SDRAM and PHY model.
        deadlock banks 0 and 1. An out-of-budget client's open row blocks
        in-budget owners the same way.
      - A row is held only for a registered eligible bit, the granted entry
-       and the oldest entries of the next two owners. Any other open row is
-       closed, once tRAS and tWR allow, when the bank's target needs another
-       row.
+       and the bank's target, which goes first to the owners of the current
+       and the next slot with credit left. Any other open row is closed, once
+       tRAS and tWR allow, when the bank's target needs another row.
      - ``model/slot_pipeline.m`` (every oldest entry granted, no deadlock),
        ``model/sdram_protocol.m`` (heads drain), ``+test=row_conflict``
    * - DR2

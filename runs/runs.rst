@@ -87,3 +87,14 @@ exists. A dash means the stage was not reached.
      - --
      - 48.18% after repair (``scripts/layout/utilization.tcl``)
      - run_04_placement_and_route.rst
+   * - 5
+     - commit 57aafc9 (owner rule, reset window), flow of commit 060f919
+     - clock tree
+     - -1.32 before repair; -0.04 placed; +0.03 after the tree
+     - -139.8 before repair; -0.14 placed; 0.00 after the tree
+     - +0.05
+     - not run (run 4 trials did not converge)
+     - --
+     - --
+     - 48.30% after placement repair
+     - run_05_placement_and_tree.rst

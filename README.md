@@ -12,75 +12,86 @@ with (72,64) SEC-DED on every 64-bit beat toward the PHY. Configuration arrives
 over the chip's register ring. The block is one flat level on sky130hd at
 80 MHz, in an L-shaped outline beside the SDRAM PHY's hard macro.
 
-![Placed block: write-buffer row and queue SRAM under the AXI band, read buffer in the lower arm, PHY notch to the south-east](runs/placed.png)
+![Placed block: write-buffer row and queue SRAM under the AXI band with the R stage above it, read buffer in the lower arm, PHY notch to the south-east](runs/placed.png)
 
-The picture is the detailed-placement database of run 2 (commit 383a1b5, see `runs/runs.rst`); run 3 spreads the logic further.
+The picture is the repaired placement of run 5 (RTL of commit 57aafc9, flow of
+commit 060f919, see `runs/runs.rst`).
 
 ## Results
 
 Bench figures are from `signoff run signoff/tomelloso_mc.toml --only lock,design,bench,goals`
-on commit 9154cc8. Flow figures are from run 3 (RTL of commit ea08685, before the bank
-tracker's credit order of 9154cc8; commit ccdad7f for the clock tree; seven threads;
-`runs/run_03_clock_tree.rst`) and run 2 (commit 383a1b5). Figures that depend on the SRAM timing rest on the macros'
-typical-only Liberty view and are estimates.
+on commit 57aafc9, mutants from `make test` in CI on commit 4eec292 (same RTL and bench),
+coverage from `signoff run --only coverage` on commit 57aafc9. Flow figures are from run 5
+(RTL of 57aafc9, flow of 060f919, eight threads, `runs/run_05_placement_and_tree.rst`)
+and the global-route trials of run 4 (`runs/run_04_placement_and_route.rst`). Figures that
+depend on the SRAM timing rest on the macros' typical-only Liberty view and are estimates.
 
 | target | requirement | measured | source |
 |---|---|---|---|
-| placed slack, ideal clocks | -0.63 ns or better at ss 1.60 V 100 C | -2.67 ns, TNS -124.0 ns, **not met** (run 2 at density 0.55: -0.83 ns) | run 3, detailed placement |
-| slack after the clock tree | 0 or better | setup +0.05 ns, TNS 0, hold +0.04 ns (placement parasitics, slow and fast corners) | run 3b, clock tree step |
-| clock tree | one root on the notch edge, trunk on met3-met4 | 5 to 6 levels, latency 1.9 to 4.2 ns, setup skew 2.58 ns (**too high** for port registers) | run 3b |
-| global route | no overflow | **not converged**: run 3a stopped after 3 h; see `runs/runs.rst` for run 3b | run 3 |
-| row-hit bus busy | at least 90% at every head depth | 98% (reads and writes) at depths 2 to 6 | bench `rowhit_read`, `rowhit_write`; `scripts/sim/rowhit_depths.py` on 9154cc8 |
+| placed slack, ideal clocks | -0.63 ns or better at ss 1.60 V 100 C | -0.04 ns, TNS -0.14 ns after the flow's placement repair (-1.32 ns before it) | run 5, `3_place` |
+| slack after the clock tree | 0 or better | setup +0.03 ns, TNS 0, hold +0.05 ns (placement parasitics, slow and fast corners) | run 5, clock tree step |
+| clock tree | one root on the notch edge, trunk on met3-met4 | SRAM clock pins within 0.15 ns of their flops (17 moved up the tree, 9 delayed); report skew 2.63 ns to a clock gate | run 5 |
+| global route | no overflow | **not converged**: 84,667 overflow after 30 iterations at density 0.38, 80,391 at 0.25 | run 4 trials |
+| row-hit bus busy | at least 90% at every head depth | 98% (reads and writes); 98% at depths 2 to 6 on 9154cc8 | bench `rowhit_read`, `rowhit_write`; `scripts/sim/rowhit_depths.py` |
 | mixed-direction bus busy | reported | 90.6% | bench `workload` |
 | idle request latency | at most 12 cycles | 11 cycles | bench `idle_latency` |
-| reserved slot shortfall | 0 at the derived maximum (112 slots) | 0 (seed 7 in the bench; 0 on seeds 1 to 96) | bench `random_mix` |
-| mutants caught | 85% general, 70% control | 60%, **not met**; 75% | `signoff run --only mutants`, commit 9154cc8 |
-| coverage | 90% of lines and branches | 99.0% of lines, 97.8% of branches | `signoff run --only coverage`, commit 9154cc8 |
-| cells after synthesis | about 33,000 (estimate); 66,000 in the locked limits | 59,241 at `HEAD_DEPTH` 2 (delay-mapped) | run 3 |
-| utilization over the L | 46% at the start | 45.7% after global placement, 48.5% after repair | run 2, `scripts/layout/utilization.tcl` |
-| outline | 3:2 box, SE quarter notched | die 3,260 x 2,174 um, notch 1,630 x 1,087 um | `flow/config.mk` |
+| reserved slot shortfall | 0 at the derived maximum (112 slots) | 0 (seed 7 in the bench; 0 on seeds 1 to 400 of random_mix and slow_clients) | bench `random_mix` |
+| mutants caught | 85% general, 70% control | 96.7% (29 of 30), 90% (18 of 20) | `make test`, CI on 4eec292 |
+| coverage | 90% of lines and branches | 99.0% of lines, 98.0% of branches | `signoff run --only coverage`, 57aafc9 |
+| cells after synthesis | about 33,000 (estimate); 66,000 in the locked limits | 62,473 at `HEAD_DEPTH` 2 (delay-mapped, nine SRAMs included) | run 5 |
+| utilization over the L | 46% at the start | 48.30% after placement repair | run 5, `scripts/layout/utilization.tcl` |
+| outline | 3:2 box, SE quarter notched | die 3,260 x 2,174 um, notch 1,631.6 x 1,087 um (west edge on the router's grid) | `flow/config.mk` |
 | routing, GDS, IR drop, DRC, LVS | met | not reached | |
 
 ## Status
 
 Closed (commits up to the one that carries this README):
 
-- the specification (`doc/`), the two Murphi models (`make model`, all
-  properties pass), the whole RTL and the self-checking bench; every bench run
-  passes, with the reservation shortfall at 0 after the bank tracker's credit
-  order (9154cc8); coverage passes;
+- the specification (`doc/`), the two Murphi models (`make model`, all four
+  runs pass; the slot-pipeline model now has the tracker's owed group and owner
+  rule), the whole RTL and the self-checking bench; every bench run passes;
+  coverage and mutants pass;
+- placed slack at the slow corner: the R skid and output registers are moved
+  above the north macro row after global placement (`flow/scripts/r_stage.tcl`),
+  and detailed placement ends with the flow's timing repair;
 - `structure` and `crossings` of the sign-off command pass on run 2's placed
   netlist, with every crossing and allowance listed in `signoff/tomelloso_mc.toml`;
 - the flow through the clock tree on the L-shaped floorplan with the three
   manufacturability rules applied to a platform copy; our own clock hooks
-  (`flow/scripts/clock.tcl`, `clock_post.tcl`);
+  (`flow/scripts/clock.tcl`, `clock_post.tcl`), which now move late SRAM clock
+  pins up the tree;
 - our own checks for `make signoff`: the scan shift simulation (all nine
   chains shift on run 2's placed netlist), the four-state reset check (pass
   on 9154cc8), the row-hit figure at head depths 2 to 6 (98% at each on
-  9154cc8, 517 s), the layout rules, the
-  utilization over the L and the SRAM pin-to-flop distance; each is shown
-  failing on a bad input in `tests/cases/`.
+  9154cc8), the layout rules, the utilization over the L and the SRAM
+  pin-to-flop distance; each is shown failing on a bad input in `tests/cases/`.
 
 Open (each stands in `signoff/pending` or below):
 
-- Mutants run in CI since 9154cc8 and miss their bar: 60% of the 30 general
-  mutants caught (85% needed), 75% of the 20 in control logic (70% needed,
-  met). The twelve survivors (frame-table count, frame start, slot write
-  decode and prefetch, a clock-gate input, a bucket debit, the tracker's ACT
-  wait, target hold and owed test, the write-line done decode) need sharper
-  bench checks.
-- The slot-pipeline model (`model/`) still chooses row targets with credit
-  first and has no owed group; it has not been brought in line with the bank
-  tracker's order of 9154cc8.
-- Placed slack -2.67 ns on the R output: the output select and its load enable
-  are placed with the skid registers below the write-buffer row, while the
-  output registers sit at the R pins above it. The skid must move to the AXI band.
-- Clock skew of 2.58 ns; twelve SRAM clock pins 0.2 to 1.2 ns later than their flops.
-- Global routing has not converged on any run; detailed routing, GDS and
+- Global routing has not converged on any placement (run 4: densities 0.25 to
+  0.38 and routability-driven placement). Overflow is in the logic between the
+  read buffer and the north row, mostly on met1 and met2, and more iterations
+  push wires through the notch and over the SRAMs. Detailed routing, GDS and
   `make signoff` have not been run, so the RTL is not frozen.
-- The SRAM pin check fails on the write side of the read buffer: its `din0`
-  pins are 577 to 1,243 um from the decode flops by the PHY data path (run 2's
-  placed database). The design review's rule (DR9) names only the read data.
+- The SRAM pin check fails on run 5: the read buffer's `din0` pins are up to
+  1,307.9 um from their launch flops, and 72 `din0` pins of the queue SRAM and
+  write-buffer macros 0 and 1 have logic in front of them (`signoff/pending`).
+  The design review's rule (DR9) names only the read data, which passes.
+- The report's clock skew of 2.63 ns is measured to a clock gate; the skew at
+  port registers, which sign-off judges, has not been measured.
+- The read buffer drops read data for 48 cycles after a core reset, which
+  requires a PHY read delay of at most 47 cycles. Counting the READs in flight
+  would not need that limit.
+- Owners now win about 14% of their own slots in `random_mix` (42% before
+  57aafc9); the rest is repaid from credit and the shortfall stays 0. The
+  specification's reservation-limit budget assumes fewer owner losses.
+- Found by probes and not yet explained: `row_conflict` fails its frame count
+  with `+seed=1` and `+seed=4` (the bench runs it without a seed); idle latency
+  in some cases exceeds the specification's derivation tables while staying
+  within 12 cycles; the regulator resets a bucket to 4 lines where the
+  specification says 0, which the ports cannot show.
+- Three mutants survive: two read as equivalent at the ports, and one (bank 0's
+  deep-entry target hold) where either outcome meets the specification.
 - The planned size of 66,000 cells in the locked limits is read as the
   delay-mapped count of the flow's synthesis, about twice the 33,000 estimate.
 
