@@ -31,6 +31,9 @@ bus overlap and the write latency through the SDRAM and PHY model.
        tRAS and tWR allow, when the bank's target needs another row.
      - ``model/slot_pipeline.m`` (every oldest entry granted, no deadlock),
        ``model/sdram_protocol.m`` (heads drain), ``+test=row_conflict``
+       (its last phase: a listed owner on every slot must not take bank 0
+       back from a client with credit, which gets its reserved lines in
+       every frame-long window)
    * - DR2
      - serious
      - A read granted in slot k drives the data bus at SDRAM clocks 3 to 10

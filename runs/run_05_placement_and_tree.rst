@@ -48,6 +48,19 @@ hold +0.05 ns, with placement parasitics at the slow and fast corners. The
 report's setup skew is 2.63 ns, from a queue flop at 4.04 ns to a head's clock
 gate at 1.79 ns; the spread of the registers' own arrivals was not measured.
 
+What fills the congested area
+-----------------------------
+
+Run 4's route overflowed mostly in the box from (950, 1250) to (1600, 1600) um,
+between the read buffer and the north row. On run 5's repaired placement that
+box holds 11,403 cells with 94,559 um2 of cell area, 41.6% of its area against a
+placement density of 0.38. Of its flops, 555 belong to the sixteen heads, 122 to
+the AXI front, 37 to the bank tracker and 22 to the arbiter; the other 10,600
+cells are logic. The box is the heads' entries meeting the tracker's per-bank
+candidate logic and the arbiter, which read every head's oldest and second
+entries. This is where the next floorplan or RTL change must give the wires
+room (read with a script on ``3_place.odb``; the script was not committed).
+
 Not run
 -------
 

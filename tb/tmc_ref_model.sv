@@ -616,6 +616,32 @@ module tmc_ref_model
     return count;
   endfunction
 
+  // Fewest columns of a client in any window of the given length inside first to last.
+  function automatic int fewest_in_window(int client, longint first_cycle, longint last_cycle, longint length);
+    longint times [$];
+    int fewest;
+    int tail;
+    foreach (column_cycles[i]) begin
+      if (column_clients[i] == client && column_cycles[i] >= first_cycle && column_cycles[i] <= last_cycle) begin
+        times.push_back(column_cycles[i]);
+      end
+    end
+    if (last_cycle - first_cycle < length) return 0;
+    fewest = times.size();
+    tail = 0;
+    // a window ending just before each column, and the last window
+    for (int k = 0; k <= times.size(); k++) begin
+      longint window_end;
+      int count;
+      window_end = k < times.size() ? times[k] - 1 : last_cycle;
+      if (window_end - length + 1 < first_cycle) continue;
+      while (tail < times.size() && times[tail] <= window_end - length) tail++;
+      count = k - tail;
+      if (count < fewest) fewest = count;
+    end
+    return fewest;
+  endfunction
+
   // END OF RUN
   function automatic void final_check();
     if (outstanding_all() > 0 || w_early.size() > 0) begin

@@ -1677,6 +1677,7 @@ module tmc_tb;
     end
     owed_clients_first();
     trc_exact();
+    owner_behind_credit();
   endtask
 
   // OWED CLIENTS
@@ -1708,6 +1709,70 @@ module tmc_tb;
       end
     end
     for (int s = 0; s < 4; s++) reg_write(10'(s), register_default(10'(s)));
+  endtask
+
+  // OWNER WITHOUT THE BANK
+  // Client 0 owns slots 4j and 4j+2, client 1 owns slots 4j+1 of the first half of the
+  // frame, and the other slots are unreserved, so client 0 is a listed owner in every
+  // slot. Client 1 keeps READs to bank 0 row 30 waiting, and client 0 asks for bank 0
+  // row 31 again soon after each of its grants there. Client 0 must not take the bank
+  // back from client 1 while client 1 has credit left, so client 1 gets its reserved
+  // lines in every frame. Every window of one frame length is counted, which covers the
+  // frames whatever their alignment.
+  localparam int HOLDER = 1;
+  localparam int LISTED = 0;
+
+  task automatic owner_behind_credit();
+    longint first;
+    longint last;
+    int reserved;
+    int fewest;
+    int sent;
+    for (int s = 0; s < FRAME_SLOTS; s++) begin
+      logic [31:0] entry;
+      case (s % 4)
+        0, 2: entry = {27'd0, 1'b1, 4'(LISTED)};
+        1: entry = s < FRAME_SLOTS / 2 ? {27'd0, 1'b1, 4'(HOLDER)} : {28'd0, 4'(HOLDER)};
+        default: entry = {28'd0, 4'(s % CLIENTS)};
+      endcase
+      if (entry != register_value(10'(s))) reg_write(10'(s), entry);
+    end
+    reserved = ref_model.reserved_slots(HOLDER);
+
+    read_mode[HOLDER] = GEN_REGION;
+    region_base[HOLDER] = line_at(0, 30, 0);
+    region_lines[HOLDER] = 128;
+    read_limit[HOLDER] = 4;
+    read_pct[HOLDER] = 100;
+    read_limit[LISTED] = 6;
+    traffic_hold = 1'b0;
+
+    // Client 0 alternates READs to bank 0 with row hits in bank 1. Its bank 1 READ is its
+    // oldest entry from the grant of a bank 0 READ to its own grant one slot later, which
+    // frees bank 0 for client 1, and the next bank 0 READ then asks for the bank again
+    // before client 1 can be granted.
+    sent = 0;
+    first = cycle + 400;
+    last = first + 5 * FRAME_SLOTS * SLOT_CYCLES;
+    while (cycle < last) begin
+      while (directed_list[LISTED].size() < 4) begin
+        add(1'b0, LISTED, address_of(0, 31, 7'(sent)));
+        add(1'b0, LISTED, address_of(1, 31, 7'(sent)));
+        sent++;
+      end
+      @(posedge clk);
+    end
+    clients_off();
+    directed_list[LISTED].delete();
+    drain(8000);
+
+    fewest = ref_model.fewest_in_window(HOLDER, first, last, FRAME_SLOTS * SLOT_CYCLES);
+    $display("row_conflict: client %0d got at least %0d lines in every frame-long window for %0d reserved slots, client %0d %0d lines",
+             HOLDER, fewest, reserved, LISTED, ref_model.grants_between(LISTED, first, last));
+    if (fewest < reserved) begin
+      $error("row_conflict: client %0d got %0d lines in one frame for %0d reserved slots, behind a listed owner on its bank",
+             HOLDER, fewest, reserved);
+    end
   endtask
 
   // tRC EXACTLY
