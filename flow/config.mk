@@ -34,9 +34,15 @@ export SDC_FILE = $(TMC_ROOT)/constraints/func.sdc
 export FLOW_SCAN_FREE = 1
 export ABC_CLOCK_PERIOD_IN_PS = 12500
 
-# The stock mapping left long paths on a large sky130hd block: the delay-mapping ABC script,
-# no adder map and no ABC pass inside 'synth'.
-export ABC_AREA = 1
+# No adder map and no ABC pass inside 'synth'. ABC maps with the flow's speed script (&nf),
+# which uses mux2 and mux4 cells: 42,027 cells where the area script ('map', ABC_AREA = 1) gave
+# 62,473 of two-input gates and fanout buffers. On one floorplan and placement density, global
+# routing after five iterations overflowed 849 times instead of 67,341 (run 6).
+# The floorplan's buffer-free timing repair ran over 700 iterations without progress on this
+# netlist (reset removal paths need buffers), so synthesis buffers are removed there instead and
+# the placement repair buffers afresh.
+export ABC_AREA = 0
+export REMOVE_ABC_BUFFERS = 1
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 
