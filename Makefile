@@ -32,7 +32,7 @@ define stage
 endef
 
 .PHONY: all test model build-dir platform views synth floorplan place early check-floorplan picture \
-  ci detail-place cts grt route gds signoff own-checks \
+  ci detail-place cts grt route gds handoff signoff own-checks \
   own-scan own-reset own-rowhit own-rules own-utilization own-sram-pins clean-flow
 
 all: place
@@ -114,6 +114,19 @@ gds: route
 # SIGN-OFF
 # The sign-off command, then our own checks of what it does not measure. Every own check
 # runs even when an earlier one fails, and make fails if any of them fails.
+# HAND-OFF VIEWS
+# Timing views are written one corner per session: with both corners loaded the fast view
+# takes the slow corner's clock-to-output.
+HANDOFF = $(BUILD)/handoff
+
+handoff: gds
+	@mkdir -p $(HANDOFF)
+	$(ORFS) do-generate_abstract CORNERS=slow
+	$(ORFS) do-generate_abstract CORNERS=fast
+	cp $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(RESULTS)/6_final.sdc \
+	  $(RESULTS)/tomelloso_mc.lef $(RESULTS)/tomelloso_mc_slow.lib $(RESULTS)/tomelloso_mc_fast.lib \
+	  $(ROOT)/constraints/func.sdc $(ROOT)/constraints/shift.sdc $(PHY_VIEW) $(HANDOFF)/
+
 SIGNOFF_JOBS ?= 7
 OWN = $(BUILD)/own
 OPENROAD = openroad -no_init -no_splash -exit

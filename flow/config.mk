@@ -49,6 +49,16 @@ export SYNTH_ARGS = -noabc
 # Enable flops have a slow scan twin (sedfxtp), so enables are mapped to a mux and a plain flop.
 export DONT_USE_CELLS += sky130_fd_sc_hd__edfxtp_1 sky130_fd_sc_hd__edfxbp_1
 
+# ABC maps with the typical view, where mux4 and the four-input OR family look cheap. At the slow
+# corner each took 1.2 to 1.5 ns, and four of them held 5.1 ns of run 6's worst path after the
+# tree (AW check to a head entry, -1.94 ns), so they are kept out of synthesis and repair.
+export DONT_USE_CELLS += sky130_fd_sc_hd__mux4_1 sky130_fd_sc_hd__mux4_2 sky130_fd_sc_hd__mux4_4 \
+  sky130_fd_sc_hd__or4_1 sky130_fd_sc_hd__or4_2 sky130_fd_sc_hd__or4_4 \
+  sky130_fd_sc_hd__or4b_1 sky130_fd_sc_hd__or4b_2 sky130_fd_sc_hd__or4b_4 \
+  sky130_fd_sc_hd__or4bb_1 sky130_fd_sc_hd__or4bb_2 sky130_fd_sc_hd__or4bb_4 \
+  sky130_fd_sc_hd__nor4b_1 sky130_fd_sc_hd__nor4b_2 sky130_fd_sc_hd__nor4b_4 \
+  sky130_fd_sc_hd__nor4bb_1 sky130_fd_sc_hd__nor4bb_2 sky130_fd_sc_hd__nor4bb_4
+
 # FLOORPLAN
 # An L: the 3:2 bounding box with its south-east quarter notched out for the PHY. The size
 # puts the first synthesis (scan flops and taps included) at 46% of the L's core.
@@ -87,11 +97,12 @@ export MIN_CLK_ROUTING_LAYER = met3
 # resizer and repair steps after it close timing.
 # After global placement the R stage (skid and output registers) moves into the band above the
 # north macro row, under the R pins (flow/scripts/r_stage.tcl).
-# At 0.55 the logic packed into one cluster under the write buffer that a trial global route
-# overflowed in about 12,600 gcells on met1-met4; 0.38 spreads it over the logic strips.
-# Routability-driven placement spread the cells over the whole L (+88% inflation) for less
-# overflow than 0.25 without it, and 8.5 ns of slack lost before repair (run 4).
-export PLACE_DENSITY ?= 0.38
+# With the area script's netlist (runs 1 to 5) no density routed: 0.55 packed the logic into one
+# cluster that overflowed in about 12,600 gcells, and 0.25 to 0.38 or routability-driven
+# placement still overflowed (run 4). With the speed script's netlist (run 6) a five-iteration route at 0.38 used 20 to 29% of
+# met1-met3, and repeater chains held up to 3.2 ns of the worst paths, so the logic is packed
+# closer (0.55 overflowed 3,198 times after five iterations, most of it over SRAMs).
+export PLACE_DENSITY ?= 0.50
 export GPL_ROUTABILITY_DRIVEN ?= 0
 export GPL_TIMING_DRIVEN ?= 0
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/global_place_post.tcl
