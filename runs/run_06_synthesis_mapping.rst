@@ -78,6 +78,44 @@ reset's removal checks need buffers), so synthesis buffers are now removed at
 the floorplan (``REMOVE_ABC_BUFFERS = 1``) and placement repair buffers afresh.
 That repair (``repair_design``) then ran for about half an hour.
 
+Placement and clock tree
+------------------------
+
+Run 6 continued on the speed script's netlist through placement repair and the
+clock tree, on the flow of commit fdcc57b (four to eight threads, a build folder
+of its own). The placement repair (``repair_design``) inserted 5,444 buffers in
+3,842 nets and took 1,683 s. Slack at the slow corner:
+
+=================================================  =========  ==========  =========
+database                                           WNS (ns)   TNS (ns)    hold (ns)
+=================================================  =========  ==========  =========
+detailed placement, ideal clocks                   -6.36      -817.6      --
+after the flow's repair, ideal clocks              -1.11      -111.7      --
+after the tree and its repair                      -1.94      -242.9      +0.05
+=================================================  =========  ==========  =========
+
+The target at placement (-0.63 ns) and after the tree (0) are missed. The worst
+path runs from the AW registers in the AXI band to the heads' entries::
+
+   1    1.20    7.03 v _32927_/X (sky130_fd_sc_hd__mux4_2)
+   1    1.49    8.52 v _32929_/X (sky130_fd_sc_hd__mux4_2)
+   1    1.19    9.71 v _32930_/X (sky130_fd_sc_hd__or4b_4)
+   ...
+   2    1.21   15.72 v _57641_/X (sky130_fd_sc_hd__or4_4)
+   ...
+   -2.00   slack (VIOLATED)
+
+Four cells hold 5.1 ns of it, and the AXI band's clock arrives 0.84 ns after
+the heads' (4.31 against 3.47 ns), since the band is the farthest point from
+the root on the notch edge. Before the tree the same path also carried chains
+of up to 13 repeaters (3.2 ns).
+
+The next run keeps ``mux4`` and the four-input OR family (``or4``, ``or4b``,
+``or4bb``, ``nor4b``, ``nor4bb``) out of synthesis and repair, and raises the
+placement density from 0.38 to 0.50 to shorten the wires. At 0.55 a
+five-iteration route of this netlist overflowed 3,198 times, 1,586 of them over
+SRAMs.
+
 Tried and dropped
 -----------------
 

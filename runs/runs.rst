@@ -98,3 +98,14 @@ exists. A dash means the stage was not reached.
      - --
      - 48.30% after placement repair
      - run_05_placement_and_tree.rst
+   * - 6
+     - commit 57aafc9 RTL; ABC speed script (commit fdcc57b), density 0.38
+     - global route
+     - -1.11 placed; -1.94 after the tree
+     - -111.7 placed; -242.9 after the tree
+     - +0.05
+     - 849 after 5 iterations and 805 after 30 on the placed database (all over SRAMs)
+     - --
+     - 507,989 movable at global placement (cells) + 1,810,240 (macros)
+     - 47.45% after placement repair
+     - run_06_synthesis_mapping.rst

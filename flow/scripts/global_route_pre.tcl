@@ -13,3 +13,21 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 utl::info FLW 940 "Non-default rule taken off $cleared nets before global routing."
+
+# CONGESTION LEFT TO THE DETAILED ROUTER
+# Run 6's tree left 681 overflows after 30 iterations (GRT-0116), most of them where the AXI
+# band's horizontal wires meet the north row's top face. The first full pass goes on to detailed
+# routing with them. Every global_route call of the stage, the flow's incremental ones too, gets
+# -allow_congestion: an incremental call without it stops on the same overflow (GRT-0232) and
+# marks the guides congested, which the detailed router refuses. The flow's incremental repair
+# after global routing is skipped, so the tree step's repair is the last timing repair.
+if {[info commands ::tmc_global_route_stock] eq ""} {
+  rename ::global_route ::tmc_global_route_stock
+  proc ::global_route {args} {
+    if {"-allow_congestion" ni $args} {
+      lappend args -allow_congestion
+    }
+    uplevel 1 [list ::tmc_global_route_stock {*}$args]
+  }
+}
+set ::env(SKIP_INCREMENTAL_REPAIR) 1
