@@ -1,7 +1,7 @@
 ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8
-TEST_CHECKS ?= lock,design,bench,mutants
+TEST_CHECKS ?= lock,design,bench,mutants,coverage
 TEST_JOBS ?= 8
 
 BUILD = $(ROOT)/build
@@ -104,7 +104,7 @@ grt: cts
 	  $(ORFS) do-5_1_grt)
 
 route: grt
-	$(call stage,route,$(STAMPS)/grt,\
+	$(call stage,route,$(STAMPS)/grt $(SCRIPTS)/detail_route_pre.tcl,\
 	  $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 gds: route

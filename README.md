@@ -110,12 +110,13 @@ tools and installs the Debian packages that the scripts use.
 
 | command | what it does |
 |---|---|
-| `make test` | the README test command: `signoff run signoff/tomelloso_mc.toml --only lock,design,bench,mutants` |
+| `make test` | the README test command: `signoff run signoff/tomelloso_mc.toml --only lock,design,bench,mutants,coverage` |
 | `make model` | the two Murphi models (outside CI) |
 | `make synth`, `make floorplan`, `make place` | the flow through global placement; each stage saves its database |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | the placed design and flow settings against the floorplan and scan targets |
 | `make detail-place`, `make cts`, `make grt`, `make route`, `make gds` | the later stages, each restarting from its saved database |
+| `make handoff` | the hand-off views in `build/handoff`: GDS, abstract LEF, Liberty per corner, netlist, SPEF, both modes' SDC and the PHY view |
 | `make signoff` | the sign-off command on the final layout, then our own checks (`make own-checks`) |
 | `bash .ci/run` | what CI runs |
 
