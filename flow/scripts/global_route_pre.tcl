@@ -31,3 +31,8 @@ if {[info commands ::tmc_global_route_stock] eq ""} {
   }
 }
 set ::env(SKIP_INCREMENTAL_REPAIR) 1
+
+# Antenna repair after global routing inserted 1,302 diodes on run 7 and then spent over
+# half an hour rerouting nets around the overflow that cannot clear (updateDirtyRoutes), so
+# antennas are repaired after detailed routing only.
+set ::env(MAX_REPAIR_ANTENNAS_ITER_GRT) ""
