@@ -19,8 +19,7 @@ utl::info FLW 940 "Non-default rule taken off $cleared nets before global routin
 # band's horizontal wires meet the north row's top face. The first full pass goes on to detailed
 # routing with them. Every global_route call of the stage, the flow's incremental ones too, gets
 # -allow_congestion: an incremental call without it stops on the same overflow (GRT-0232) and
-# marks the guides congested, which the detailed router refuses. The flow's incremental repair
-# after global routing is skipped, so the tree step's repair is the last timing repair.
+# marks the guides congested, which the detailed router refuses.
 if {[info commands ::tmc_global_route_stock] eq ""} {
   rename ::global_route ::tmc_global_route_stock
   proc ::global_route {args} {
@@ -30,7 +29,6 @@ if {[info commands ::tmc_global_route_stock] eq ""} {
     uplevel 1 [list ::tmc_global_route_stock {*}$args]
   }
 }
-set ::env(SKIP_INCREMENTAL_REPAIR) 1
 
 # Antenna repair after global routing inserted 1,302 diodes on run 7 and then spent over
 # half an hour rerouting nets around the overflow that cannot clear (updateDirtyRoutes), so
