@@ -2,8 +2,8 @@ source $::env(FLOW_SCRIPTS)/padding.tcl
 
 # ITERATION LIMITS
 # The first full pass reaches detailed routing with global-route overflow at the SRAM faces
-# (run 6), where the router's default of 64 iterations and five antenna rounds, each a further
-# detailed route, would take many hours. It stops after eight iterations and one antenna round,
-# and what is left stands in the sign-off report.
-set ::env(DETAILED_ROUTE_END_ITERATION) 8
-set ::env(MAX_REPAIR_ANTENNAS_ITER_DRT) 1
+# (run 7). Its first iteration took about 17 minutes on eight threads and left about 50,000
+# violations, and each antenna round is a further detailed route, so the pass stops after
+# three iterations without antenna repair. What is left stands in the sign-off report.
+set ::env(DETAILED_ROUTE_END_ITERATION) 3
+set ::env(SKIP_ANTENNA_REPAIR_POST_DRT) 1
