@@ -90,7 +90,7 @@ ci: test place check-floorplan early
 # Detailed placement ends with the flow's timing repair (slow and fast corners), whose database
 # the clock tree reads.
 detail-place: place
-	$(call stage,detail-place,$(STAMPS)/place $(SCRIPTS)/padding.tcl,\
+	$(call stage,detail-place,$(STAMPS)/place $(SCRIPTS)/padding.tcl $(SCRIPTS)/repair_timing_pre.tcl,\
 	  $(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-3_6_place_repair_timing && \
 	  cp $(RESULTS)/3_6_place_repair_timing.odb $(RESULTS)/3_place.odb)
 

@@ -107,7 +107,7 @@ export GPL_ROUTABILITY_DRIVEN ?= 0
 export GPL_TIMING_DRIVEN ?= 0
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/global_place_post.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/padding.tcl
-export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_SCRIPTS)/padding.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_SCRIPTS)/repair_timing_pre.tcl
 
 # REPAIR
 export SETUP_SLACK_MARGIN ?= 0.05
