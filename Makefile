@@ -108,7 +108,7 @@ route: grt
 	  $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 gds: route
-	$(call stage,gds,$(STAMPS)/route,\
+	$(call stage,gds,$(STAMPS)/route $(SCRIPTS)/final_report_pre.tcl,\
 	  $(ORFS) do-finish do-gds)
 
 # SIGN-OFF

@@ -126,5 +126,6 @@ export TMC_SDC = $(TMC_ROOT)/constraints/func.sdc
 # fastroute.tcl. Antennas are repaired after global route and again after detailed route.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_pre.tcl
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/detail_route_pre.tcl
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_report_pre.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5

@@ -46,3 +46,18 @@ resizer had sized for placement estimates::
   -5.28   slack (VIOLATED)
 
 The hook now lets that repair run (commit 876dd10).
+
+Detailed route
+--------------
+
+The post-placement repair had sized 13 buffers into probe cells
+(``sky130_fd_sc_hd__probec_p_8``), whose pins and supplies reach met5, because
+that step of the flow loads no dont-use list. They were swapped for
+``sky130_fd_sc_hd__buf_8`` (same size and function) on the global-routed
+database by a one-off script before detailed routing. The flow now sets the
+dont-use list in that step (commit 0336de9).
+
+Detailed routing began with a limit of eight iterations and one antenna round.
+Its first iteration took about 17 minutes on eight threads and had reached
+39,152 violations at 80%, so it was stopped and restarted with three iterations
+and no antenna round (commit b3b9725).
