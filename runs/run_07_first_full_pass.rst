@@ -61,3 +61,71 @@ Detailed routing began with a limit of eight iterations and one antenna round.
 Its first iteration took about 17 minutes on eight threads and had reached
 39,152 violations at 80%, so it was stopped and restarted with three iterations
 and no antenna round (commit b3b9725).
+
+The route stopped after four iterations (``-droute_end_iter 3`` counts from
+zero)::
+
+   [INFO DRT-0199]   Number of violations = 60578.
+   [INFO DRT-0199]   Number of violations = 37140.
+   [INFO DRT-0199]   Number of violations = 35598.
+   [INFO DRT-0199]   Number of violations = 11141.
+
+Of the 11,141, 7,706 are shorts and 3,377 metal spacing, 8,465 on met1, and
+8,934 lie in the logic strip between the north row and the inner corner; 2,038
+are in the AXI band. The antenna check after routing found 657 nets and 751
+pins over the ratio (no repair in this run).
+
+Final step and GDS
+------------------
+
+The flow's final step stopped when it deleted the routing obstructions before
+writing the DEF for the GDS::
+
+   [ERROR ODB-1111] You cannot delete a system created obstruction (isSystemReserved).
+
+They are the database's own obstructions on every layer over the notch,
+outside the L-shaped die. A hook now releases them first (commit 76b5e1c); the
+final database is written before the deletion and keeps them. With it the final
+step, extraction and the GDS (135 MB) completed. Slack with extracted
+parasitics at the slow corner is -5.67 ns (TNS -2,206 ns), since no repair ran
+after the tree.
+
+Pictures: ``routed.png`` (whole block) and ``run_07_inner_corner.png`` (the
+inner corner, 1,000 x 900 um), cells by kind.
+
+Sign-off
+--------
+
+``signoff run signoff/tomelloso_mc.toml -j 7`` in the run's checkout, beside
+``make own-checks``. When this record was written, these had reported:
+
+Passed: design, size, structure, equiv, placement, crossings, grid, bench,
+parasitics, corners, power, coverage, macros, exceptions, constrained, sdc
+and ir. Failed:
+
+- slack: setup -5.97 ns at ss in func (1,419 endpoints), hold -0.29 ns at ss
+  and -0.15 ns at ff (arbiter to the write buffer's ``csb1``);
+- electrical: 3,910 pins over the 0.75 ns slew limit at ss, 20 over
+  capacitance, 7 scan ports without a buffer;
+- clocks: port-register skew 1.23 ns (limit 0.5), clock slew 449 ps at tt on
+  48 pins;
+- antenna: 657 nets;
+- routing: 2,408 met1 and 784 met2 spacing violations, cut spacing, shorts;
+- gatesim: every run stops at cycle 104 on the synthesized netlist, with a
+  read of a line that no write made, while equiv passes.
+
+DRC, LVS, mutants, rtl, levels, goals, faults and record were still running.
+Our own checks: scan shift through the nine chains of ``6_final.v`` passes
+(328 s), the four-state reset run passes, the row-hit figure is 98% at depths 2
+to 6, utilization over the L is 48.71%; the layout rules fail (2,550 clock-trunk
+segments below met3 outside pin access, longest 452.5 um, and two signal
+segments on reserved met4 tracks) and the SRAM pin check fails (240 distances
+over 120 um, longest 1,175.7 um).
+
+What was not done
+-----------------
+
+The run is not a single ``make signoff``: its route stages were changed and
+driven stage by stage. No repair ran after the clock tree, antennas were not
+repaired and detailed routing stopped with violations, so the sign-off figures
+describe this first pass only.

@@ -27,3 +27,24 @@ run 8, after the tree and its repair              -0.23      -4.61       +0.04
 The placement target (-0.63 ns) is met, and the tree leaves 52 endpoints
 within 0.23 ns, the worst at a head's clock-gate enable. Utilization over the L
 is 47.76% after placement repair (``scripts/layout/utilization.tcl``).
+
+Run 8's post-placement repair also chose probe cells (ten, the dont-use gap of
+run 7), and its global route stopped on the first one::
+
+   [ERROR GRT-0029] Pin load_slew894/X does not have geometries below the max routing layer (met4).
+
+They were swapped for ``sky130_fd_sc_hd__buf_8`` on the tree's database by the
+same one-off script as run 7's, and the remaining stages were driven stage by
+stage from the checkout at commit b3b9725, with the flow's repair after global
+routing (commit 876dd10). Global routing with every call congestion-tolerant:
+2,138 overflows after 30 iterations (550 on met1,
+1,222 on met2, 186 on met3, 180 on met4), against run 7's 681, at the same SRAM
+faces and in the AXI band. The flow's repair after global routing then brought
+setup from -1.35 ns to -0.75 ns (endpoint TNS -290.6 ns, 982 endpoints) before
+it stopped improving; the worst paths again end at the heads' entries and a
+client's clock gate in the configuration block.
+
+The session's time ran out here, so run 8 was stopped before detailed routing.
+With the same floorplan the next pass needs the SRAM top edges between 1.1
+and 2 um above a gcell boundary (run 7's record) and the W data pins above
+their write-buffer macros, so that the AXI band carries less across.

@@ -109,3 +109,25 @@ exists. A dash means the stage was not reached.
      - 507,989 movable at global placement (cells) + 1,810,240 (macros)
      - 47.45% after placement repair
      - run_06_synthesis_mapping.rst
+   * - 7
+     - commit 57aafc9 RTL; synthesis to the tree of commit fdcc57b, route stages of commits c617ce4 to 76b5e1c
+     - GDS and sign-off command
+     - -1.11 placed; -1.94 after the tree; -5.28 at global route; -5.67 extracted
+     - -111.7 placed; -242.9 after the tree; -2,206 extracted
+     - +0.05 after the tree
+     - 681 after 30 iterations
+     - 11,141 after four detailed-route iterations; 657 antenna nets
+     - as run 6
+     - 47.45% after placement repair
+     - run_07_first_full_pass.rst
+   * - 8
+     - commit 57aafc9 RTL; flow of commit a19a6a6 (mux4 and four-input OR cells dont-use, density 0.50), route hooks of b3b9725
+     - global route with its repair
+     - -0.001 placed; -0.23 after the tree; -0.75 at global route after repair
+     - -0.0 placed; -4.61 after the tree; -290.6 at global route after repair
+     - +0.04 after the tree
+     - 2,138 after 30 iterations
+     - --
+     - 49,695 cells after synthesis
+     - 47.76% after placement repair
+     - run_08_slow_cells_out.rst
