@@ -22,7 +22,7 @@ The layout figures are from run 7, the first pass of the whole block through
 routing, GDS and the sign-off command (`runs/run_07_first_full_pass.rst`). It
 began as `make signoff` on a clean checkout of commit fdcc57b (RTL of commit
 57aafc9), and its routing stages were driven stage by stage from commits
-c617ce4 to b3b9725 after the global route and antenna repair had to be changed
+c617ce4 to 76b5e1c after the global route and antenna repair had to be changed
 during the run, so it is not a single `make signoff`. Run 8 (commit a19a6a6
 with the same route hooks) has the current synthesis and placement settings and
 reached global routing with 2,138 overflows and -0.75 ns of setup slack after the flow's repair there (`runs/run_08_slow_cells_out.rst`). Bench, mutant and
@@ -41,7 +41,7 @@ estimates.
 | detailed route | no violations | 11,141 after four iterations (7,706 shorts, 3,377 spacing; 8,465 on met1) | run 7 |
 | antennas | none | 657 nets (no antenna repair in run 7) | run 7 |
 | sign-off command | SIGNOFF PASS | not signed off. Of the checks that had reported when this README was written, 17 pass (among them equiv, structure, crossings, placement, grid, power, ir, corners, bench, coverage) and six fail (slack, electrical, clocks, antenna, routing, gatesim); drc, lvs, mutants, rtl, levels, goals, faults and record were still running | run 7 |
-| row-hit bus busy | at least 90% at every head depth | 98%; 98% at depths 2 to 6 on 9154cc8 | bench `rowhit_read`, `rowhit_write`; `scripts/sim/rowhit_depths.py` |
+| row-hit bus busy | at least 90% at every head depth | 98%; 98% at depths 2 to 6 (own check on run 7's checkout) | bench `rowhit_read`, `rowhit_write`; `scripts/sim/rowhit_depths.py` |
 | mixed-direction bus busy | reported | 90.6% | bench `workload` |
 | idle request latency | at most 12 cycles | 11 cycles | bench `idle_latency` |
 | reserved slot shortfall | 0 at the derived maximum (112 slots) | 0 (seed 7 in the bench; 0 on seeds 1 to 400 of random_mix and slow_clients) | bench `random_mix` |
