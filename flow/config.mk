@@ -123,9 +123,13 @@ export TMC_SDC = $(TMC_ROOT)/constraints/func.sdc
 
 # ROUTING
 # Signals on met1-met4 and the trunk on met3-met4 come from the platform copy's
-# fastroute.tcl. Antennas are repaired after global route and again after detailed route.
+# fastroute.tcl.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_pre.tcl
 export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/detail_route_pre.tcl
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_report_pre.tcl
-export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# Antenna repair after global routing inserted 1,302 diodes on run 7 and then spent over half
+# an hour rerouting nets around overflow that cannot clear (updateDirtyRoutes), so antennas are
+# repaired after detailed routing only. Each round there is a further detailed route.
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3

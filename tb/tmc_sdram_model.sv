@@ -383,7 +383,9 @@ module tmc_sdram_model
     if (offset < 0) return;
     if (offset == 0) begin
       column_event_t event_record;
-      read_pipe[0].words = memory.exists(read_pipe[0].line) ? memory[read_pipe[0].line] : '0;
+      // Read through peek, not a ?: on exists. For wide words the simulator reads the
+      // array before the test, which adds the line with a random default in gate runs.
+      read_pipe[0].words = peek(read_pipe[0].line);
       if (injection.exists(read_pipe[0].line)) begin
         read_pipe[0].flips = injection[read_pipe[0].line];
         injection.delete(read_pipe[0].line);

@@ -9,6 +9,7 @@ set ::south_strip 60.0         ;# core bottom to the lower read-buffer row
 set ::west_strip 60.0          ;# core west edge to the read buffer
 
 # Top edges at 0.8 um above a multiple of 6.9 um routed cleanly on sky130hd; 2.5 and 3.6 did not.
+# On run 8's tree, 1.2, 1.6 and 2.2 gave 2,087, 2,052 and 2,138 overflows against 2,022.
 proc ::top_edge_below {y} {
   return [expr {floor(($y - 0.8) / 6.9) * 6.9 + 0.8}]
 }

@@ -220,3 +220,56 @@ foreach order $chains {
   utl::info FLW 933 "Scan chain $chain: [llength $order] flops on [dict get $domains [[lindex $order 0] getName]]."
   incr chain
 }
+
+# SCAN PORT BUFFERS
+# The flow buffers ports before global placement, when scan_in has no load and scan_out is
+# tied, so it skips them. On run 7 seven scan ports met a flop directly, which sign-off counts
+# as an unbuffered port.
+proc ::is_buffer_master {inst} {
+  return [regexp {__(clk)?(dly)?buf} [[$inst getMaster] getName]]
+}
+
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  if {![regexp {^scan_(in|out)\[\d+\]$} [$bterm getName] -> direction]} {
+    continue
+  }
+  set net [$bterm getNet]
+  set driver [driver_of $net]
+  set loads [lsearch -all -inline -not -exact [$net getITerms] $driver]
+  if {$direction eq "in"} {
+    set buffered [expr {[llength $loads] > 0}]
+    foreach iterm $loads {
+      if {![is_buffer_master [$iterm getInst]]} {
+        set buffered 0
+      }
+    }
+  } else {
+    set buffered [expr {$driver ne "" && [is_buffer_master [$driver getInst]] && ![llength $loads]}]
+  }
+  if {$buffered} {
+    continue
+  }
+  set name "[string map {[ _ ] {}} [$bterm getName]]_buffer"
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_2] $name]
+  set port_net [odb::dbNet_create $block "${name}_port"]
+  if {$direction eq "in"} {
+    $bterm disconnect
+    $bterm connect $port_net
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm X] connect $net
+  } else {
+    $bterm disconnect
+    $bterm connect $port_net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $port_net
+  }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set x [expr {max([$core xMin], min([$core xMax], [$box xMin]))}]
+  set y [expr {max([$core yMin], min([$core yMax], [$box yMin]))}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr port_buffers
+}
+utl::info FLW 937 "Scan ports: $port_buffers buffers added."
