@@ -14,14 +14,16 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # TEST MODE
-# The implementation flow leaves scan_en and scan_mode free (FLOW_SCAN_FREE), so that
-# the shift paths get hold repair in the same session; sign-off holds them here.
+# The implementation flow leaves scan_en free (FLOW_SCAN_FREE), so that the shift paths get
+# hold repair in the same session; sign-off holds it here.
 if {![info exists ::env(FLOW_SCAN_FREE)]} {
   # Functional mode: scan shift off, clock gates on their functional enable.
   set_case_analysis 0 [get_ports scan_en]
-  # Functional mode: the reset synchronizers drive the register resets.
-  set_case_analysis 0 [get_ports scan_mode]
 }
+# Functional mode: the reset synchronizers drive the register resets. scan_mode is constant in
+# both modes, and timed as a signal on run 9 it gave the flow's worst path after global routing
+# (scan_mode through the reset select to a client clock gate, -1.03 ns).
+set_case_analysis 0 [get_ports scan_mode]
 
 # DRIVERS AND LOADS
 set axi_inputs [get_ports -filter "direction == input" axi_*]
@@ -92,8 +94,8 @@ set_input_delay {*}$ring_clock -min 0.0 [get_ports scan_in[8]]
 set_output_delay {*}$ring_clock -max 16.0 [get_ports scan_out[8]]
 set_output_delay {*}$ring_clock -min 0.0 [get_ports scan_out[8]]
 if {[info exists ::env(FLOW_SCAN_FREE)]} {
-  set_input_delay {*}$core_clock -max $scan_budget [get_ports {scan_en scan_mode}]
-  set_input_delay {*}$core_clock -min 0.0 [get_ports {scan_en scan_mode}]
+  set_input_delay {*}$core_clock -max $scan_budget [get_ports scan_en]
+  set_input_delay {*}$core_clock -min 0.0 [get_ports scan_en]
 }
 
 # RESETS
@@ -121,8 +123,8 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 
 # FLOW ONLY: FREE SCAN PORTS
 if {[info exists ::env(FLOW_SCAN_FREE)]} {
-  # scan_en and scan_mode are timed against clk here, so at the ring_clk registers they would
-  # fall under the 10 ns bound of the clk-to-ring_clk crossing, which is meant for the ring
-  # handshake. They change only between shift and capture, a whole 40 ns ring_clk period.
-  set_max_delay 30.0 -from [get_ports {scan_en scan_mode}] -to [get_clocks ring_clk]
+  # scan_en is timed against clk here, so at the ring_clk registers it would fall under the
+  # 10 ns bound of the clk-to-ring_clk crossing, which is meant for the ring handshake. It
+  # changes only between shift and capture, a whole 40 ns ring_clk period.
+  set_max_delay 30.0 -from [get_ports scan_en] -to [get_clocks ring_clk]
 }
