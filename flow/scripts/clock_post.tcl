@@ -134,6 +134,65 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 935 "SRAM clock pins: $moved moves up the tree, $adjusted pins delayed."
 
+# MIXED TREE NETS
+# A tree net that drives clock buffers and sink pins both is routed as a leaf, on the signal
+# layers. Run 7 had 63 such nets: they made most of its 2,550 trunk segments below met3, and
+# axi_rdata[1], whose register hung on one (1,408 um of met1), arrived 1.2 ns after the mean
+# port register. Register, clock-gate and macro clock pins on such a net move behind a leaf
+# buffer of their own.
+proc ::is_tree_buffer {inst} {
+  return [regexp {__clk(buf|inv)_\d+$|__clkdlybuf4s\d+_\d+$|__(buf|inv)_\d+$} [[$inst getMaster] getName]]
+}
+
+set leaf_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
+set mixed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set sinks {}
+  set drives_tree 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[is_tree_buffer $inst]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          set drives_tree 1
+        }
+      }
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  if {!$drives_tree || ![llength $sinks]} {
+    continue
+  }
+  set x 0
+  set y 0
+  foreach iterm $sinks {
+    lassign [$iterm getAvgXY] - sink_x sink_y
+    set x [expr {$x + $sink_x / [llength $sinks]}]
+    set y [expr {$y + $sink_y / [llength $sinks]}]
+  }
+  set name "mixed_leaf_$mixed"
+  set leaf [odb::dbInst_create $block $leaf_master $name]
+  set leaf_net [odb::dbNet_create $block "${name}_net"]
+  $leaf_net setSigType CLOCK
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $leaf_net
+  }
+  [$leaf findITerm A] connect $net
+  [$leaf findITerm X] connect $leaf_net
+  $leaf setLocation [expr {round($x)}] [expr {round($y)}]
+  $leaf setPlacementStatus PLACED
+  incr mixed
+}
+utl::info FLW 938 "Mixed tree nets: $mixed leaf buffers put in front of their sink pins."
+
 # REPAIR
 # The stock post-tree repair is skipped (SKIP_CTS_REPAIR_TIMING), so that it runs here on the
 # budgets that follow the tree.
