@@ -40,10 +40,12 @@ set_wire_rc -clock -layers {met3 met4}
 # 120 um: at 120 um the first trial built 21 levels and 6.6 to 9.4 ns of latency. The builder
 # treats the clock gates as macros; they are clustered by 8 within 150 um so that gated
 # branches start close to their registers. Register sinks are clustered by 24 within 60 um,
-# about one logic strip's height.
+# about one logic strip's height. clkbuf_4 is left out: run 8's tree had 189 of them, some
+# on 600 um branches near the root (1.05 ns of slew and 1.08 ns of delay at ss on one), which
+# split the tree's arrivals by branch.
 set ::env(CTS_ARGS) [list \
   -root_buf sky130_fd_sc_hd__clkbuf_16 \
-  -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
+  -buf_list {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
   -sink_clustering_enable \
   -sink_clustering_size 24 \
   -sink_clustering_max_diameter 60 \
