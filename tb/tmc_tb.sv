@@ -1604,6 +1604,9 @@ module tmc_tb;
     wait_response_all(limit);
   endtask
 
+  // Write-after-read extensions stretch at most every other slot by two cycles.
+  localparam int LONGEST_FRAME_CYCLES = FRAME_SLOTS * SLOT_CYCLES + FRAME_SLOTS;
+
   task automatic run_row_conflict();
     longint traffic_start;
     longint traffic_end;
@@ -1659,8 +1662,11 @@ module tmc_tb;
       write_limit[c] = 2;
       write_pct[c] = 30;
     end
+    // Owners win few of their own slots here, so the model's frame alignment can land
+    // anywhere. The window after the first half frame holds two whole frames of the
+    // longest kind at any alignment.
     traffic_start = cycle;
-    wait_cycles(3 * FRAME_SLOTS * SLOT_CYCLES + 200);
+    wait_cycles(FRAME_SLOTS * SLOT_CYCLES / 2 + 3 * LONGEST_FRAME_CYCLES);
     traffic_end = cycle;
     clients_off();
     drain();
