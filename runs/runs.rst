@@ -131,3 +131,25 @@ exists. A dash means the stage was not reached.
      - 49,695 cells after synthesis
      - 47.76% after placement repair
      - run_08_slow_cells_out.rst
+   * - 9
+     - commit 57aafc9 RTL; run 8's tree, route stages of commit 65b9159 (SDC read again after global routing, full detailed routing)
+     - detailed route, not finished
+     - -1.03 at global route after repair (scan_mode path, not timed in sign-off)
+     - -449.2 at global route after repair
+     - -0.53 against the 0.05 margin, at global route
+     - 2,138 after 30 iterations
+     - 93,661, 67,996, 63,623, 34,513 after iterations 0 to 3
+     - as run 8
+     - as run 8
+     - run_09_route_to_signoff.rst
+   * - 10
+     - commit 57aafc9 RTL; ``make signoff`` on a clean checkout of commit 4cb1b6a, fast-forwarded to 5923f08 before the tree (scan_mode held, scan ports buffered, mixed tree nets split, no clkbuf_4)
+     - detailed route, not finished
+     - -0.25 placed; -0.11 after the tree; -0.634 at global route after repair
+     - -4.67 placed; -1.18 after the tree; -1.2 at global route after repair
+     - +0.03 after the tree; +0.028 against the 0.05 margin at global route
+     - 2,361 after 30 iterations
+     - --
+     - 49,695 cells after synthesis
+     - --
+     - run_10_clean_signoff.rst
