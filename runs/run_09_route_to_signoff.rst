@@ -95,8 +95,10 @@ Violations after each iteration on eight threads, against run 7::
    run 7     60,578   37,140   35,598   11,141
    run 9     93,661   67,996   63,623   34,513
 
-Iteration 0 took about 25 minutes. The run had not finished when this record
-was written, so it has no sign-off figures.
+Iteration 0 took about 25 minutes. Against run 7 the violations fell more
+slowly on run 8's denser placement (0.50 against 0.38). The run was stopped in
+iteration 4 to free its threads for run 10 and a floorplan trial, so it has
+no sign-off figures.
 
 Gate-level check on run 7's netlists
 ------------------------------------

@@ -59,13 +59,20 @@ stage (683 flops and 1,522 cells moved there after global placement, 30,992
 um2 in a box of 137,695 um2) meets the W data of the two western macros, and
 the gcell row just above the macros' top faces, where cells placed against a
 macro have their pins in gcells that the macro and its pins already fill.
-The staircases inside the first write-buffer macro are the nets that cross a
+Cells fill 38,954 um2 of the 62,400 um2 of band above that macro (x 900 to
+1,300 um, taps included, 62%), against 47.8% over the whole L. On the
+placed database (before the tree) a 30-iteration route of run 10 overflows
+1,220 times, almost all inside the first write-buffer macro and in the gcell
+row at the top faces, and only 18 times in the band, so the band fills up in
+the repairs after placement. The staircases inside the first write-buffer macro are the nets that cross a
 macro (run 9's record). The logic sits in the western half of the upper arm
 at a density of 0.5, and the eastern half is almost empty.
 
 Next changes that these figures call for: keep cells out of the gcell row
-above each top face, spread the R stage over the band instead of under the R
-pins alone, and lower the placement density where the logic clusters.
+above each top face, give the band more height or spread the R stage over more
+of it, and lower the placement density where the logic clusters. A trial with
+a 220 um band was started on run 10's netlist but was not judged before this
+record was written.
 
 Detailed route
 --------------

@@ -133,7 +133,7 @@ exists. A dash means the stage was not reached.
      - run_08_slow_cells_out.rst
    * - 9
      - commit 57aafc9 RTL; run 8's tree, route stages of commit 65b9159 (SDC read again after global routing, full detailed routing)
-     - detailed route, not finished
+     - detailed route, stopped in iteration 4
      - -1.03 at global route after repair (scan_mode path, not timed in sign-off)
      - -449.2 at global route after repair
      - -0.53 against the 0.05 margin, at global route

@@ -25,7 +25,8 @@ driven stage by stage, so its layout figures describe a first pass only. Run
 fast-forwarded to 5923f08 before the tree stage, which that commit alone
 changes); it had reached detailed routing when this README was written
 (`runs/run_10_clean_signoff.rst`). Run 9 took run 8's tree through full
-detailed routing and had not converged (`runs/run_09_route_to_signoff.rst`).
+detailed routing and was stopped in its fifth iteration, at 34,513 violations after
+the fourth (`runs/run_09_route_to_signoff.rst`).
 Bench, mutant and coverage figures are from `make test` in CI on commit
 e7bf3c2. Figures that depend on the SRAM timing rest on the macros'
 typical-only Liberty view and are estimates.
@@ -39,7 +40,7 @@ typical-only Liberty view and are estimates.
 | global route | no overflow | 2,361 after 30 iterations (run 10); 2,138 (runs 8, 9) | congestion report |
 | setup at global route | 0 or better | -0.634 ns, TNS -1.2 ns over 31 endpoints after the flow's repair (run 10) | flow's repair after global routing |
 | setup after routing | 0 or better | -5.67 ns, TNS -2,206 ns (run 7, extracted, no repair after global routing) | flow's final report |
-| detailed route | no violations | 11,141 after four iterations (run 7); 34,513 after four on run 8's denser placement (run 9, not finished) | runs 7, 9 |
+| detailed route | no violations | 11,141 after four iterations (run 7); 34,513 after four on run 8's denser placement (run 9, stopped) | runs 7, 9 |
 | antennas | none | 657 nets (run 7, no antenna repair) | run 7 |
 | sign-off command | SIGNOFF PASS | not signed off. On run 7: 19 checks pass (among them equiv, rtl, structure, crossings, placement, grid, power, ir, corners, bench, coverage, mutants); slack, electrical, clocks, antenna, routing, lvs and gatesim fail; drc, levels, goals, faults and record had not reported when the run was stopped | run 7 |
 | gate-level bench | every run passes | 22 of 24 on run 7's netlists with the fixed bench; row_conflict from the second random start, fixed in the bench since and not rerun | `signoff run --only gatesim` |
