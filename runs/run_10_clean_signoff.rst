@@ -70,9 +70,20 @@ at a density of 0.5, and the eastern half is almost empty.
 
 Next changes that these figures call for: keep cells out of the gcell row
 above each top face, give the band more height or spread the R stage over more
-of it, and lower the placement density where the logic clusters. A trial with
-a 220 um band was started on run 10's netlist but was not judged before this
-record was written.
+of it, and lower the placement density where the logic clusters.
+
+A trial with a 220 um band (``axi_band``, north row 70 um lower) went from run
+10's synthesis through the placement repair on six threads. Its detailed
+placement stopped on one cell's padding check (``DPL-0011``, ``DPL-0033``), and
+the same 30-iteration route of that database gave::
+
+   database                      overflow  inside the row  top faces  band  below the row
+   run 10, 150 um band             1,220          885          309      18        8
+   trial, 220 um band                490          163          144      44      139
+
+Fewer nets cross a macro, but the trial has not been taken through the tree
+and the repairs after it, where run 10's band filled up, and its padding stop
+is not explained, so the band stays at 150 um for now.
 
 Detailed route
 --------------
