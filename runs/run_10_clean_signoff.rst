@@ -88,5 +88,6 @@ is not explained, so the band stays at 150 um for now.
 Detailed route
 --------------
 
-Detailed routing began on six threads. The run had not finished when this
-record was written.
+Detailed routing began on six threads: 94,397 violations after iteration 0
+and 69,714 after iteration 1 (run 9: 93,661 and 67,996). The run was stopped
+there, so it has no sign-off figures.

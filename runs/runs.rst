@@ -144,12 +144,12 @@ exists. A dash means the stage was not reached.
      - run_09_route_to_signoff.rst
    * - 10
      - commit 57aafc9 RTL; ``make signoff`` on a clean checkout of commit 4cb1b6a, fast-forwarded to 5923f08 before the tree (scan_mode held, scan ports buffered, mixed tree nets split, no clkbuf_4)
-     - detailed route, not finished
+     - detailed route, stopped after iteration 1
      - -0.25 placed; -0.11 after the tree; -0.634 at global route after repair
      - -4.67 placed; -1.18 after the tree; -1.2 at global route after repair
      - +0.03 after the tree; +0.028 against the 0.05 margin at global route
      - 2,361 after 30 iterations
-     - --
+     - 94,397 and 69,714 after iterations 0 and 1 (stopped)
      - 49,695 cells after synthesis
      - --
      - run_10_clean_signoff.rst

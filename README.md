@@ -23,8 +23,8 @@ is still run 7 (`runs/run_07_first_full_pass.rst`), whose route stages were
 driven stage by stage, so its layout figures describe a first pass only. Run
 10 is `make signoff` on a clean checkout of the current flow (commit 4cb1b6a,
 fast-forwarded to 5923f08 before the tree stage, which that commit alone
-changes); it had reached detailed routing when this README was written
-(`runs/run_10_clean_signoff.rst`). Run 9 took run 8's tree through full
+changes); it was stopped in detailed routing at 69,714 violations after the
+second iteration (`runs/run_10_clean_signoff.rst`). Run 9 took run 8's tree through full
 detailed routing and was stopped in its fifth iteration, at 34,513 violations after
 the fourth (`runs/run_09_route_to_signoff.rst`).
 Bench, mutant and coverage figures are from `make test` in CI on commit
@@ -91,7 +91,7 @@ reason from a report, the review or a failing test.
 Open (each stands in `signoff/pending` or below):
 
 - No single `make signoff` has run end to end on a clean checkout. Run 10 is
-  one, and it had reached detailed routing when this README was written.
+  one, and it was stopped in detailed routing.
 - Routing does not converge: run 9's detailed route stood at 34,513
   violations after four iterations on run 8's placement. The global-route
   overflow sits in the AXI band above the first write-buffer macro, where the
