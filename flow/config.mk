@@ -133,3 +133,13 @@ export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_report_pre.tcl
 # repaired after detailed routing only. Each round there is a further detailed route.
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+
+# BOUNDED DETAILED ROUTE
+# Detailed routing has not converged at this placement: iterations of 25 minutes on 8 threads
+# left 93,661, 67,996, 63,623 and 34,513 violations after iterations 0 to 3 (run 9). So that a
+# make signoff run ends and every sign-off check reports, the router stops after
+# DETAILED_ROUTE_END_ITERATION iterations and the antenna rounds are left out; the violations
+# and antennas left stand in signoff/pending with their figures. Clear both on the command line
+# (DETAILED_ROUTE_END_ITERATION= SKIP_ANTENNA_REPAIR_POST_DRT=0) for a full route.
+export DETAILED_ROUTE_END_ITERATION ?= 4
+export SKIP_ANTENNA_REPAIR_POST_DRT ?= 1
