@@ -42,7 +42,12 @@ set_wire_rc -clock -layers {met3 met4}
 # branches start close to their registers. Register sinks are clustered by 24 within 60 um,
 # about one logic strip's height. clkbuf_4 is left out: run 8's tree had 189 of them, some
 # on 600 um branches near the root (1.05 ns of slew and 1.08 ns of delay at ss on one), which
-# split the tree's arrivals by branch.
+# split the tree's arrivals by branch. The builder's latency balancing between the macro tree
+# (SRAMs and clock gates) and the register tree is off (-no_insertion_delay): on run 11's
+# placement it put nine delay buffers, 2 ns at ss, in front of the register tree and left the
+# gated branches 1.2 ns early (median register 5.49 ns). Without it the median register is at
+# 3.32 ns and the repair after the tree ended at -0.18 ns on one endpoint, against -1.89 ns on
+# 1,043; the SRAM pins and the clock gates are then aligned in the post-tree step.
 set ::env(CTS_ARGS) [list \
   -root_buf sky130_fd_sc_hd__clkbuf_16 \
   -buf_list {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
@@ -52,5 +57,6 @@ set ::env(CTS_ARGS) [list \
   -macro_clustering_size 8 \
   -macro_clustering_max_diameter 150 \
   -distance_between_buffers 600 \
-  -repair_clock_nets]
+  -repair_clock_nets \
+  -no_insertion_delay]
 utl::info FLW 923 "Clock tree arguments: $::env(CTS_ARGS)"

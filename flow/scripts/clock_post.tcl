@@ -5,6 +5,155 @@ set ::clock_tree_built 1
 read_sdc $::env(TMC_SDC)
 estimate_parasitics -placement
 
+# CLOCK GATES
+# The builder puts each clock gate on the macro tree as one sink and builds its gated branch
+# below it. With its latency balancing (run 11's first tree) it put nine delay buffers (2 ns)
+# in front of the register tree, and the 16 head gates' registers were clocked at 3.88 to 4.47
+# ns against 5.49 ns for the median ungated register at ss; the repair after the tree stopped
+# at -1.89 ns on 1,043 endpoints. Without it (-no_insertion_delay in the tree arguments) the
+# registers' median is 3.32 ns and every gated branch is late instead, by 0.59 ns or more.
+# Early gated registers are brought to the median of their clock's ungated registers, within
+# the tolerance.
+set gate_tolerance 0.2
+set block [ord::get_db_block]
+
+proc ::gate_arrival {pin} {
+  set value [get_property $pin arrival_max_rise]
+  if {$value eq "" || ![string is double $value] || abs($value) > 1e6} {
+    return ""
+  }
+  return $value
+}
+
+# Clock pins of the registers, SRAMs and further gates under a net, through clock buffers and
+# inverters.
+proc ::gated_sinks {net} {
+  set sinks {}
+  set stack [list $net]
+  while {[llength $stack]} {
+    set stack [lassign $stack current]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {__clk(buf|inv)_\d+$|__(buf|inv)_\d+$} $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend stack [$output getNet]
+          }
+        }
+      } else {
+        lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  return $sinks
+}
+
+proc ::mean_arrival {pins} {
+  set arrivals {}
+  foreach name $pins {
+    set value [gate_arrival [get_pins $name]]
+    if {$value ne ""} {
+      lappend arrivals $value
+    }
+  }
+  if {$arrivals eq ""} {
+    return ""
+  }
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+set gates [dict create]
+set behind_gate [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {__s?dlclkp_\d+$} [[$inst getMaster] getName]]} {
+    set sinks [gated_sinks [[$inst findITerm GCLK] getNet]]
+    dict set gates [$inst getName] $sinks
+    foreach pin $sinks {
+      dict set behind_gate [lindex [split $pin /] 0] 1
+    }
+  }
+}
+# The target of each clock: the median arrival of its registers outside every gated branch.
+set ungated [dict create]
+foreach inst [$block getInsts] {
+  if {![regexp {__s?df\w+$} [[$inst getMaster] getName]] || [dict exists $behind_gate [$inst getName]]} {
+    continue
+  }
+  set pin [get_pins -quiet "[$inst getName]/CLK"]
+  if {$pin eq ""} {
+    continue
+  }
+  set value [gate_arrival $pin]
+  set clocks [get_property $pin clocks]
+  if {$value ne "" && [llength $clocks] == 1} {
+    dict lappend ungated [get_name $clocks] $value
+  }
+}
+set targets [dict create]
+dict for {clock values} $ungated {
+  set sorted [lsort -real $values]
+  dict set targets $clock [lindex $sorted [expr {[llength $sorted] / 2}]]
+  utl::info FLW 943 [format "Clock %s: %d registers outside gated branches, median arrival %.3f ns." \
+    $clock [llength $sorted] [dict get $targets $clock]]
+}
+set gate_clock [dict create]
+dict for {gate sinks} $gates {
+  set clocks [get_property [get_pins "$gate/CLK"] clocks]
+  if {[llength $clocks] == 1 && [dict exists $targets [get_name $clocks]]} {
+    dict set gate_clock $gate [dict get $targets [get_name $clocks]]
+  }
+}
+# Each round, a gate whose registers are early gets a clock buffer in front of its clock pin.
+# Late gated branches are left as they are and reported: on run 11's placement without the
+# builder's balancing they were 0.59 to 1.80 ns late, and moving their gates up the tree (to
+# the input net of the buffer that drives them, 1,163 moves in five rounds) brought them to
+# -0.20 to +0.78 ns but loaded the upper tree nets, so that the registers' arrivals rose to up
+# to 5.77 ns and the repair met 445 failing endpoints (-2.06 ns) instead of 71 (-1.96 ns).
+set gate_buffers 0
+set first_offsets {}
+for {set round 0} {$round < 12} {incr round} {
+  set early_gates {}
+  dict for {gate target} $gate_clock {
+    set mean [mean_arrival [dict get $gates $gate]]
+    if {$mean eq ""} {
+      continue
+    }
+    set offset [expr {$mean - $target}]
+    if {$round == 0} {
+      lappend first_offsets $offset
+    }
+    if {$offset < -$gate_tolerance} {
+      lappend early_gates $gate
+    }
+  }
+  if {![llength $early_gates]} {
+    break
+  }
+  foreach gate $early_gates {
+    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_2 -load_pins [list [get_pins "$gate/CLK"]] \
+      -buffer_name "gate_clock_delay_$gate_buffers" -net_name "gate_clock_delay_$gate_buffers"
+    incr gate_buffers
+  }
+  estimate_parasitics -placement
+  utl::info FLW 944 "Clock gates, round $round: a clock buffer in front of [llength $early_gates] gates."
+}
+set last_offsets {}
+dict for {gate target} $gate_clock {
+  set mean [mean_arrival [dict get $gates $gate]]
+  if {$mean ne ""} {
+    lappend last_offsets [expr {$mean - $target}]
+  }
+}
+if {[llength $first_offsets]} {
+  utl::info FLW 945 [format "Clock gates: %d gates; gated registers from %.3f to %.3f ns off their clock's median before, %.3f to %.3f after %d buffers." \
+    [dict size $gate_clock] [tcl::mathfunc::min {*}$first_offsets] [tcl::mathfunc::max {*}$first_offsets] \
+    [tcl::mathfunc::min {*}$last_offsets] [tcl::mathfunc::max {*}$last_offsets] $gate_buffers]
+}
+
 # SRAM CLOCK PINS
 # An SRAM's clock pin should see the clock at the same time as the flops that capture its read
 # data and launch its address and write data. Where the macro is late by more than the
