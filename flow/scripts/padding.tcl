@@ -13,6 +13,6 @@ if {[info commands ::tmc_improve_placement_stock] eq "" && [info commands ::impr
   proc ::improve_placement {args} {
     uplevel 1 [list ::tmc_improve_placement_stock {*}$args]
     detailed_placement
-    utl::info FLW 961 "Placement legalized again after improve_placement."
+    utl::info FLW 960 "Placement legalized again after improve_placement."
   }
 }
