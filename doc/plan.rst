@@ -215,7 +215,7 @@ limits. The measured utilization is in the results table in the README.
 ::
 
    y=2075 +------- AXI pins: AR and R west, AW and B middle, W east --------+
-          |  AXI band (220 um): R return, AR and AW decode, B, W input       |
+          |  AXI band (150 um): R return, AR and AW decode, B, W input       |
           |  [queue] [WB0] [WB1] [WB2] [WB3]   one row, all MX              |
    ring   |  logic strip (about 450 um): refill, heads, buckets, frame       |
    and    |  table, arbiter, bank tracker, WB capture and encode             |
@@ -257,11 +257,11 @@ Upper arm (3,090 x 1,018 um of core):
 * All five are mirrored (MX), so port 0 (writes from AXI) faces the band and
   port 1 (reads toward the PHY and the queue refill) faces the logic strip
   below.
-* The band is 220 um deep and the queue is 417 um high, which leaves a logic
-  strip of about 380 um above the inner corner. The first plan had a 150 um
-  band; on run 10's placement the global router overflowed 1,220 times there,
-  most of it in the gcell row above the macros' top faces, and 490 times with
-  the band at 220 um (run records, run 10).
+* The band is 150 um deep and the queue is 417 um high, which leaves a logic
+  strip of about 450 um above the inner corner. A 220 um band was tried: it
+  overflowed less on the placed database, but at global route it overflowed
+  4,367 times against 2,164, because the logic strip's cells were pushed into
+  a denser row under the queue macro (run records, run 11).
 
 Lower arm (1,535 x 1,037 um of core):
 

@@ -149,7 +149,18 @@ exists. A dash means the stage was not reached.
      - -4.67 placed; -1.18 after the tree; -1.2 at global route after repair
      - +0.03 after the tree; +0.028 against the 0.05 margin at global route
      - 2,361 after 30 iterations
-     - 94,397 and 69,714 after iterations 0 and 1 (stopped)
+     - 94,397, 69,714, 65,862, 37,502 after iterations 0 to 3; 35,619 at 30% of iteration 4 when its machine was lost
      - 49,695 cells after synthesis
      - --
      - run_10_clean_signoff.rst
+   * - 11
+     - commit 57aafc9 RTL; ``make signoff`` on a clean checkout of commit f896d00 (220 um AXI band, legalized padding, bounded detailed route), fast-forwarded to 9f53d42 before the tree (``-no_insertion_delay``)
+     - repair after global route; machine lost
+     - -0.228 placed; -3.50 after the first tree (balanced, stopped at -1.89); -0.28 after the second tree
+     - -0.6 placed; -0.69 after the second tree
+     - +0.05 after the second tree
+     - 4,367 (met1 1,011, met2 1,798, met3 800, met4 758)
+     - --
+     - 2,482,300 after placement resizing (cells and macros)
+     - --
+     - run_11_tree_without_balancing.rst

@@ -3,12 +3,12 @@ source $::env(FLOW_SCRIPTS)/outline.tcl
 set ::edge_clearance 40.0      ;# least routing space between a macro and a core edge
 set ::channel 60.0             ;# least channel between side-by-side macros (address faces only)
 set ::row_ends 50.0            ;# write-buffer row to the west and east core edges
-set ::axi_band 220.0           ;# core top to the write-buffer row
+set ::axi_band 150.0           ;# core top to the write-buffer row
 # The band holds the R stage (about 700 flops and their fan-in), the AW and AR decode, B and the
-# W input stage. At 150 um the global router overflowed 1,220 times on run 10's detailed
-# placement (885 in the gcell row above the macros' top faces, where the band's cells meet the
-# port-0 pins), and the repairs after the tree doubled it (2,361 at global route). At 220 um the
-# same netlist's placement overflowed 490 times (163 in that row).
+# W input stage. A 220 um band overflowed less on a placed database (490 against 1,220), but
+# after the tree it pushed the logic strip's cells into a denser row under the queue macro: 4,367
+# overflows and 6.62 million um of wire at global route, against 2,164 and 5.72 million um at
+# 150 um on the same tree settings.
 set ::read_rows_gap 100.0      ;# least strip between the two read-buffer rows
 set ::south_strip 60.0         ;# core bottom to the lower read-buffer row
 set ::west_strip 60.0          ;# core west edge to the read buffer
