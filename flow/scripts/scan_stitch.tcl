@@ -252,13 +252,19 @@ foreach bterm [$block getBTerms] {
   }
   set name "[string map {[ _ ] {}} [$bterm getName]]_buffer"
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_2] $name]
-  set port_net [odb::dbNet_create $block "${name}_port"]
+
+  # An input port keeps its own net and the loads move. A net that keeps the port's name but
+  # is driven by the buffer is written to Verilog as the port itself (run 13's final netlist).
   if {$direction eq "in"} {
-    $bterm disconnect
-    $bterm connect $port_net
-    [$buffer findITerm A] connect $port_net
-    [$buffer findITerm X] connect $net
+    set inner_net [odb::dbNet_create $block "${name}_out"]
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $inner_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $inner_net
   } else {
+    set port_net [odb::dbNet_create $block "${name}_port"]
     $bterm disconnect
     $bterm connect $port_net
     [$buffer findITerm A] connect $net
