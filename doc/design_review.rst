@@ -125,7 +125,9 @@ bus overlap and the write latency through the SDRAM and PHY model.
        ``scripts/layout/sram_pins.tcl`` on the final layout (every ``dout``
        pin passes on run 2's placed database, longest 20.9 um; the ``din0``
        pins of the read buffer are 577 to 1,243 um from their launch flops,
-       which is open), sign-off slew and capacitance at the ``dout`` pins
+       which is open; on run 13's final layout 292 of 415 distances exceed
+       120 um, seven of them read-buffer ``dout1`` pins), sign-off slew and
+       capacitance at the ``dout`` pins
    * - DR10
      - serious
      - With the column command and the write-buffer address registered on

@@ -95,6 +95,8 @@ repair that follows the global route; its map was not kept.
 
 Run 12 repeated run 11 on a clean checkout of 9f53d42 (12 threads) and gave
 the same global route to the unit: 4,367 overflows and 6,621,647 um of wire.
+Its repair after global routing stood at -2.55 ns over 1,261 endpoints after
+200 iterations, and the run was stopped.
 
 Trial: the 150 um band on the new tree
 --------------------------------------

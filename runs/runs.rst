@@ -164,3 +164,25 @@ exists. A dash means the stage was not reached.
      - 2,482,300 after placement resizing (cells and macros)
      - --
      - run_11_tree_without_balancing.rst
+   * - 12
+     - commit 57aafc9 RTL; ``make signoff NUM_CORES=12`` on a clean checkout of commit 9f53d42 (220 um band, tree of 2dea84d)
+     - repair after global route, stopped
+     - -0.69 after the tree (TNS); -2.55 during the repair after global route (1,261 endpoints)
+     - -0.69 after the tree
+     - --
+     - 4,367, as run 11
+     - --
+     - --
+     - --
+     - run_11_tree_without_balancing.rst
+   * - 13
+     - commit 57aafc9 RTL; ``make signoff NUM_CORES=12`` on a clean checkout of commit c465cbe (150 um band, tree of 2dea84d), end to end
+     - sign-off command and own checks
+     - -0.16 placed; -1.76 after the tree; -1.70 at global route; -5.08 at sign-off (ss, func)
+     - -2.46 placed; -13.88 after the tree; -21.63 at global route; -110 at sign-off (ss, func)
+     - met at sign-off at ss, tt and ff in both modes
+     - 2,164 after 30 iterations
+     - 91,603, 67,230, 63,884, 35,927, 27,129 after iterations 0 to 4; 748 antenna nets
+     - 2,552,392 at the final report (cells and macros)
+     - 49.13% on the final layout (own check)
+     - run_13_end_to_end.rst

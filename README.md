@@ -12,44 +12,44 @@ with (72,64) SEC-DED on every 64-bit beat toward the PHY. Configuration arrives
 over the chip's register ring. The block is one flat level on sky130hd at
 80 MHz, in an L-shaped outline beside the SDRAM PHY's hard macro.
 
-![Run 10 after global routing: queue SRAM and write-buffer row under the AXI band, read buffer in the lower arm, PHY notch to the south-east](runs/run_10_global_route.png)
+![Run 13 after detailed routing: queue SRAM and write-buffer row under the AXI band, read buffer in the lower arm, PHY notch to the south-east](runs/run_13_routed.png)
 
-The picture is run 10's database after global routing (cells by kind, macros with their data faces in red; `make signoff` on commit 5923f08, see `runs/runs.rst`). `runs/routed.png` is run 7's routed layout.
+The picture is run 13's final layout (cells by kind, macros with their data faces in red), from `make signoff` on a clean checkout of commit c465cbe. `runs/run_13_congestion.png` is its global-route overflow map and `runs/run_13_inner_corner.png` the inner corner.
 
 ## Results
 
-The only pass of the whole block through routing, GDS and the sign-off command
-is still run 7 (`runs/run_07_first_full_pass.rst`), whose route stages were
-driven stage by stage, so its layout figures describe a first pass only. Run
-10 is `make signoff` on a clean checkout of the current flow (commit 4cb1b6a,
-fast-forwarded to 5923f08 before the tree stage, which that commit alone
-changes); it was stopped in detailed routing at 69,714 violations after the
-second iteration (`runs/run_10_clean_signoff.rst`). Run 9 took run 8's tree through full
-detailed routing and was stopped in its fifth iteration, at 34,513 violations after
-the fourth (`runs/run_09_route_to_signoff.rst`).
-Bench, mutant and coverage figures are from `make test` in CI on commit
-e7bf3c2. Figures that depend on the SRAM timing rest on the macros'
-typical-only Liberty view and are estimates.
+Run 13 is the first `make signoff` to run end to end on a clean checkout
+(commit c465cbe, `make signoff NUM_CORES=12`, 13:44 to 17:31 on one machine): synthesis,
+placement, the tree, global and detailed routing, the GDS, the sign-off
+command and our own checks, with no stage driven by hand
+(`runs/run_13_end_to_end.rst`). Detailed routing is bounded to five
+iterations and antenna repair after it is skipped, so the layout was
+expected to be dirty, and the figures below are its misses. Bench, mutant and
+coverage figures are from the same sign-off run. Of the later commits,
+6eb7c3d changes the scan stitching (checked on a placed database only); the
+others change only documents and the pending list. Figures that depend on the
+SRAM timing rest on the macros' typical-only Liberty view and are estimates.
 
-| target | requirement | measured | source |
+| target | requirement | measured (run 13 unless named) | source |
 |---|---|---|---|
-| cells after synthesis | about 33,000 (estimate), 66,000 in the locked limits | 49,695 (nine SRAMs included, `HEAD_DEPTH` 2) | runs 8, 10 |
-| utilization over the L | 46% at the start | 45.7% after global placement (CI); 47.76% after placement repair (run 8) | `make check-floorplan`, `scripts/layout/utilization.tcl` |
-| placed slack, ideal clocks | -0.63 ns or better at ss 1.60 V 100 C | -0.25 ns, TNS -4.67 ns (run 10) | flow's post-placement repair |
-| slack after the clock tree | 0 or better | -0.11 ns, TNS -1.18 ns, hold +0.03 ns (run 10) | post-tree step, placement parasitics |
-| global route | no overflow | 2,361 after 30 iterations (run 10); 2,138 (runs 8, 9) | congestion report |
-| setup at global route | 0 or better | -0.634 ns, TNS -1.2 ns over 31 endpoints after the flow's repair (run 10) | flow's repair after global routing |
-| setup after routing | 0 or better | -5.67 ns, TNS -2,206 ns (run 7, extracted, no repair after global routing) | flow's final report |
-| detailed route | no violations | 11,141 after four iterations (run 7); 34,513 after four on run 8's denser placement (run 9, stopped) | runs 7, 9 |
-| antennas | none | 657 nets (run 7, no antenna repair) | run 7 |
-| sign-off command | SIGNOFF PASS | not signed off. On run 7: 19 checks pass (among them equiv, rtl, structure, crossings, placement, grid, power, ir, corners, bench, coverage, mutants); slack, electrical, clocks, antenna, routing, lvs and gatesim fail; drc, levels, goals, faults and record had not reported when the run was stopped | run 7 |
-| gate-level bench | every run passes | 22 of 24 on run 7's netlists with the fixed bench; row_conflict from the second random start, fixed in the bench since and not rerun | `signoff run --only gatesim` |
-| row-hit bus busy | at least 90% at every head depth | 98%; 98% at depths 2 to 6 (own check on run 7's checkout) | bench `rowhit_read`, `rowhit_write`; `scripts/sim/rowhit_depths.py` |
+| cells after synthesis | about 33,000 (estimate), 66,000 in the locked limits | 49,695 (nine SRAMs included, `HEAD_DEPTH` 2) | flow's synthesis report |
+| utilization over the L | 46% at the start | 45.7% after global placement (CI); 49.13% on the final layout (run 13) | `make check-floorplan`, `scripts/layout/utilization.tcl` |
+| placed slack, ideal clocks | -0.63 ns or better at ss 1.60 V 100 C | -0.16 ns, TNS -2.46 ns | flow's post-placement repair |
+| slack after the clock tree | 0 or better | -0.128 ns at the end of the post-tree repair; -1.76 ns, TNS -13.88 ns in the stage's final report | flow's tree stage |
+| global route | no overflow | 2,164 after 30 iterations, 5.72 million um | congestion report |
+| setup at global route | 0 or better | -1.045 ns after the repair (2 endpoints); -1.70 ns, TNS -21.63 ns after the last incremental route | flow's repair after global routing |
+| setup, sign-off | 0 or better in every mode and corner | -5.08 ns at ss in func, 208 of 17,514 endpoints, TNS -110 ns; met at tt and ff and in shift | sign-off slack |
+| hold, sign-off | 0 or better | met at ss, tt and ff in both modes | sign-off slack |
+| detailed route | no violations | 27,129 after five iterations (21,427 shorts) | router's report |
+| antennas | none | 748 nets (no repair after routing) | sign-off antenna |
+| sign-off command | SIGNOFF PASS | not signed off. Run 13: SIGNOFF FAIL with 18 checks passing; slack, electrical, clocks, antenna, routing, drc, lvs, structure and record fail and are listed in `signoff/pending`; gatesim, levels and goals failed only on pending rows left from run 7, now removed | sign-off command |
+| gate-level bench | every run passes | 24 of 24 items (12 bench runs on each of the synthesized and final netlists, each from four start values) | sign-off gatesim |
+| row-hit bus busy | at least 90% at every head depth | 98%; 98% at depths 2 to 6 | bench `rowhit_read`, `rowhit_write`; `scripts/sim/rowhit_depths.py` |
 | mixed-direction bus busy | reported | 90.6% | bench `workload` |
 | idle request latency | at most 12 cycles | 11 cycles | bench `idle_latency` |
-| reserved slot shortfall | 0 at the derived maximum (112 slots) | 0 (seed 7 in the bench; 0 on seeds 1 to 400 of random_mix and slow_clients) | bench `random_mix` |
-| mutants caught | 85% general, 70% control | 96.7% (29 of 30, one more proved equivalent), 90% (18 of 20, two more proved equivalent) | `make test` |
-| coverage | 90% of lines and branches | 99.05% of lines, 98.04% of branches | `make test` |
+| reserved slot shortfall | 0 at the derived maximum (112 slots) | 0 (seed 7 in the bench; 0 on seeds 1 to 400 of random_mix and slow_clients in an earlier session's runs on the same RTL) | bench `random_mix` |
+| mutants caught | 85% general, 70% control | 96.7% (29 of 30, one more proved equivalent), 90% (18 of 20, two more proved equivalent) | sign-off mutants |
+| coverage | 90% of lines and branches | 99.05% of lines, 98.04% of branches | sign-off coverage |
 | outline | 3:2 box, SE quarter notched | die 3,260 x 2,174 um, notch 1,631.6 x 1,087 um (west edge on the router's grid) | `flow/config.mk` |
 
 ## Status
@@ -59,23 +59,19 @@ Closed (commits up to the one that carries this README):
 - the specification (`doc/`), the two Murphi models (`make model`, all four
   runs pass), the whole RTL and the self-checking bench; every bench run
   passes, and coverage and mutants pass in CI (`make test` runs coverage);
-- the cause of the global-route overflow of runs 3 to 5 (the flow's area
-  script, run 6) and placed slack within its target (run 10: -0.25 ns against
-  -0.63 ns);
-- a first pass of the whole block through detailed routing, GDS and the
-  sign-off command (run 7), with the flow fixes it needed;
-- the gate-level bench's stop at cycle 104 on every netlist run: the bench's
-  SDRAM model read a missing line with a `?:` on `exists()`, which Verilator
-  evaluates by reading the array first and so adds the line with the run's
-  random start value. Through the model's `peek()`, 22 of 24 gate-level items
-  pass on run 7's netlists. The row_conflict window that failed the other two
-  is lengthened to two whole frames of the longest kind;
-- flow changes from runs 8 to 10: scan_mode held at 0 in the flow's SDC as in
-  both sign-off modes (it had made the flow's worst paths), the SDC read again
-  on global-route parasitics before the repair there, scan ports buffered
-  after stitching, clock sinks split off tree nets that also drive buffers,
-  the tree built from clkbuf_8 and clkbuf_16 only, and full detailed routing
-  with antenna rounds;
+- one `make signoff` end to end on a clean checkout (run 13), in which every
+  check of the sign-off command and every own check has a verdict; the ones
+  that fail stand in `signoff/pending` with run 13's figures;
+- in run 13's sign-off: design, size, equiv, bench, coverage, mutants, rtl,
+  crossings, grid, parasitics, corners, macros, placement, power, ir, sdc,
+  constrained, exceptions and gatesim (24 of 24 items on both netlists) pass,
+  and hold is met at every corner in both modes; our own scan shift (nine chains), four-state reset, row-hit (98% at head depths 2 to 6) and utilization (49.13% over the L) checks pass on the final layout;
+- the tree is built without the builder's latency balancing, which had put
+  about 2 ns in front of the register tree and left the early clock gates'
+  registers 1 to 1.6 ns ahead (run 11: -3.50 ns over 1,043 endpoints after
+  the tree, against -0.28 ns without it);
+- the AXI band stays at 150 um: 220 um gave 4,367 overflows at global route
+  against 2,164 (runs 11 to 13);
 - `make handoff` for the hand-off views; our own checks for `make signoff`
   (scan shift, four-state reset, row-hit at head depths 2 to 6, layout rules,
   utilization over the L, SRAM pin-to-flop distance), each shown failing on a
@@ -88,30 +84,39 @@ flow synthesizes it to 49,695 cells (nine SRAMs included) in a die of
 utilization over the L after global placement. From here an RTL change needs a
 reason from a report, the review or a failing test.
 
-Open (each stands in `signoff/pending` or below):
+Open (each stands in `signoff/pending` or below; figures from run 13):
 
-- No single `make signoff` has run end to end on a clean checkout. Run 10 is
-  one, and it was stopped in detailed routing.
-- Routing does not converge: run 9's detailed route stood at 34,513
-  violations after four iterations on run 8's placement. The global-route
-  overflow sits in the AXI band above the first write-buffer macro, where the
-  R stage and the W data of the western macros meet, in the gcell row above
-  the macros' top faces, and on about 30 nets that cross a macro. Run 10's
-  record lists the floorplan and placement changes that follow.
-- Setup after routing: run 10 reached -0.634 ns at global route after the
-  repair, and one net there was rerouted over 2,874 um (-11.76 ns in the
-  stage's report).
-- Sign-off on run 7 (`signoff/pending`): setup -5.97 ns and hold -0.29 ns at
-  ss in func; 3,910 pins over the slew limit; port-register skew 1.23 ns
-  (limit 0.5); 657 antenna nets; 11,141 routing violations and the LVS shorts
-  that follow from them. DRC, levels, goals, faults and record did not report.
-- Our own checks on run 7: scan shift (nine chains), the four-state reset run,
-  the row-hit figure (98% at depths 2 to 6) and utilization (48.71% over the L)
-  pass; the layout rules fail on 2,550 clock-trunk segments below met3 (most
-  on tree nets that also clocked registers, split from commit 4cb1b6a on) and
-  two signal segments on reserved met4 tracks, and the SRAM pin check on 240
-  distances over 120 um (longest 1,175.7 um), 120 of them din0 pins driven
-  through logic, which needs an RTL change.
+- Routing does not converge. Global routing overflows 2,164 times, over and
+  above the first write-buffer macro: 21 of that macro's `din0` and `wmask`
+  nets have drivers or wire buffers in the logic strip below it, and the gcell
+  row just above the macros' top faces has no capacity. Detailed routing ends
+  at 27,129 violations after five iterations, 10,814 of its 15,727 markers in
+  the AXI band above that macro. The LVS shorts (247) and the 3,723 wires
+  touching a 1 kbyte SRAM's inner met1 at its edge (those listed are on the
+  first write-buffer macro) follow from it.
+- Setup at ss in func: -5.08 ns over 208 endpoints, on nets that the router
+  detoured through that band (a 1,201 fF `buf_16` net and an `o21ai_0` with a
+  9.8 ns output slew); 2,606 pins over the slew limit and 46 over capacitance
+  at ss. No timing repair runs after detailed routing.
+- Clocks: port-register skew 0.81 ns at ss in func (limit 0.5, 484 of 876
+  port registers); clock slew 221 ps at tt on 30 pins (limit 150); the clock
+  gates' registers sit 0.39 to 1.45 ns off the median of the ungated ones.
+- 748 antenna nets (repair after routing is skipped in this flow).
+- The structure check fails on run 13's netlist: the scan-in port buffers
+  drove the net that kept the port's name, so the written netlist shows 9
+  scan_in ports with a second driver and 9 undriven pins. Commit 6eb7c3d
+  fixes the stitching (checked on a placed database only); no full run has
+  used it yet.
+- Our own checks on the final layout: the layout rules fail on 1,785
+  clock-trunk segments below met3 outside pin access (longest 45.2 um) and 6
+  signal segments on reserved met4 tracks; the SRAM pin check fails on 292 of
+  415 distances over 120 um (longest 1,291.5 um), 68 of them `din0` pins of
+  the queue and the write buffer driven through logic, which needs an RTL
+  change. The scan shift simulation passed on the netlist whose structure
+  check failed, so it does not see a second driver on a scan input.
+- `runs/signoff.csv` was written after run 13 from its figures
+  (`signoff run --record` on a subset of checks); the record check has not yet
+  compared a run with it.
 - The read buffer drops read data for 48 cycles after a core reset, which
   requires a PHY read delay of at most 47 cycles.
 - Owners win about 14% of their own slots in `random_mix`; the rest is repaid
