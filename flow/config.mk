@@ -105,7 +105,16 @@ export MIN_CLK_ROUTING_LAYER = met3
 # placement still overflowed (run 4). With the speed script's netlist (run 6) a five-iteration route at 0.38 used 20 to 29% of
 # met1-met3, and repeater chains held up to 3.2 ns of the worst paths, so the logic is packed
 # closer (0.55 overflowed 3,198 times after five iterations, most of it over SRAMs).
-export PLACE_DENSITY ?= 0.50
+# At 0.50 (run 15c) the logic gathered left of the inner corner and the east half of the upper
+# arm stayed empty. Global placement left 0.52 of cell cover in the densest 100 um bins; the
+# tree, the repair buffers and upsizing then brought those bins to 0.72 to 0.77 (clock buffers
+# alone 16% of their cell area, repair buffers 15%), global routing overflowed there (356),
+# detoured clock and data nets (-2.42 ns on a 0.3 pF net) and detailed routing left 12,691 of
+# its 13,751 markers in that strip, mostly met1 shorts. The mean cover of the free area is
+# 0.16 after placement, so the logic can spread: 0.30 gives 0.35 in the densest bin at
+# placement for 16% more wire (HPWL 2.70 against 2.33 million um), which the same growth
+# takes to about 0.55 (0.35 gave 0.40, and 0.40 with one site of padding 0.38; run 16).
+export PLACE_DENSITY ?= 0.30
 export GPL_ROUTABILITY_DRIVEN ?= 0
 export GPL_TIMING_DRIVEN ?= 0
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/global_place_post.tcl
