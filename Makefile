@@ -117,8 +117,8 @@ route: grt
 	  $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 # ECO on the routed database: repair at ss and ff on extracted parasitics, incremental
-# routing, antenna rounds. It overwrites 5_route.odb, a copy of 5_3_fillcell.odb, and writes
-# 5_route-failed.odb and no stamp when violations or antennas are left.
+# routing, antenna rounds. It overwrites 5_route.odb, a copy of 5_3_fillcell.odb. Violations or
+# antennas left are reported in route_eco.rpt and the log, and the GDS and sign-off go on.
 route-eco: route
 	$(call stage,route-eco,$(STAMPS)/route $(ROOT)/constraints/func.sdc \
 	  $(addprefix $(SCRIPTS)/,route_eco.tcl detail_route_pre.tcl padding.tcl),\

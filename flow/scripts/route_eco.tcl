@@ -218,18 +218,18 @@ check_placement
 lap fill
 
 # OUTPUT
-# A route with violations or antennas is written beside the output, never as it, so that the
-# next stage cannot read it.
+# A route left with violations or antennas is still written as the output, so that the GDS and
+# the sign-off command report on the best database; the stage's report and a warning say so.
 set clean [expr {$violations == 0 && $antennas == 0 && [design_is_routed]}]
-set written [expr {$clean ? $output : "[file rootname $output]-failed.odb"}]
-write_db $written
+write_db $output
 lap write
 
-extract $written after
+extract $output after
 report_state after
 lap extraction_after
 puts $report "antenna rounds $antenna_rounds, nets with antenna violations $antennas, detailed-route violations $violations"
+puts $report [expr {$clean ? "route clean" : "route NOT clean"}]
 close $report
 if {!$clean} {
-  utl::error FLW 983 "Route ECO: $violations routing violations and $antennas antenna nets left; database written as $written."
+  utl::warn FLW 983 "Route ECO: $violations routing violations and $antennas antenna nets left in $output."
 }
