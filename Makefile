@@ -134,17 +134,77 @@ gds: route-eco
 # The sign-off command, then our own checks of what it does not measure. Every own check
 # runs even when an earlier one fails, and make fails if any of them fails.
 # HAND-OFF VIEWS
-# Timing views are written one corner per session: with both corners loaded the fast view
-# takes the slow corner's clock-to-output.
+# 'handoff' runs the stage chain first. 'handoff-views' only reads a finished run's results,
+# so BUILD can name another run's folder, and ends with the read-back ('handoff-check').
+# Timing views are written one corner per session: with several corners loaded the fast
+# view takes the slow corner's clock-to-output.
 HANDOFF = $(BUILD)/handoff
+HANDOFF_LOGS = $(HANDOFF)/logs
+HANDOFF_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+HANDOFF_THREADS ?= 3
+HANDOFF_TRACK_GATE ?= 1
+HANDOFF_PLATFORM = $(FLOW_BUILD)/platform/sky130hd
+HANDOFF_SCRIPTS = $(ROOT)/scripts/handoff
+HANDOFF_KIT_LIBERTY = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+HANDOFF_RCX = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+HANDOFF_RCX_ss_100C_1v60 = max
+HANDOFF_RCX_tt_025C_1v80 = nom
+HANDOFF_RCX_ff_n40C_1v95 = min
+
+.PHONY: handoff-views handoff-check handoff-check-case
+
+# $(1) corner: its extraction, then its timing model on that extraction
+define handoff_corner
+	HANDOFF_ODB=$(RESULTS)/6_final.odb HANDOFF_CORNER=$(1) \
+	  HANDOFF_RULES=$(HANDOFF_RCX).$(HANDOFF_RCX_$(1)).calibre HANDOFF_SPEF=$(HANDOFF)/tomelloso_mc_$(1).spef \
+	  $(OPENROAD) -threads $(HANDOFF_THREADS) -log $(HANDOFF_LOGS)/extract_$(1).log $(HANDOFF_SCRIPTS)/extract.tcl
+	HANDOFF_PLATFORM=$(HANDOFF_PLATFORM) HANDOFF_CORNER=$(1) \
+	  HANDOFF_LIBERTY="$(HANDOFF_KIT_LIBERTY)/sky130_fd_sc_hd__$(1).lib $(wildcard $(HANDOFF_PLATFORM)/sram/*.lib)" \
+	  HANDOFF_NETLIST=$(HANDOFF)/tomelloso_mc.v HANDOFF_SPEF=$(HANDOFF)/tomelloso_mc_$(1).spef \
+	  HANDOFF_SDC=$(ROOT)/constraints/func.sdc HANDOFF_MODEL_SDC=$(HANDOFF_LOGS)/func_model.sdc \
+	  HANDOFF_MODEL=$(HANDOFF)/tomelloso_mc_$(1).lib \
+	  $(OPENROAD) -threads $(HANDOFF_THREADS) -log $(HANDOFF_LOGS)/model_$(1).log $(HANDOFF_SCRIPTS)/model.tcl
+
+endef
 
 handoff: gds
-	@mkdir -p $(HANDOFF)
-	$(ORFS) do-generate_abstract CORNERS=slow
-	$(ORFS) do-generate_abstract CORNERS=fast
-	cp $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(RESULTS)/6_final.sdc \
-	  $(RESULTS)/tomelloso_mc.lef $(RESULTS)/tomelloso_mc_slow.lib $(RESULTS)/tomelloso_mc_fast.lib \
-	  $(ROOT)/constraints/func.sdc $(ROOT)/constraints/shift.sdc $(PHY_VIEW) $(HANDOFF)/
+	$(MAKE) --no-print-directory handoff-views
+
+handoff-views:
+	@for file in $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds $(HANDOFF_PLATFORM)/lef/sky130_fd_sc_hd.tlef; do \
+	  [ -f $$file ] || { echo "handoff: $$file is missing; the views need a finished run"; exit 1; }; \
+	done
+	@[ -n "$(wildcard $(HANDOFF_PLATFORM)/sram/*.lib)" ] || { echo "handoff: no SRAM Liberty in $(HANDOFF_PLATFORM)/sram"; exit 1; }
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF_LOGS)
+	cp $(RESULTS)/6_final.gds $(HANDOFF)/tomelloso_mc.gds
+	HANDOFF_ODB=$(RESULTS)/6_final.odb HANDOFF_LEF=$(HANDOFF)/tomelloso_mc.lef HANDOFF_TRACK_GATE=$(HANDOFF_TRACK_GATE) \
+	  $(OPENROAD) -threads $(HANDOFF_THREADS) -log $(HANDOFF_LOGS)/abstract.log $(HANDOFF_SCRIPTS)/abstract.tcl
+	HANDOFF_ODB=$(RESULTS)/6_final.odb HANDOFF_NETLIST=$(HANDOFF)/tomelloso_mc.v \
+	  HANDOFF_SUPPLY_NETLIST=$(HANDOFF)/tomelloso_mc.supply.v \
+	  $(OPENROAD) -threads $(HANDOFF_THREADS) -log $(HANDOFF_LOGS)/netlist.log $(HANDOFF_SCRIPTS)/netlist.tcl
+	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_corner,$(corner)))
+	cp $(ROOT)/constraints/func.sdc $(ROOT)/constraints/shift.sdc $(PHY_VIEW) $(ROOT)/views/phy/tomelloso_phy.v $(HANDOFF)/
+	python3 $(HANDOFF_SCRIPTS)/phy_pin_order.py $(ROOT)/views/phy/tomelloso_phy.lef $(HANDOFF)/tomelloso_phy_pins.txt
+	$(MAKE) --no-print-directory handoff-check
+
+handoff-check:
+	python3 $(HANDOFF_SCRIPTS)/read_back.py --handoff $(HANDOFF) --platform $(HANDOFF_PLATFORM) \
+	  --corners $(HANDOFF_CORNERS) --logs $(HANDOFF_LOGS) --jobs $(HANDOFF_THREADS)
+
+# The read-back on the PHY view as it is, and on the bad case (the PHY abstract without a pin),
+# which must fail. It needs no run: the technology LEF is the installed platform's.
+HANDOFF_CASE = $(BUILD)/handoff-case
+
+handoff-check-case: build-dir
+	@mkdir -p $(HANDOFF_CASE)
+	python3 $(HANDOFF_SCRIPTS)/read_back.py --phy-only --platform $(FLOW_HOME)/platforms/sky130hd \
+	  --logs $(HANDOFF_CASE)/good
+	sed -f $(ROOT)/tests/cases/handoff/phy_pin_missing.sed $(ROOT)/views/phy/tomelloso_phy.lef \
+	  > $(HANDOFF_CASE)/tomelloso_phy_no_cke.lef
+	python3 $(HANDOFF_SCRIPTS)/read_back.py --phy-only --platform $(FLOW_HOME)/platforms/sky130hd \
+	  --phy-lef $(HANDOFF_CASE)/tomelloso_phy_no_cke.lef --logs $(HANDOFF_CASE)/bad \
+	  --expect-fail 'not in the LEF tomelloso_phy_no_cke\.lef: phy_cke'
 
 SIGNOFF_JOBS ?= 7
 OWN = $(BUILD)/own

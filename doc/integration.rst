@@ -325,27 +325,152 @@ drop are estimates as well.
 Hand-off views
 ==============
 
-``make handoff`` builds every view from the checkout and the installed tools.
+``make handoff`` runs the flow to the GDS and then builds the views in
+``build/handoff``. ``make handoff-views`` builds them from a finished run
+without running any stage, so ``BUILD`` may name another run's folder. Both
+end with the read-back (``make handoff-check``) and fail when a view cannot be
+written or read back. The logs, and the constraints that the timing models
+were written with, are kept in ``build/handoff/logs``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 74
+   :widths: 16 30 54
 
    * - View
+     - Files
      - Content
    * - GDS
-     - Routed layout of ``tomelloso_mc`` with the SRAM macros.
-   * - LEF
-     - Abstract with the pins and the met5 supply pins, obstructed as
-       written by the flow (section Reserved met4 tracks).
+     - ``tomelloso_mc.gds``
+     - The flow's final layout, with the SRAM layouts merged.
+   * - Abstract
+     - ``tomelloso_mc.lef``
+     - Written by our own script from the final database (section Abstract).
    * - Liberty
-     - Timing model of the block at the slow and fast corners.
-   * - Netlist
-     - Verilog gate netlist after routing, with the scan chains.
+     - ``tomelloso_mc_ss_100C_1v60.lib``, ``_tt_025C_1v80.lib``,
+       ``_ff_n40C_1v95.lib``
+     - Timing model of ``func`` at each corner (section Timing views).
    * - SPEF
-     - Extracted parasitics of the routed block.
+     - ``tomelloso_mc_<corner>.spef``
+     - OpenRCX extraction of the final database with the PDK's rules for
+       OpenRCX: max at ss, nom at tt and min at ff, one session each.
+   * - Netlist
+     - ``tomelloso_mc.v``, ``tomelloso_mc.supply.v``
+     - ``write_verilog`` of the final database. The first has no supply pins
+       and leaves out the fill, decap and tap cells, as the flow's own
+       netlist does. The second has ``VPWR`` and ``VGND`` and every cell.
    * - SDC
-     - Constraints for the ``func`` and ``shift`` modes.
+     - ``func.sdc``, ``shift.sdc``
+     - The constraints of both modes as they are in the repository.
    * - PHY black box
-     - LEF, Liberty and Verilog stub of the PHY's block-facing pins, in the
-       pin order above.
+     - ``tomelloso_phy.lef``, ``.lib``, ``.v`` and ``tomelloso_phy_pins.txt``
+     - The PHY view from its generator, and its pins from north to south
+       with their heights, taken from its LEF (section PHY pin order).
+
+Abstract
+--------
+
+The flow's own abstract obstructs the whole bounding box (section Reserved
+met4 tracks), so we write the abstract from the final database instead.
+
+- ``SIZE`` is the bounding box of the die. The L is a polygon on the
+  ``OVERLAP`` layer, placed last among the obstructions. The kit's technology
+  LEF has no such layer, so OpenROAD drops the polygon with a warning
+  (ODB-0176) and sees the L only through the obstructions.
+- Each signal pin has its shapes from the database, and each shape must lie
+  on an edge of the L.
+- li1 to met3 are obstructed over the whole L, the pins included. Nothing is
+  obstructed over the notch.
+- met4 is obstructed over the L except along the reserved tracks. A reserved
+  track is open wherever no met4 shape of the block (wire, via, strap or pin)
+  comes within 0.45 um of its centre, which is a minimum wire and its
+  spacing, so the slot left open is 0.9 um wide. Over each SRAM and within
+  3 um of it the tracks are closed, as in detailed routing. A block shape on
+  a reserved track anywhere else fails the build. With
+  ``HANDOFF_TRACK_GATE=0`` the abstract is written all the same, with those
+  stretches closed. For ``make handoff`` it must be set in the environment,
+  because a variable on make's command line changes the stages' hashes.
+- ``VPWR`` and ``VGND`` are the met5 straps of the grid. met5 has no
+  obstruction.
+
+The abstract allows the R0 orientation only. The reserved tracks fall on the
+chip's met4 tracks when the block's origin is placed on a multiple of 0.92 um
+in x.
+
+Timing views
+------------
+
+Each corner is written in an OpenROAD session of its own with only that
+corner loaded, from the hand-off netlist, that corner's SPEF, the kit's
+standard-cell Liberty and the SRAMs' typical Liberty. The constraints are the
+``func`` SDC without its ``set_driving_cell`` lines, because
+``write_timing_model`` would add the clock port's driver to every arc. The
+chip times the block's ports with its own drivers. The clocks are propagated.
+The models have no supply pins and no power data.
+
+Read-back
+---------
+
+The read-back runs the tool that consumes each view. A warning from a tool
+fails it, except the two below, which are counted and printed:
+
+- ODB-0176 for the ``OVERLAP`` layer of the abstract.
+- STA-1212 and STA-1214 for the PHY Liberty, whose timing refers to its own
+  output ``clk``. OpenSTA keeps these arcs, and the read-back counts them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 28 54
+
+   * - Tool
+     - Views read
+     - Checks
+   * - OpenROAD
+     - Technology and cell LEF, SRAM LEFs, abstract, PHY LEF, the three
+       Liberty models, PHY Liberty, netlist (linked), supply netlist
+     - The macro is a block whose signal pins equal the netlist's ports in
+       name and direction, and whose supply pins equal the supply netlist's
+       and lie on met5. Every pin lies on an edge of the L, no obstruction
+       lies outside it, li1 to met3 cover it, and at least one reserved track
+       is open. Each Liberty model has every port of the netlist in the same
+       direction and the same arcs at the three corners. The PHY LEF, Liberty
+       and stub have the same pins. The PHY fills the notch, and each of its
+       pins faces the block's pin of the same name on the same layer and
+       height, with the opposite direction.
+   * - OpenSTA
+     - Netlist, SPEF and SDC, each corner with each mode
+     - The netlist links. The SPEF reads without a message, and every driver
+       whose net has a load is annotated in full. The SDC reads without a
+       message, and ``check_setup`` lists nothing but the two resets without
+       an input delay (section Timing models). The worst setup and hold slack are
+       printed.
+   * - KLayout
+     - GDS
+     - One top cell, within the abstract's size, no shape in the notch, and
+       the SRAM cells with their layout.
+
+A session that cannot run, a missing file or a log without the session's
+summary line fails the read-back. ``make handoff-check-case`` needs no run.
+It reads the PHY view as it is, which must pass, and then the PHY abstract
+without its ``phy_cke`` pin, which must fail naming the abstract.
+
+These are not checked:
+
+- Timing closure. The slack is printed, and the models are not compared with
+  the flat timing of the block.
+- LVS of the supply netlist against the GDS, and DRC of the GDS.
+- Antenna data. The abstract has none, so the chip's antenna check does not
+  see the gates behind the block's inputs.
+- Access to the pins by the chip's router. The pins lie under the
+  obstructions of their layer, as in the flow's own abstract.
+- The PHY view's timing against the real PHY.
+
+We built and read back the views of run 13's final database, which took
+about 4 minutes. The read-back failed in three places:
+
+- The abstract found 772 block shapes on reserved tracks outside the SRAMs,
+  so it was written with ``HANDOFF_TRACK_GATE=0``.
+- The SPEF of the nine ``scan_in`` port nets does not annotate the netlist.
+  Run 13's netlist gives each ``scan_in`` port to the output of its port
+  buffer, and the port's own net appears as a separate wire.
+- The GDS holds a box on layer 14/0 over the notch, the same size as the
+  floorplan's placement blockage there.
