@@ -13,14 +13,20 @@ set ::read_rows_gap 100.0      ;# least strip between the two read-buffer rows
 set ::south_strip 60.0         ;# core bottom to the lower read-buffer row
 set ::west_strip 60.0          ;# core west edge to the read buffer
 
-# Top edges at 0.8 um above a multiple of 6.9 um routed cleanly on sky130hd; 2.5 and 3.6 did not.
-# On run 8's tree, 1.2, 1.6 and 2.2 gave 2,087, 2,052 and 2,138 overflows against 2,022.
+# Face pins reach 1.06 um into the macro. With top edges 0.8 um above a gcell line (6.9 um),
+# a top-face pin straddled the line, and where its access point fell on the met3 track below
+# the line the global router put the pin in the macro's gcell: 52 port-0 pins of the
+# write-buffer row overflowed there, with no capacity, and nothing else did (run 16). A top edge
+# 1.3 um above the line keeps every top-face pin in the gcell above it. The bottom faces of both
+# SRAM heights then stand 1.24 um or more below the next line, so their pins stay in one gcell too.
+set ::top_edge_offset 1.3
+
 proc ::top_edge_below {y} {
-  return [expr {floor(($y - 0.8) / 6.9) * 6.9 + 0.8}]
+  return [expr {floor(($y - $::top_edge_offset) / 6.9) * 6.9 + $::top_edge_offset}]
 }
 
 proc ::top_edge_above {y} {
-  return [expr {ceil(($y - 0.8) / 6.9) * 6.9 + 0.8}]
+  return [expr {ceil(($y - $::top_edge_offset) / 6.9) * 6.9 + $::top_edge_offset}]
 }
 
 proc ::on_site {x} {
