@@ -824,10 +824,11 @@ Idle latency
 With no other traffic and no refresh pending, the time from the AR handshake
 cycle to the cycle in which the READ is on the pins is at most 12 cycles. For
 a write the time counts from the later of the AW handshake and the last W
-handshake to the WRITE.
+handshake to the WRITE. The latency depends on the state of the bank at
+arrival and on the slot phase of the arrival cycle.
 
-The worst case is a read whose bank has another row open. Cycle 0 is the
-handshake, and the phase alignment shown is the worst of the four.
+The worst case is a read that arrives in phase 1 while its bank has another
+row open. Cycle 0 is the handshake.
 
 .. list-table::
    :header-rows: 1
@@ -837,71 +838,103 @@ handshake, and the phase alignment shown is the worst of the four.
      - Phase
      - Event
    * - 0
-     - 2
+     - 1
      - AR handshake.
    * - 1
-     - 3
+     - 2
      - Request in the AR input register. It is checked, queued and, the queue
        being empty, bypassed into the head.
    * - 2
-     - 0
-     - The entry is the client's oldest. The tracker makes it the bank's
-       target and decides the PRE.
+     - 3
+     - The entry is the client's oldest. The tracker registers it as the
+       bank's target and registers the row miss.
    * - 3
-     - 1
-     - PRE on the pins.
+     - 0
+     - PRE decided.
    * - 4
-     - 2
-     - tRP.
+     - 1
+     - PRE on the pins. Eligibility is sampled, and the row is not ready.
    * - 5
+     - 2
+     - ACT decided, as tRP allows. The sample of this slot has passed.
+   * - 6
      - 3
      - ACT on the pins.
-   * - 6
+   * - 7
      - 0
      - tRCD.
-   * - 7
-     - 1
-     - The READ would be legal from here.
    * - 8
-     - 2
-     - Eligible bit registered (row open, tRCD elapsed by cycle 10, bucket in
+     - 1
+     - Eligibility sampled (row open, tRCD elapsed by cycle 11, bucket in
        budget).
    * - 9
+     - 2
+     - Eligible bit registered.
+   * - 10
      - 3
      - Grant registered.
-   * - 10
+   * - 11
      - 0
      - READ on the pins.
 
-The eligibility prediction lets tRP and tRCD run during the wait for phase 3.
-The ACT on the pins in cycle 5 already counts at phase 2, and the column only
-has to be legal in the command cycle. The four arrival phases give:
+The other cases follow the same steps:
 
-.. list-table::
+* The entry is the oldest from cycle 2. A row hit is eligible at the first
+  phase 1 from cycle 2 on.
+* The target is registered first, so a row command for the entry is decided
+  in cycle 3 at the earliest and is on the pins a cycle later. An ACT decided
+  in the sampling cycle counts, so a closed bank is eligible at the first
+  phase 1 from cycle 3 on.
+* With another row open, the PRE is decided in cycle 3 when that cycle is
+  phase 0 or 3. A PRE in phase 1 or 2 needs a close intent that the phase 1
+  sample already saw, so when cycle 3 is phase 1 or 2 the PRE waits for
+  phase 3 (cycle 5 or 4). The ACT is decided tRP after the PRE, and the read is
+  eligible at the first phase 1 from that cycle on.
+* The READ is on the pins three cycles after the sample.
+
+.. list-table:: Read latency in cycles by the phase of the AR handshake
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 32 17 17 17 17
 
    * - Bank state at arrival
-     - Column legal from
-     - Latency over the four phases
+     - Phase 0
+     - Phase 1
+     - Phase 2
+     - Phase 3
    * - row open (hit)
-     - cycle 4
-     - 4 to 7
+     - 8
+     - 7
+     - 6
+     - 5
    * - bank closed
-     - cycle 5 (ACT in 3)
-     - 5 to 8
+     - 8
+     - 7
+     - 6
+     - 9
    * - another row open
-     - cycle 7 (PRE in 3, ACT in 5)
-     - 7 to 10
+     - 8
+     - 11
+     - 10
+     - 9
 
-PRE and tRP add two cycles to the closed-bank case. Without the prediction,
-eligibility would have to wait for tRCD to elapse before phase 2, which gives 9
-to 12 for another row open and no margin. A write is never slower than a read.
-Its row work starts from the AW, which is accepted before its last W beat, and
-its line-complete flag is visible two cycles after the last W handshake, as the
-head entry is for a read. The registered write port of the write buffer adds
-no cycle, because the flag does not wait for the macro (section Buffer
-memories).
+The eligibility prediction lets tRCD run between the sample and the READ.
+Without it the sample would have to wait until tRCD had elapsed, which gives
+11 to 14 cycles with another row open, over the bound.
+
+A write has the row-hit latency in every bank state, 8, 7, 6 and 5 cycles for
+a last W handshake in phases 0 to 3. Its line-complete flag rises two cycles
+after the last W handshake, as the head entry does for a read. Its row work
+starts from the AW, and because only two beats are taken before the AW is
+queued, the last W handshake comes at least four cycles after the AW
+handshake. The PRE and ACT are then done by the time the flag is sampled. The
+registered write port of the write buffer adds no cycle, because the flag
+does not wait for the macro (section Buffer memories).
+
+AR is ready every other cycle (section Acceptance). While the block is idle
+it stays in the same two phases of the slot, so idle reads arrive in phases 0
+and 2 or in phases 1 and 3. The pair moves only when an AR handshake waits a
+cycle to be queued, behind an AW taken in the same cycle or for its client's
+queue.
 
 
 Reservation limit

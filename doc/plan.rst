@@ -102,8 +102,8 @@ arbiter to keep these paths short.
 
 Eligibility in phase 2 is exact. The bucket level at phase 3 is the level now
 plus the known refill, and a row is ready when its ACT is on the pins and tRCD
-will have elapsed by the column cycle. The prediction lets tRP and tRCD overlap
-the wait for phase 3, which keeps the idle latency at 10 cycles or less
+will have elapsed by the column cycle. The prediction lets tRCD overlap the
+wait for the grant, which keeps the idle latency at 11 cycles or less
 (interface specification, section Idle latency).
 
 The grant is registered. In the next cycle, phase 0 of the next slot, the
@@ -309,8 +309,11 @@ that it partly covers free of cells. Such a gcell has almost no capacity
 across the macro edge, and on run 13 32 of the 54 nets that crossed three or
 more full gcells at the first write-buffer macro had a pin in the row just
 above its top face. Hard blockages run from each macro edge to the next
-gcell line, which is 6.1 um above the top faces (set 0.8 um above a gcell
-line) and 3.2 to 5.2 um on the other sides. The capture flops, the port-0
+gcell line, which is 5.6 um above the top faces and 3.2 to 5.2 um on the
+other sides. A top face is set 1.3 um above a gcell line, because its pins
+reach 1.06 um into the macro: at 0.8 um a pin straddled the line, and the
+global router put 52 port-0 pins of the write-buffer row in the macro's own
+gcell, where they overflowed (run 16). The capture flops, the port-0
 registers and the tie cells of each macro are put just beyond this halo, in
 front of their pins.
 
@@ -318,7 +321,7 @@ Lower arm (1,618 x 1,077 um of core):
 
 * The read buffer is a 2 x 2 block in R0 at the west side, 60 + 2 x 480 + 60
   = 1,080 um wide. The rows are 100 um apart, with a 60 um strip south of the
-  lower row and each top edge set 0.8 um above a gcell line, so the strip
+  lower row and each top edge set 1.3 um above a gcell line, so the strip
   north of the upper row reaches 113 um to the height of the notch and opens
   into the upper arm's strip.
 * RB0 and RB1 are read from the north strip and written from the middle
@@ -604,7 +607,7 @@ Sizes and margins
      - about 89% on row hits
    * - idle latency
      - interface specification, section Idle latency
-     - 10, target 12
+     - 11, target 12
    * - reservation
      - interface specification, section Reservation limit
      - 112 of 256 slots
@@ -668,7 +671,9 @@ bus, and checks that write data arrives exactly tphy_wrlat after each WRITE.
      - ``mixed_bus_busy_pct``
    * - ``+test=idle_latency``
      - single reads and writes with nothing else pending, bank closed, row
-       hit and another row open, at all four arrival phases
+       hit and another row open, at all four arrival phases, each held to
+       the specification's value. A core reset and an AR beside an AW move
+       AR ready so that reads reach the other two phases
      - ``idle_request_latency_cycles``
    * - ``+test=random_mix``
      - random mix at R_max with the reference layout

@@ -63,6 +63,7 @@ module tmc_ref_model
   bit column_writes [$];
   int column_clients [$];
   int column_epochs [$];
+  longint column_slots [$];                      // slot since the reset release, from the grid below
 
   // Per-client issue order and waiting intervals.
   int order_column [CLIENTS][$];
@@ -196,6 +197,7 @@ module tmc_ref_model
       column_writes.push_back(record.write);
       column_clients.push_back(-1);
       column_epochs.push_back(epoch);
+      column_slots.push_back(slot_of_column(record.cycle, record.write));
       if (record.write) begin
         take_write_event(record, index);
       end else begin
@@ -266,6 +268,55 @@ module tmc_ref_model
     column_clients[index] = int'(request.id);
     order_column[request.id].push_back(index);
     order_accept[request.id].push_back(request.accept_cycle);
+  endfunction
+
+  // SLOT GRID
+  // The frame table leaves reset in phase 0 of slot 0, which is the first cycle after the
+  // two-flop synchronizer releases the core reset. A slot is four cycles, or six when a write
+  // is granted in it after the READ of its phase 0, so the column commands alone give the
+  // slot of each one.
+  longint grid_starts [$];
+  int grid_index = 0;
+  longint grid_start = -1;
+  longint grid_column = -1;
+  bit grid_column_write = 1'b0;
+  longint grid_slot = 0;
+  logic last_rst_n = 1'b0;
+
+  function automatic longint slot_of_column(longint cycle, bit write);
+    longint gap;
+    longint slot;
+    while (grid_index < grid_starts.size() && grid_starts[grid_index] <= cycle) begin
+      grid_start = grid_starts[grid_index];
+      grid_index++;
+      grid_column = -1;
+    end
+    if (grid_column < 0) begin
+      gap = cycle - grid_start;
+      slot = gap / SLOT_CYCLES;
+      if (grid_start < 0 || gap % SLOT_CYCLES != 0) begin
+        mismatch($sformatf("%s at cycle %0d is not in phase 0 of a slot counted from the reset release (slot 0 at cycle %0d)",
+                           write ? "WRITE" : "READ", cycle, grid_start));
+      end
+    end else begin
+      gap = cycle - grid_column;
+      if (!grid_column_write && write && gap == 6) slot = grid_slot + 1;
+      else slot = grid_slot + (gap + SLOT_CYCLES - 1) / SLOT_CYCLES;
+    end
+    grid_column = cycle;
+    grid_column_write = write;
+    grid_slot = slot;
+    return slot;
+  endfunction
+
+  // Cycle of phase 0 of a slot, from the columns of the same grid around it.
+  function automatic longint cycle_of_slot(int columns [$], longint wanted);
+    int j;
+    j = 0;
+    for (int k = 0; k < columns.size(); k++) begin
+      if (column_slots[columns[k]] <= wanted) j = k;
+    end
+    return column_cycles[columns[j]] + SLOT_CYCLES * (wanted - column_slots[columns[j]]);
   endfunction
 
   // RESET
@@ -546,6 +597,8 @@ module tmc_ref_model
   // EVERY CYCLE
   always @(posedge clk) begin
     now = now + 1;
+    if (rst_n && !last_rst_n) grid_starts.push_back(now + 2);
+    last_rst_n = rst_n;
     take_events();
     if (trace) begin
       if (axi_awvalid && axi_awready) $display("[cycle %0d] AW id %0d addr %h len %0d", now, axi_awid, axi_awaddr, axi_awlen);
@@ -787,18 +840,12 @@ module tmc_ref_model
   endfunction
 
   // RESERVATION ACCOUNTING
-  // Column commands sit at phase 0 of the slot after their grant, and a WRITE six cycles
-  // after a READ marks a slot stretched by two cycles. The frame's first slot is not seen at
-  // the ports, so the alignment is the one under which most grants fall into slots their
-  // client owns.
+  // A column command sits in phase 0 of the slot after its grant, and the slot grid places
+  // every grant in its frame.
   function automatic int shortfall(longint first_cycle, longint last_cycle, int wait_cycles,
                                    output int frames, output int worst_client, output int worst_grants,
                                    output int matched_pct);
     int columns [$];
-    longint slot [$];
-    int best_offset;
-    int best_score;
-    int second_score;
     int result;
     int current_epoch;
     frames = 0;
@@ -815,75 +862,38 @@ module tmc_ref_model
     end
     if (columns.size() < 2) return 0;
 
-    // slot of each column, counted from the first
-    slot.push_back(0);
-    for (int k = 1; k < columns.size(); k++) begin
-      longint gap;
-      gap = column_cycles[columns[k]] - column_cycles[columns[k-1]];
-      if (!column_writes[columns[k-1]] && column_writes[columns[k]] && gap == 6) begin
-        slot.push_back(slot[k-1] + 1);
-      end else if (gap % SLOT_CYCLES == 0 && gap > 0) begin
-        slot.push_back(slot[k-1] + gap / SLOT_CYCLES);
-      end else begin
-        mismatch($sformatf("column command at cycle %0d is %0d cycles after the previous one, off the slot grid",
-                           column_cycles[columns[k]], gap));
-        slot.push_back(slot[k-1] + (gap + SLOT_CYCLES - 1) / SLOT_CYCLES);
-      end
-    end
-
-    // frame alignment
-    best_offset = 0;
-    best_score = -1;
-    second_score = -1;
-    for (int offset = 0; offset < FRAME_SLOTS; offset++) begin
-      int score;
-      score = 0;
-      foreach (columns[k]) begin
-        int s;
-        s = int'((slot[k] - 1 + offset) % FRAME_SLOTS);
-        if (s < 0) s += FRAME_SLOTS;
-        if (slot_reserved[s] && int'(slot_owner[s]) == column_clients[columns[k]]) score++;
-      end
-      if (score > best_score) begin
-        second_score = best_score;
-        best_score = score;
-        best_offset = offset;
-      end else if (score > second_score) begin
-        second_score = score;
-      end
-    end
-
     if ($test$plusargs("trace_frames")) begin
-      $display("frame alignment: offset %0d explains %0d of %0d grants (next best %0d); first column cycle %0d", best_offset,
-               best_score, columns.size(), second_score, column_cycles[columns[0]]);
+      $display("frames: slot 0 at cycle %0d, first column cycle %0d in slot %0d", grid_start, column_cycles[columns[0]],
+               column_slots[columns[0]]);
     end
 
     // frames wholly inside the window
     begin
       longint frame_first;
       longint frame_last;
-      frame_first = (slot[0] - 1 + best_offset) / FRAME_SLOTS;
-      frame_last = (slot[slot.size()-1] - 1 + best_offset) / FRAME_SLOTS;
+      frame_first = (column_slots[columns[0]] - 1) / FRAME_SLOTS;
+      frame_last = (column_slots[columns[columns.size()-1]] - 1) / FRAME_SLOTS;
       for (longint f = frame_first; f <= frame_last; f++) begin
         longint start_slot;
         longint start_cycle;
         longint end_cycle;
         int grants [CLIENTS];
         int owned;
-        // relative slot of the frame's first grant slot, then its phase-3 cycle
-        start_slot = f * FRAME_SLOTS - best_offset;
-        start_cycle = cycle_of_slot(columns, slot, start_slot);
-        end_cycle = cycle_of_slot(columns, slot, start_slot + FRAME_SLOTS);
+        start_slot = f * FRAME_SLOTS;
+        start_cycle = cycle_of_slot(columns, start_slot);
+        end_cycle = cycle_of_slot(columns, start_slot + FRAME_SLOTS);
         if (start_cycle < first_cycle || end_cycle > last_cycle) continue;
         for (int c = 0; c < CLIENTS; c++) grants[c] = 0;
         owned = 0;
         foreach (columns[k]) begin
-          if (slot[k] - 1 >= start_slot && slot[k] - 1 < start_slot + FRAME_SLOTS) begin
+          longint grant_slot;
+          grant_slot = column_slots[columns[k]] - 1;
+          if (grant_slot >= start_slot && grant_slot < start_slot + FRAME_SLOTS) begin
             int client;
             int s;
             client = column_clients[columns[k]];
             if (client >= 0) grants[client]++;
-            s = int'(slot[k] - 1 - start_slot);
+            s = int'(grant_slot - start_slot);
             if (client >= 0 && slot_reserved[s] && int'(slot_owner[s]) == client) owned++;
           end
         end
@@ -919,27 +929,18 @@ module tmc_ref_model
     return count == 0 ? 1 : count;
   endfunction
 
-  function automatic longint cycle_of_slot(int columns [$], longint slot [$], longint wanted);
-    int j;
-    j = 0;
-    for (int k = 0; k < columns.size(); k++) begin
-      if (slot[k] <= wanted) j = k;
-    end
-    return column_cycles[columns[j]] + SLOT_CYCLES * (wanted - slot[j]);
-  endfunction
-
   // OWNER GRANTS
-  // Over a window of READ columns, all on the four-cycle slot grid, the frame alignment is
-  // the one under which most columns fall into slots that their client owns. Every column
-  // in a reserved slot must then belong to the owner whenever the owner had a request
-  // complete for wait_cycles and not yet on the pins. Also gives the first cycle of one
-  // frame under that alignment.
+  // Over a window in which every client is eligible whenever it waits, each column in a
+  // reserved slot must belong to the owner if the owner had a request complete for
+  // wait_cycles and not yet on the pins. The frame position is checked from the pins as well:
+  // no other alignment of the frame table may explain more of the columns as owner grants
+  // than the one counted from the reset release. Also gives the first cycle of one frame.
   function automatic void owner_grants(longint first_cycle, longint last_cycle, int wait_cycles, output int in_reserved,
                                        output int foreign, output longint frame_start);
     int columns [$];
-    longint base;
     int best_offset;
     int best_score;
+    int exact_score;
     in_reserved = 0;
     foreign = 0;
     frame_start = -1;
@@ -950,33 +951,35 @@ module tmc_ref_model
       mismatch($sformatf("only %0d column commands to align with the frame table", columns.size()));
       return;
     end
-    base = column_cycles[columns[0]];
-    foreach (columns[k]) begin
-      if (column_writes[columns[k]] || (column_cycles[columns[k]] - base) % SLOT_CYCLES != 0) begin
-        mismatch($sformatf("column command at cycle %0d is a WRITE or off the slot grid of the window", column_cycles[columns[k]]));
-        return;
-      end
-    end
+
+    // frame position
     best_offset = 0;
     best_score = -1;
+    exact_score = 0;
     for (int offset = 0; offset < FRAME_SLOTS; offset++) begin
       int score;
       score = 0;
       foreach (columns[k]) begin
         int s;
-        s = int'(((column_cycles[columns[k]] - base) / SLOT_CYCLES + offset) % FRAME_SLOTS);
+        s = int'((column_slots[columns[k]] - 1 + offset) % FRAME_SLOTS);
         if (slot_reserved[s] && int'(slot_owner[s]) == column_clients[columns[k]]) score++;
       end
+      if (offset == 0) exact_score = score;
       if (score > best_score) begin
         best_score = score;
         best_offset = offset;
       end
     end
+    if (best_score > exact_score) begin
+      mismatch($sformatf("the grants fit the frame table best %0d slots after the model's frame position (%0d owner grants against %0d)",
+                         best_offset, best_score, exact_score));
+    end
+
     foreach (columns[k]) begin
       int s;
       int owner;
       longint grant;
-      s = int'(((column_cycles[columns[k]] - base) / SLOT_CYCLES + best_offset) % FRAME_SLOTS);
+      s = int'((column_slots[columns[k]] - 1) % FRAME_SLOTS);
       if (!slot_reserved[s]) continue;
       in_reserved++;
       owner = int'(slot_owner[s]);
@@ -989,7 +992,7 @@ module tmc_ref_model
         foreign++;
       end
     end
-    frame_start = base + SLOT_CYCLES * ((FRAME_SLOTS - best_offset) % FRAME_SLOTS) - SLOT_CYCLES;
+    frame_start = cycle_of_slot(columns, (column_slots[columns[0]] + FRAME_SLOTS - 1) / FRAME_SLOTS * FRAME_SLOTS);
   endfunction
 
   function automatic bit waiting_at(int client, longint cycle, int wait_cycles);

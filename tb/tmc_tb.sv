@@ -507,7 +507,7 @@ module tmc_tb;
   // PIN MONITOR
   logic last_arready = 1'b0;
   logic last_awready = 1'b0;
-  bit ar_ready_phase [4] = '{1'b0, 1'b0, 1'b0, 1'b0};  // slot phases in which AR was seen ready
+  longint last_arready_cycle = -1;
 
   task automatic watch_pins();
     logic [3:0] command;
@@ -544,7 +544,7 @@ module tmc_tb;
     end
     last_arready = axi_arready;
     last_awready = axi_awready;
-    if (axi_arready && !axi_arvalid && last_column_cycle > 0) ar_ready_phase[(cycle - last_column_cycle) % 4] = 1'b1;
+    if (axi_arready) last_arready_cycle = cycle;
   endtask
 
   // Outputs must follow the reset as soon as it is asserted, without a clock edge.
@@ -1002,92 +1002,145 @@ module tmc_tb;
   endtask
 
   // RUN: IDLE LATENCY
-  // One request at a time. A sample whose window meets a refresh is dropped and taken again.
-  // A write's arrival is its last W beat, placed in each phase of the slot. A read arrives
-  // with its AR handshake, and AR is ready at most every other cycle, so reads cover the
-  // phases in which AR was seen ready.
-  function automatic int idle_cases_left(bit covered [2][3][4]);
-    int left;
-    left = 0;
-    for (int state = 0; state < 3; state++) begin
-      for (int phase = 0; phase < 4; phase++) begin
-        if (!covered[1][state][phase]) left++;
-        if (!covered[0][state][phase] && ar_ready_phase[phase]) left++;
-      end
-    end
-    return left;
+  // One request at a time, every case twice, and a sample whose window meets a refresh is
+  // dropped and taken again. The table gives the cycles from the arrival to the column command
+  // by direction, bank state (closed, row hit, other row open) and the arrival's slot phase,
+  // from the interface specification, section Idle latency. A write arrives with its last W
+  // beat.
+  localparam int IDLE_LATENCY_LIMIT = 12;
+  localparam int IDLE_LATENCY [2][3][4] = '{'{'{8, 7, 6, 9}, '{8, 7, 6, 5}, '{8, 11, 10, 9}},
+                                            '{'{8, 7, 6, 5}, '{8, 7, 6, 5}, '{8, 7, 6, 5}}};
+  localparam int IDLE_SAMPLES_EACH = 2;
+
+  // AR is ready every other cycle, and in an idle block always in the same two slot phases.
+  // Reads can only arrive in the phase parity that this gives.
+  function automatic int ar_parity();
+    if (last_arready_cycle < 0 || last_column_cycle < 0) return -1;
+    return int'(((last_arready_cycle - last_column_cycle) % 2 + 2) % 2);
   endfunction
 
+  // Moves AR ready by one cycle against the slot grid. Out of reset AR and AW are ready in the
+  // same cycles. After a lone read the write wins when AR and AW arrive together, and the read
+  // waits one cycle, which moves AR ready for good.
+  task automatic shift_ar_ready();
+    int old_parity;
+    old_parity = ar_parity();
+    core_reset_pulse(4, period_ns * 0.4);
+    master_in_reset = 1'b0;
+    wait_init();
+    add(1'b0, 1, address_of(0, 9, 0));
+    wait_response_all();
+    wait_cycles(8);
+    add(1'b0, 2, address_of(1, 9, 0), cycle + 2);
+    add(1'b1, 3, address_of(2, 9, 0), cycle + 2);
+    wait_response_all();
+    wait_cycles(16);
+    $display("idle_latency: AR ready moved from phase parity %0d to %0d", old_parity, ar_parity());
+  endtask
+
   task automatic run_idle_latency();
-    bit covered [2][3][4];
+    int samples [2][3][4];
+    int seen [2][3][4];
     int worst;
     int attempts;
     int id;
-    int samples;
+    int total;
+    int shifts;
+    int closest_aw;
     string state_name [3];
     state_name[0] = "bank closed";
     state_name[1] = "row hit";
     state_name[2] = "other row open";
-    foreach (covered[d, s, p]) covered[d][s][p] = 1'b0;
+    foreach (samples[d, s, p]) begin
+      samples[d][s][p] = 0;
+      seen[d][s][p] = -1;
+    end
     worst = 0;
     attempts = 0;
-    samples = 0;
+    total = 0;
+    shifts = 0;
+    closest_aw = 1000;
     id = 0;
     // a column command gives the slot phase
     add(1'b0, 15, address_of(3, 7, 0));
     wait_response_all();
-    while (idle_cases_left(covered) > 0) begin
-      int bank;
+
+    forever begin
+      int choices [$];
+      int choice;
+      int write;
       int state;
-      bit write;
       int phase_wanted;
+      int bank;
       int row;
+      int left;
+      int reachable;
+      int parity;
       longint arrival;
       longint column;
       logic [22:0] line;
       bit clash;
+      bit closed_bank;
+      bit open_bank;
+
+      // cases still short of samples that the banks and AR ready allow now
+      left = 0;
+      reachable = 0;
+      closed_bank = 1'b0;
+      open_bank = 1'b0;
+      for (int b = 0; b < BANKS; b++) begin
+        if (sdram.is_open(b)) open_bank = 1'b1;
+        else closed_bank = 1'b1;
+      end
+      parity = ar_parity();
+      foreach (samples[d, s, p]) begin
+        if (samples[d][s][p] >= IDLE_SAMPLES_EACH) continue;
+        left++;
+        if (d == 0 && p % 2 != parity) continue;
+        reachable++;
+        if (s == 0 ? !closed_bank : !open_bank) continue;
+        choices.push_back(12 * d + 4 * s + p);
+      end
+      if (left == 0) break;
       attempts++;
-      if (attempts > 200) begin
-        for (int d = 0; d < 2; d++) begin
-          for (int st = 0; st < 3; st++) begin
-            for (int p = 0; p < 4; p++) begin
-              if (!covered[d][st][p] && (d == 1 || ar_ready_phase[p])) $display("not covered: %s %s phase %0d", d ? "write" : "read", state_name[st], p);
-            end
-          end
+      if (attempts > 300) begin
+        foreach (samples[d, s, p]) begin
+          if (samples[d][s][p] < IDLE_SAMPLES_EACH) $display("not covered: %s %s phase %0d", d ? "write" : "read", state_name[s], p);
         end
         $error("idle_latency: cases left uncovered after %0d attempts", attempts);
+        break;
       end
-      // a closed bank while closed-bank cases are open, otherwise a random open bank
-      state = -1;
-      bank = 0;
-      for (int b = 0; b < BANKS; b++) begin
-        bit wanted;
-        wanted = 1'b0;
-        for (int p = 0; p < 4; p++) wanted |= !covered[1][0][p] || (!covered[0][0][p] && ar_ready_phase[p]);
-        if (state < 0 && wanted && !sdram.is_open(b)) begin
-          bank = b;
-          state = 0;
+      // reads left in the other parity only, or a refresh awaited to close the banks
+      if (choices.size() == 0) begin
+        if (reachable == 0 && shifts == 0) begin
+          shift_ar_ready();
+          shifts++;
+        end else begin
+          wait_cycles(100);
         end
+        continue;
       end
-      if (state < 0) begin
-        bank = $urandom_range(3, 0);
-        state = sdram.is_open(bank) ? 1 + $urandom_range(1, 0) : 0;
-      end
-      write = 1'($urandom_range(1, 0));
-      phase_wanted = $urandom_range(3, 0);
+      choice = choices[$urandom_range(choices.size() - 1, 0)];
+      write = choice / 12;
+      state = (choice / 4) % 3;
+      phase_wanted = choice % 4;
+
+      bank = $urandom_range(BANKS - 1, 0);
+      while (sdram.is_open(bank) != (state != 0)) bank = (bank + 1) % BANKS;
       row = state == 0 ? $urandom_range(2000, 1000) :
             state == 1 ? int'(sdram.open_row(bank)) : int'(sdram.open_row(bank)) + 1 + $urandom_range(50, 0);
       line = line_at(bank, row, $urandom_range(127, 0));
       id = (id + 1) % CLIENTS;
 
-      // arrival in the wanted phase of the slot grid set by the last column command
+      // arrival in the wanted phase of the slot grid set by the last column command; a write's
+      // AW comes four to six cycles ahead, and its W beats from three cycles ahead
       begin
         longint target;
         tmc_request request;
-        target = cycle + 8;
+        target = cycle + 10;
         while ((target - last_column_cycle) % 4 != phase_wanted) target++;
         request = make_request(write, id, {3'b000, line, 6'b0});
-        request.not_before = write ? target - 6 : target;
+        request.not_before = write ? target - 4 - $urandom_range(2, 0) : target;
         request.w_not_before = target - 3;
         directed_list[id].push_back(request);
       end
@@ -1098,21 +1151,34 @@ module tmc_tb;
       if (last_column_line != line || column <= arrival) begin
         $error("idle_latency: column command for line %h at cycle %0d does not answer the request for line %h at cycle %0d",
                last_column_line, column, line, arrival);
-      end
-      if (!clash) begin
+      end else if (!clash) begin
         int phase;
         int latency;
         phase = int'(((arrival - column) % 4 + 4) % 4);
         latency = int'(column - arrival);
-        covered[write][state][phase] = 1'b1;
-        samples++;
+        if (write && last_wlast_cycle - last_aw_cycle < closest_aw) closest_aw = int'(last_wlast_cycle - last_aw_cycle);
+        samples[write][state][phase]++;
+        total++;
         if (latency > worst) worst = latency;
         $display("idle %s %s, phase %0d: %0d cycles", write ? "write" : "read", state_name[state], phase, latency);
+        if (latency > IDLE_LATENCY_LIMIT || latency != IDLE_LATENCY[write][state][phase]) begin
+          $error("idle_latency: %s %s arriving in phase %0d at cycle %0d took %0d cycles, expected %0d",
+                 write ? "write" : "read", state_name[state], phase, arrival, latency, IDLE_LATENCY[write][state][phase]);
+        end
+        if (seen[write][state][phase] < 0) seen[write][state][phase] = latency;
       end
       wait_cycles(16);
     end
-    $display("idle_latency: %0d samples, read arrivals in phases %0d%0d%0d%0d", samples, ar_ready_phase[0], ar_ready_phase[1],
-             ar_ready_phase[2], ar_ready_phase[3]);
+
+    // one line per case
+    for (int d = 0; d < 2; d++) begin
+      for (int s = 0; s < 3; s++) begin
+        $display("idle_latency: %s %s, phases 0 to 3: %0d %0d %0d %0d cycles (expected %0d %0d %0d %0d)",
+                 d ? "write" : "read", state_name[s], seen[d][s][0], seen[d][s][1], seen[d][s][2], seen[d][s][3],
+                 IDLE_LATENCY[d][s][0], IDLE_LATENCY[d][s][1], IDLE_LATENCY[d][s][2], IDLE_LATENCY[d][s][3]);
+      end
+    end
+    $display("idle_latency: %0d samples, AW at least %0d cycles before the last W beat", total, closest_aw);
     $display("FIGURE idle_request_latency_cycles %0d", worst);
   endtask
 
@@ -1678,9 +1744,8 @@ module tmc_tb;
       write_limit[c] = 2;
       write_pct[c] = 30;
     end
-    // Owners win few of their own slots here, so the model's frame alignment can land
-    // anywhere. The window after the first half frame holds two whole frames of the
-    // longest kind at any alignment.
+    // The window after the first half frame holds two whole frames even at the longest
+    // frame length.
     traffic_start = cycle;
     wait_cycles(FRAME_SLOTS * SLOT_CYCLES / 2 + 3 * LONGEST_FRAME_CYCLES);
     traffic_end = cycle;
