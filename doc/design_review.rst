@@ -4,7 +4,7 @@ Tomelloso-MC design review
 
 The plan was reviewed against the requirements before design work. Every
 finding was worked as a concrete case, and the plan was corrected as the table
-states. DR12 to DR14 are later cases worked the same way. Bench runs are named
+states. DR12 to DR16 are later cases worked the same way. Bench runs are named
 by their plusarg, and every bench run also checks SDRAM commands, timing, data
 bus overlap and the write latency through the SDRAM and PHY model.
 
@@ -173,9 +173,43 @@ bus overlap and the write latency through the SDRAM and PHY model.
        two cycles to the closed-bank path, which the idle-latency budget left
        out. Without overlap the worst case reaches 12 cycles with no margin.
      - The budget includes PRE and tRP, and the eligibility prediction
-       overlaps tRP and tRCD with the wait for phase 3. The worst case is 10
-       cycles (interface specification, section Idle latency).
+       overlaps tRP and tRCD with the wait for phase 3. The worst case is 11
+       cycles (interface specification, section Idle latency, and DR15).
      - ``+test=idle_latency``
+   * - DR15
+     - minor
+     - A read arrives in phase 1 while its bank has another row open. The
+       idle-latency tables had the PRE decided in the cycle in which the
+       entry became the oldest and eligibility sampled in phase 2. The
+       tracker registers the target first, a PRE in phase 1 or 2 needs an
+       intent that the phase 1 sample saw, and eligibility is sampled in
+       phase 1. The READ came 11 cycles after the AR, where the tables gave
+       at most 10, and reads took 5 to 8, 6 to 9 and 8 to 11 cycles against
+       4 to 7, 5 to 8 and 7 to 10.
+     - The tables give every case exactly as the RTL's steps lead to it,
+       reads by bank state and arrival phase and writes at the row-hit
+       values in every bank state. The worst case is 11 cycles, within the
+       12 of the budget, and the RTL is unchanged (interface specification,
+       section Idle latency).
+     - ``+test=idle_latency`` (every case twice against the table, the
+       other two read phases after a core reset)
+   * - DR16
+     - minor
+     - The reference model placed the frame where most grants fell into
+       slots that their client owns. Where owners win few of their slots,
+       as in ``+test=row_conflict``, that alignment could sit up to about
+       44 slots off, and the reservation shortfall was counted over the
+       wrong frames.
+     - The model counts slots from the release of the core reset, with
+       slot 0 in the first cycle after the synchronizer, and takes a WRITE
+       six cycles behind a READ as the end of a six-cycle slot. The first
+       column command after each release must lie on that grid, and no
+       other alignment may explain more owner grants than the model's.
+       After a core reset in mid-run only the grid is checked, not the slot
+       number.
+     - Every bench run (grid), ``+test=random_mix`` (frame position),
+       ``+test=row_conflict`` and ``+test=slow_clients`` (shortfall over
+       exact frames)
 
 Closure findings
 ================

@@ -245,12 +245,12 @@ The platform copy that the flow uses has no track there, and the met4 straps
 rule check measures them in the routed database. In run 13 it found 6 signal
 segments on reserved tracks, which is open.
 
-The flow writes the abstract with ``write_abstract_lef
--bloat_occupied_layers``, which obstructs each layer in use over the whole
-bounding box. On run 13's final database this gives one obstruction over all
-of 3,260 x 2,174 um on each layer, the wells and li1 to met5. That abstract
-shows neither the free met4 tracks nor the notch. An abstract that follows
-the L and leaves the reserved tracks open is still to be written.
+The hand-off abstract is written by our own script (section Abstract under
+Hand-off views): it follows the L, obstructs li1 to met3 over the block and
+leaves met4 open along every reserved track that carries no shape of the
+block. The flow's own abstract (``write_abstract_lef -bloat_occupied_layers``)
+obstructs every layer over the whole bounding box, the notch included, and is
+not handed off.
 
 
 Timing models
@@ -270,15 +270,14 @@ Sign-off times both modes, ``func`` and ``shift``, at three corners:
      - sign-off, flow's setup and hold repair, hand-off Liberty
    * - typical
      - tt, 1.80 V, 25 C
-     - sign-off
+     - sign-off, hand-off Liberty
    * - fast
      - ff, 1.95 V, -40 C
      - sign-off, flow's hold repair, hand-off Liberty
 
-The hand-off Liberty is written for the slow and fast corners, one corner per
-session, because with both corners loaded the fast view takes the slow
-corner's clock-to-output. A typical-corner view is not written and is open.
-The budgets that the models assume at the ports in ``func`` are these:
+The hand-off Liberty is written for ``func`` at all three corners, one corner
+per session, because with several corners loaded the fast view takes the slow
+corner's clock-to-output. The budgets that the models assume at the ports in ``func`` are these:
 
 .. list-table::
    :header-rows: 1

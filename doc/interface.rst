@@ -668,11 +668,13 @@ and its column command is on the pins in phase 0 of the next slot.
      - The column command of the previous grant is on the pins. A refresh may
        start.
    * - 1
-     - At most one error entry is popped.
-   * - 2
-     - Eligibility is computed. At its end the block registers the eligible
-       mask, the mask of clients with credit left, the slot's owner and the
+     - At most one error entry is popped. Eligibility is computed, and at the
+       end of the phase the block registers the eligible mask and the
        pass-over mask.
+   * - 2
+     - The round-robin pick by tier is made over the registered masks and
+       the clients with credit left. At its end the block registers the pick,
+       the slot's owner and whether the owner is eligible.
    * - 3
      - The grant. The winner's bucket is debited one line, its credit is
        decremented if above 0, its oldest entry is popped, a read-buffer line
@@ -682,7 +684,9 @@ and its column command is on the pins in phase 0 of the next slot.
        command of this slot's phase 0 was a READ. The WRITE then comes 6
        cycles after the READ.
 
-The frame is 256 slots, counted 0 to 255 and wrapping. The frame table gives
+The frame is 256 slots, counted 0 to 255 and wrapping. The counters hold
+phase 0 of slot 0 while the core reset is asserted, so the first cycle after
+the synchronized release is phase 0 of slot 0. The frame table gives
 each slot an owner (4 bits) and a reserved bit. An unreserved slot has no
 owner. The owners of the next slots are prefetched from the table ahead of
 use.
@@ -799,7 +803,7 @@ until its grant like any other.
 
 An open row is held, and never closed, while it is needed by:
 
-* a registered eligible bit, from the end of phase 2 through the grant
+* a registered eligible bit, from the end of phase 1 through the grant
 * the granted entry, until its column command
 * the bank's target
 

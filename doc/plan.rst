@@ -94,13 +94,15 @@ The slot and the grant
 ======================
 
 The grant cycle, phase 3 of a slot, holds only registered inputs. At the end of
-phase 2 we register the eligible mask, the mask of clients with credit left,
-the slot's owner and the pass-over mask. Phase 3 then needs the owner compare,
-two sixteen-way rotating selects over those masks in parallel, the bucket debit
-of the winner and the head pop. The heads and buckets are placed around the
+phase 1 we register the eligible mask and the pass-over mask. In phase 2 the
+sixteen-way rotating selects of the four tiers run in parallel over those
+masks and the mask of clients with credit left, and at its end we register the
+pick, the slot's owner and whether the owner is eligible. Phase 3 then needs
+only the choice between the owner and the pick, the bucket debit of the
+winner and the head pop. The heads and buckets are placed around the
 arbiter to keep these paths short.
 
-Eligibility in phase 2 is exact. The bucket level at phase 3 is the level now
+Eligibility sampled in phase 1 is exact. The bucket level at phase 3 is the level now
 plus the known refill, and a row is ready when its ACT is on the pins and tRCD
 will have elapsed by the column cycle. The prediction lets tRCD overlap the
 wait for the grant, which keeps the idle latency at 11 cycles or less
