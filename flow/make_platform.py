@@ -139,6 +139,18 @@ def main():
     with open(os.path.join(out, "fastroute.tcl"), "w") as handle:
         handle.write(FASTROUTE)
 
+    # Placement blockages (the notch, the macro halos) went into the GDS as boxes on a layer
+    # outside the kit's map, one of them over the whole notch.
+    lyt = os.path.join(out, "sky130hd.lyt")
+    with open(lyt) as handle:
+        text = handle.read()
+    text, count = re.subn(r"<produce-placement-blockages>true</produce-placement-blockages>",
+                          "<produce-placement-blockages>false</produce-placement-blockages>", text)
+    if count != 1:
+        sys.exit("make_platform: no placement-blockage setting in sky130hd.lyt")
+    with open(lyt, "w") as handle:
+        handle.write(text)
+
     masters = padded_masters(os.path.join(out, "lef", "sky130_fd_sc_hd_merged.lef"))
     if not masters:
         sys.exit("make_platform: no cell with five or more signal pins found")
