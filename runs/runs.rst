@@ -241,3 +241,25 @@ exists. A dash means the stage was not reached.
      - --
      - --
      - run_15_band_and_channels.rst
+   * - 16
+     - as 15c, placement density 0.30 (commit aff565c)
+     - global route; stopped by the route gate (overflow)
+     - -2.349 placed; -0.198 after the tree's repair; -0.12 at global route
+     - -651.8 placed; -0.12 at global route
+     - 395 hold buffers after the tree, 27 at global route; met
+     - 110 (52 gcells at the write-buffer row's port-0 pins), 5.70 million um
+     - --
+     - 2,575,186 (cells and macros, 37%)
+     - --
+     - run_16_placement_density.rst
+   * - 17
+     - as 16, density 0.40 (commit 799ef6b, side branch)
+     - placement, stopped
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - run_16_placement_density.rst

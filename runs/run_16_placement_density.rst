@@ -1,0 +1,127 @@
+Run 16: placement density and the macro face pins
+==================================================
+
+Run 15c's global route overflowed 356 times and its detailed route left
+12,691 of 13,751 markers in one logic strip left of the inner corner. We
+measured the cell cover of that strip in 100 um bins of the free area
+(standard cells over the rows, macros excluded) on run 15c's databases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - database (run 15c, density 0.50)
+     - densest bin
+     - bins over 0.50
+     - mean
+   * - after global placement
+     - 0.52
+     - 7
+     - 0.16
+   * - after global routing
+     - 0.77
+     - 80
+     - 0.21
+
+In the five densest bins the cell area grew from 23,860 to 37,640 um2
+between the two: clock buffers 6,170 um2, repair buffers 5,120, upsizing
+1,370 and hold buffers 480. The logic stood at 0.52 where the placer put it,
+while the east half of the upper arm stayed nearly empty. The worst path of
+run 15c at global route ran through a 0.3 pF net from ``u_arbiter.gr_onehot[8]``
+(2.7 ns of slew) and a clock branch with 1.1 ns of slew, both detoured
+through that strip.
+
+Global placement trials
+-----------------------
+
+Global placement alone from run 15c's ``3_2_place_iop.odb``, each followed by
+a 30-iteration global route of the placed database (four threads each):
+
+.. list-table::
+   :header-rows: 1
+
+   * - density
+     - densest bin
+     - HPWL (million um)
+     - placed global route
+   * - 0.50 (run 15c)
+     - 0.52
+     - 2.33
+     - 54
+   * - 0.40, one site of padding
+     - 0.38
+     - 2.64
+     - 506
+   * - 0.35
+     - 0.40
+     - 2.55
+     - 83
+   * - 0.30
+     - 0.35
+     - 2.70
+     - 117
+
+The placed routes' overflow lay almost all in gcells with no capacity at the
+macro faces, where cells of an unlegalized placement sit inside the halo, so
+it does not rank the densities. A route with the met1 to met4 adjustments
+raised to 0.45, 0.35, 0.15 and 0.2 on the 0.30 placement needed all 30 extra
+iterations and 7% more wire (5.60 against 5.25 million um), so the
+adjustments were left at 0.2. We chose 0.30 (commit aff565c).
+
+Run 16: ``make signoff`` at 0.30
+--------------------------------
+
+``make signoff NUM_CORES=12`` on a clean checkout of commit aff565c (commit
+e7144a6, which changes only the ECO stage's output, was pulled before that
+stage). It stopped at the route gate::
+
+   FAIL route_gate: global route overflow 110, setup WNS -0.12 ns at ss (least -0.30); detailed routing does not start
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 15c (0.50)
+     - run 16 (0.30)
+   * - repair after placement
+     - -0.126 ns, 1 endpoint
+     - -2.349 ns, 802 endpoints
+   * - repair after the tree
+     - --
+     - -0.198 ns, 2 endpoints; 395 hold buffers
+   * - global route
+     - 356, 5.21 million um
+     - 110, 5.70 million um
+   * - repair after global routing
+     - +0.015 ns, 4 endpoints
+     - -0.127 ns, 4 endpoints; 27 hold buffers
+   * - final report at global route
+     - WNS -2.42 ns, TNS -244.15 ns
+     - WNS -0.12 ns, TNS -0.12 ns
+   * - densest 100 um bin after global routing
+     - 0.77 (80 bins over 0.50)
+     - 0.55 (4 bins over 0.50)
+
+Placement timing suffered from the spread: chains of up to seven repeaters
+on the arbiter's ``err_len`` and the read buffer's ``beat_error`` paths. The
+repair after the tree and after global routing recovered it, and without the
+detours the final report at global route stayed within 0.12 ns of zero.
+
+All 52 gcells that overflowed (110 on the layers) lie in the gcell row
+y = 2,007.9 to 2,014.8 um, on the port-0 nets of the write-buffer row and the
+queue macro (``write_data``, ``write_addr``), each with capacity 0 and usage 1::
+
+   violation type: Vertical congestion
+	srcs: net:u_write_buffer.g_sram\[3\].u_sram.write_data\[7\]
+	comment: capacity:0 usage:1 overflow:1
+	bbox = (2863.5000, 2007.9000) - (2870.4000, 2014.8000) on Layer -
+
+The row's top faces stood 0.8 um above a gcell line (2,008.7 um), and the
+port-0 pins reach 1.06 um into the macro, so every pin straddled the line.
+Where a pin's access point fell on the met3 track below the line, the router
+put the pin in the macro's own gcell, and the way up to it had no capacity.
+Commit ce6c461 sets the top faces 1.3 um above a gcell line, so that every
+face pin lies in one gcell. Run 18 is the next full run with it.
+
+A second full run at 0.40 (run 17, commit 799ef6b on a side branch) was
+started as a fallback and stopped in placement once run 16's global route
+had met timing at 0.30.
