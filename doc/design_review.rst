@@ -219,7 +219,8 @@ the requirements after it ended. CR1 to CR8 are the findings, each worked as
 a case like the ones above. CR9 to CR17 come from one review of the changed
 floorplan by a reviewer who had not written it and was given only the
 requirements, the plan and the floorplan scripts; it stopped at five serious
-faults. Run numbers refer to the run records.
+faults. CR18 and CR19 come from runs 15c and 16. Run numbers refer to the
+run records.
 
 .. list-table::
    :header-rows: 1
@@ -377,3 +378,24 @@ faults. Run numbers refer to the run records.
        says it should be.
      - Open.
      - Global route congestion at the inner corner
+   * - CR18
+     - serious
+     - At placement density 0.50 the logic gathered left of the inner corner
+       at 0.52 cell cover, and the tree, repair buffers and upsizing brought
+       its 100 um bins to 0.72 to 0.77. Global routing overflowed there, a
+       detoured net and clock branch cost 2.4 ns, and detailed routing left
+       12,691 of 13,751 markers in that strip (run 15c).
+     - Placement density 0.30. The densest bin after global routing is 0.55
+       (4 bins over 0.50 against 80), and the repair after global routing
+       recovers the longer placement paths (run 16).
+     - Run 16: no overflow outside the macro faces, WNS -0.12 ns at global
+       route. Open until a detailed route converges on it.
+   * - CR19
+     - serious
+     - Port-0 pins reach 1.06 um into the macro from its top face, which
+       stood 0.8 um above a gcell line. Where a pin's access point fell below
+       the line, the global router put the pin in the macro's own gcell, and
+       52 gcells at the write-buffer row overflowed with no capacity (run 16).
+     - Top faces 1.3 um above a gcell line, so that every face pin lies in
+       one gcell (plan, section Macro rows and strips).
+     - Run 18: global routing after the tree without overflow.
