@@ -125,3 +125,42 @@ face pin lies in one gcell. Run 18 is the next full run with it.
 A second full run at 0.40 (run 17, commit 799ef6b on a side branch) was
 started as a fallback and stopped in placement once run 16's global route
 had met timing at 0.30.
+
+Run 18: the face pins moved
+---------------------------
+
+``make signoff NUM_CORES=10`` on a clean checkout of commit 1ff2692, with the
+top faces 1.3 um above a gcell line and placement density 0.30. Global
+routing after the tree had no overflow on any layer (5.49 million um), and
+the route gate stopped the run on setup::
+
+   FAIL route_gate: global route overflow 0, setup WNS -1.00 ns at ss (least -0.30); detailed routing does not start
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 16
+     - run 18
+   * - repair after placement
+     - -2.349 ns, 802 endpoints
+     - -2.252 ns, 840 endpoints
+   * - repair after the tree
+     - -0.198 ns, 2 endpoints
+     - -0.735 ns, 91 endpoints
+   * - global route
+     - 110
+     - 0
+   * - repair after global routing
+     - -0.127 ns, 4 endpoints
+     - -0.965 ns, 224 endpoints
+   * - final report at global route
+     - -0.12 ns
+     - -1.00 ns
+
+The worst path at global route runs from ``u_axi_front.aw_id[0]`` in the AXI
+band through the queue bypass to ``g_head[3].u_head.oldest[9]``. The 0.5 um
+shift of the macro rows gave a different placement, and the repairs that
+closed run 16 to -0.12 ns stopped at -1.00 ns here: at density 0.30 the
+timing after placement depends on where the placer puts the heads, and the
+repair does not make up for it reliably.

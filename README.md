@@ -18,135 +18,92 @@ The picture is run 13's final layout (cells by kind, macros with their data face
 
 ## Results
 
-Run 13 is the first `make signoff` to run end to end on a clean checkout
-(commit c465cbe, `make signoff NUM_CORES=12`, 13:44 to 17:31 on one machine): synthesis,
-placement, the tree, global and detailed routing, the GDS, the sign-off
-command and our own checks, with no stage driven by hand
-(`runs/run_13_end_to_end.rst`). Detailed routing is bounded to five
-iterations and antenna repair after it is skipped, so the layout was
-expected to be dirty, and the figures below are its misses. Bench, mutant and
-coverage figures are from the same sign-off run. Of the later commits,
-6eb7c3d changes the scan stitching (checked on a placed database only); the
-others change only documents and the pending list. Figures that depend on the
-SRAM timing rest on the macros' typical-only Liberty view and are estimates.
+The block is not signed off. Run 13 (commit c465cbe) is still the last
+`make signoff` that ended with a sign-off report; its detailed route was
+bounded to five iterations, so its layout figures are those of a dirty route.
+Runs 16 and 18 are `make signoff` on clean checkouts of the later flow (commits
+aff565c and 1ff2692); both stopped at the route gate, run 16 on 110 overflows
+at the macro faces and run 18 on setup (-1.00 ns at global route), and their
+figures are in the table where they reached. Figures that depend on the SRAM
+timing rest on the macros' typical-only Liberty view and are estimates.
 
-| target | requirement | measured (run 13 unless named) | source |
+| target | requirement | measured | run, commit |
 |---|---|---|---|
-| cells after synthesis | about 50,000 planned (plan, section Size by unit; first estimate 33,000), 66,000 in the locked limits | 49,695 (nine SRAMs included, `HEAD_DEPTH` 2); 50,189 on the present RTL (runs 14 and 15) | flow's synthesis report |
-| utilization over the L | 46% at the start | 45.7% after global placement (CI); 49.13% on the final layout (run 13) | `make check-floorplan`, `scripts/layout/utilization.tcl` |
-| placed slack, ideal clocks | -0.63 ns or better at ss 1.60 V 100 C | -0.16 ns, TNS -2.46 ns | flow's post-placement repair |
-| slack after the clock tree | 0 or better | -0.128 ns at the end of the post-tree repair; -1.76 ns, TNS -13.88 ns in the stage's final report | flow's tree stage |
-| global route | no overflow | 2,164 after 30 iterations, 5.72 million um; 356 and 5.21 million um on the present flow after the tree (run 15c) | congestion report |
-| setup at global route | 0 or better | -1.045 ns after the repair (2 endpoints); -1.70 ns, TNS -21.63 ns after the last incremental route | flow's repair after global routing |
-| setup, sign-off | 0 or better in every mode and corner | -5.08 ns at ss in func, 208 of 17,514 endpoints, TNS -110 ns; met at tt and ff and in shift | sign-off slack |
-| hold, sign-off | 0 or better | met at ss, tt and ff in both modes | sign-off slack |
-| detailed route | no violations | 27,129 after five iterations (21,427 shorts) | router's report |
-| antennas | none | 748 nets (no repair after routing) | sign-off antenna |
-| sign-off command | SIGNOFF PASS | not signed off. Run 13: SIGNOFF FAIL with 18 checks passing; slack, electrical, clocks, antenna, routing, drc, lvs and structure fail and are listed in `signoff/pending`; gatesim, levels and goals failed only on pending rows left from run 7, now removed, and record because `runs/signoff.csv` did not exist yet (written since) | sign-off command |
-| gate-level bench | every run passes | 24 of 24 items (12 bench runs on each of the synthesized and final netlists, each from four start values) | sign-off gatesim |
-| row-hit bus busy | at least 90% at every head depth | 98%; 98% at depths 2 to 6 | bench `rowhit_read`, `rowhit_write`; `scripts/sim/rowhit_depths.py` |
-| mixed-direction bus busy | reported | 90.6% | bench `workload` |
-| idle request latency | at most 12 cycles | 11 cycles | bench `idle_latency` |
-| reserved slot shortfall | 0 at the derived maximum (112 slots) | 0 (seed 7 in the bench; 0 on seeds 1 to 400 of random_mix and slow_clients in an earlier session's runs on the same RTL) | bench `random_mix` |
-| mutants caught | 85% general, 70% control | 96.7% (29 of 30, one more proved equivalent), 90% (18 of 20, two more proved equivalent); 96.7% and 95% on the present head (`make test`) | sign-off mutants |
-| coverage | 90% of lines and branches | 99.05% of lines, 98.04% of branches; 99.08% and 98.09% on the present head (`make test`) | sign-off coverage |
-| outline | 3:2 box, SE quarter notched | die 3,260 x 2,174 um, notch 1,631.6 x 1,087 um (west edge on the router's grid) | `flow/config.mk` |
+| cells after synthesis | about 50,000 planned (plan, section Size by unit) | 50,189 (nine SRAMs included, `HEAD_DEPTH` 2) | 15 to 18, fbab585 and later |
+| utilization over the L | 46% at the start | 45.7% after global placement | CI, `make check-floorplan` |
+| placed slack, ideal clocks | -0.63 ns or better at ss | -2.25 ns (840 endpoints) at placement density 0.30; -0.126 ns at 0.50 | 18, 1ff2692; 15c, e4a149e |
+| slack after the tree's repair | 0 or better | -0.735 ns (91 endpoints); -0.198 ns in run 16 | 18; 16, aff565c |
+| global route after the tree | no overflow | 0, 5.49 million um; 110 in run 16, 356 in run 15c | 18, 1ff2692 |
+| setup at global route | within 0.3 ns of zero (route gate) | -1.00 ns, 224 endpoints after the repair; -0.12 ns in run 16 | 18; 16 |
+| hold at global route | 0 or better | met (23 hold buffers) | 18 |
+| setup, sign-off | 0 or better in every mode and corner | -5.08 ns at ss in func on a dirty route; met at tt and ff and in shift | 13, c465cbe |
+| hold, sign-off | 0 or better | met at ss, tt and ff in both modes | 13 |
+| detailed route | no violations | 27,129 after five bounded iterations | 13 |
+| antennas | none | 748 nets, no repair after routing | 13 |
+| clocks | port registers within 0.5 ns of the mean at every corner, clock slew at most 150 ps at tt | 0.81 ns at ss, 221 ps at tt | 13 |
+| sign-off command | SIGNOFF PASS | SIGNOFF FAIL; slack, electrical, clocks, antenna, routing, drc, lvs and structure fail and stand in `signoff/pending` | 13 |
+| gate-level bench | every run passes | 24 of 24 items | 13 |
+| row-hit bus busy | at least 90% at every head depth | 98% at depths 2 to 6 | 13, `scripts/sim/rowhit_depths.py` |
+| mixed-direction bus busy | reported | 90.6% | 13, bench `workload` |
+| idle request latency | at most 12 cycles | 11 cycles, every case equal to the specification's tables | CI on f3c4917, bench `idle_latency` |
+| reserved slot shortfall | 0 at the derived maximum (112 slots) | 0, counted over frames numbered from the reset release | CI on f3c4917, bench `random_mix` |
+| mutants caught | 85% general, 70% control | 96.7% and 95% | CI on f3c4917 |
+| coverage | 90% of lines and branches | 99.08% of lines, 98.09% of branches | CI on f3c4917 |
+| outline | 3:2 box, SE quarter notched | die 3,260 x 2,174 um, notch 1,631.6 x 1,087 um | `flow/config.mk` |
 
 ## Status
 
-The results table above is from run 13, the last `make signoff`, on the RTL
-and floorplan of commit c465cbe. Both have changed since, for closure, and no
-full run has been made on them yet: runs 14 and 15 were judged at global
-route and stopped there, except run 15c, whose detailed route was run by hand
-past the route gate and stopped unfinished (`runs/run_14_floorplan_trials.rst`,
-`runs/run_15_band_and_channels.rst`). Figures marked "present" below are from
-those runs, on the RTL of commit fbab585, which the head still carries. The
-block is not signed off.
-
 Closed:
 
-- the specification (`doc/`), the two Murphi models (`make model`, all four
-  runs pass), the RTL and the self-checking bench. On the present head every
-  bench run passes, and coverage and mutants pass in `make test`. Two
-  mutants survive and are shown equivalent at the ports (a bank tracker wait
-  that differs only when tMRD is 0, and an extra write of a bypassed queue
-  entry to a free SRAM word that nothing reads);
-- RTL changes for closure, made before the closure runs: every SRAM port-0
-  input (select, address, data) comes from a register of its own, which the
-  flow places at the pin; bucket levels reset to 0, as specified, with an
-  assertion; every assertion is checked only while reset is released, so RTL
-  started from random values no longer fires one before reset acts; the owner
-  of the current slot takes a closed bank from a target without credit;
-- owner slots: ready is defined in the specification, every bench run judges
-  every reserved slot from the ports and pins and fails on a ready owner that
-  lost (0 in every run; 1 and 4 in `random_mix` and `slow_clients` with the
-  tracker before the owner rule), and `random_mix` prints the losses by
-  reason (its traffic window: 89 of 644 owner slots won, 499 lost to a bank
-  that was not ready, 24 to refresh);
-- the size by unit (plan, section Size by unit, from `scripts/unit_size.py`)
-  and the corrected planned size of about 50,000 cells;
-- the scan shift check fails on an input port with a second driver
-  (`tests/cases/sim/scan_in_second_driver.v` and run 13's netlist fail; the
-  same netlist mended by hand passes);
-- in run 13's sign-off: design, size, equiv, bench, coverage, mutants, rtl,
-  crossings, grid, parasitics, corners, macros, placement, power, ir, sdc,
-  constrained, exceptions and gatesim passed, and hold was met at every
-  corner in both modes; `runs/signoff.csv` holds run 13's main figures.
-
-Changed in the flow since run 13, each judged at global route where it
-applies (runs 14 and 15):
-
-- a halo of partly covered gcells around every macro (hard blockages, rows
-  cut one gcell around every macro); the SRAM port registers, capture flops
-  and tie cells placed at their pins; fanout trees split by macro side; scan
-  chains that take each part of a band between macro rows on its own;
-- a route gate (`scripts/layout/route_gate.py`): detailed routing starts only
-  from a global route with no overflow and setup at ss within 0.3 ns of zero;
-- detailed routing without an iteration bound and with antenna repair
-  (`flow/route.mk`), and an ECO stage on the routed database
-  (`flow/scripts/route_eco.tcl`, `make route-eco`) that repairs at ss and ff
-  on extracted parasitics and reroutes incrementally. It has been timed on
-  run 13's dirty route only and has not yet finished on any database;
-- thin met4 obstructions on the reserved tracks during every detailed route
-  (tried on the clock trunk routed alone: shapes over reserved tracks 32 to 0).
+- the specification (`doc/`), the two Murphi models (`make model`), the RTL
+  and the self-checking bench; every bench run passes, and coverage and
+  mutants pass in `make test`. Two surviving mutants are shown equivalent at
+  the ports (design review, section Closure findings);
+- RTL changes for closure: SRAM port-0 inputs from registers of their own at
+  the pins, bucket levels reset to 0, assertions checked only with reset
+  released, the slot owner taking a closed bank without credit;
+- owner slots: ready is defined in the specification and every bench run
+  fails on a ready owner that lost its slot;
+- idle latency: the specification's tables give every case exactly (worst 11
+  cycles, a read arriving in phase 1 with another row open), and the bench
+  checks each case against them (DR15);
+- the reference model numbers slots from the core reset release, with a grid
+  check in every run and a frame-position check in `random_mix` (DR16);
+- the floorplan for routing: logic spread at placement density 0.30 (CR18),
+  macro top faces 1.3 um above a gcell line (CR19), halos, port registers at
+  their pins, scan chains by band. Run 18's global route after the tree has no
+  overflow (`runs/run_16_placement_density.rst`);
+- hand-off views: `make handoff` writes the GDS, our own abstract LEF (the L,
+  reserved met4 tracks open, met5 supply pins), Liberty at ss, tt and ff,
+  SPEF at each corner, netlists with and without supplies, both SDCs and the
+  PHY view, and reads each back with the tool that consumes it (integration
+  notes, section Hand-off views). On run 13's database the read-back fails 13
+  of 61 checks, each from a fault of that run (reserved-track shapes, scan-in
+  nets, a GDS box over the notch), and the bad case fails as it should.
 
 Open (`signoff/pending` holds run 13's figures for each):
 
-- Routing. Global routing after the tree overflows 356 times on the present
-  flow (run 15c; run 13: 2,164), so the route gate stops a full run before
-  detailed routing. Routed by hand past the gate, detailed routing fell from
-  79,741 violations to 11,304 in seven iterations and had not converged when
-  it was stopped; 12,691 of the 13,751 markers after iteration 5 lie in the
-  logic strip below the first two macros of the row, where the cells cover
-  55 to 62% of the area after global routing.
-- Setup at global route on the present flow: -2.42 ns, TNS -244 ns (run
-  15c), worst from the arbiter's grant to the bank tracker's target choice,
-  which the owner rule lengthened. LVS (247 shorts, 3,723 wires touching a 1 kbyte SRAM's
-  inner met1) and DRC (4,601 markers) in run 13 came from its unfinished
-  route.
-- Setup at ss in func (-5.08 ns in run 13), 2,606 slew and 46 capacitance
-  violations, and 748 antenna nets, all on run 13's unfinished route, with no
-  repair after it; the ECO stage is meant for these.
-- Clocks: port-register skew 0.81 ns at ss in func (limit 0.5), clock slew
-  221 ps at tt on 30 pins (limit 150), and gated registers 0.39 to 1.45 ns off
-  the median of the ungated ones (0.54 to 1.34 ns in run 15).
-- Clock trunk: 1,785 trunk segments below met3 in run 13. The detailed router
-  ignores the global router's layer choice; routed alone with signals on met3
-  and met4 the trunk had none, and holding that route during the main route is
-  still to be done.
-- Structure: run 13's netlist had the scan-in aliasing that commit 6eb7c3d
-  fixes; no full run has used the fix yet.
+- Setup at global route. Placement at density 0.30 leaves long paths (AXI
+  AW registers to the head entries, the arbiter's error length, the read
+  buffer's ECC flags), which the repairs brought to -0.12 ns in run 16 and
+  only to -1.00 ns in run 18, so the route gate stopped run 18.
+- Detailed routing, the ECO stage, antennas, DRC and LVS: no full run has
+  passed the route gate yet. The ECO stage now writes its database even with
+  violations left, so that the GDS and the sign-off command report on it.
+- Clocks: port-register skew 0.81 ns at ss, clock slew 221 ps at tt (run 13).
+  Branch `clock-trees` holds a post-tree step that brings early port
+  registers to the mean and flattens small gated branches; on run 16's
+  placement it left 2 of 876 port registers over 0.5 ns at ss and 142.6 ps of
+  clock slew at tt, with setup -0.30 ns after the tree's repair. It is not on
+  main and has not been through a full run.
+- Clock trunk below met3 (1,785 segments in run 13): the detailed router
+  ignores the global router's layer choice.
+- Structure: the scan-in fix has not been through a full run.
 - SRAM pins: synthesis merges the equal port-0 address and select registers of
-  the four macros of a buffer, so one register drives four macros.
+  the four macros of a buffer (CR14).
 - The read buffer drops read data for 48 cycles after a core reset, which
   requires a PHY read delay of at most 47 cycles (integration notes).
-- Found by probes and not yet explained: idle latency exceeds the
-  specification's derivation tables by a cycle for reads while staying within
-  12 cycles; the reference model's frame alignment is a best fit and can sit
-  up to about 44 slots off the real frames.
-- Hand-off: the abstract written by the flow blocks every layer over the whole
-  bounding box, and no typical-corner timing view is written (integration
-  notes).
+- Release 1.0 has not been made (below).
 
 ## Tools
 
@@ -167,7 +124,9 @@ tools and installs the Debian packages that the scripts use.
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | the placed design and flow settings against the floorplan and scan targets |
 | `make detail-place`, `make cts`, `make grt`, `make route`, `make gds` | the later stages, each restarting from its saved database |
-| `make handoff` | the hand-off views in `build/handoff`: GDS, abstract LEF, Liberty per corner, netlist, SPEF, both modes' SDC and the PHY view |
+| `make handoff` | the flow to the GDS, then the hand-off views in `build/handoff` (GDS, abstract LEF, Liberty and SPEF at ss, tt and ff, netlists, both modes' SDC, the PHY view) and their read-back |
+| `make handoff-views` | the views and read-back from a finished run only (`BUILD` may name another run's folder) |
+| `make handoff-check-case` | the read-back on the PHY view and on a bad copy of it, which must fail |
 | `make signoff` | the sign-off command on the final layout, then our own checks (`make own-checks`) |
 | `bash .ci/run` | what CI runs |
 
@@ -180,3 +139,12 @@ tools and installs the Debian packages that the scripts use.
 - `doc/integration.rst`: what the integrator must provide and enforce
 - `doc/design_review.rst`: the review findings and the tests or runs that cover them
 - `runs/`: the run table and a record of each run that decided something
+
+## Release 1.0
+
+Not made. A release needs a `make signoff` from a clean checkout of the
+release commit that passes the route gate and ends with a sign-off report,
+the hand-off views built and read back from that run's database, and
+`signoff run signoff/tomelloso_mc.toml --release` on it. No run since run 13
+has reached the sign-off command, and every item of `signoff/pending` is
+still open.
