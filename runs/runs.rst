@@ -267,7 +267,7 @@ exists. A dash means the stage was not reached.
      - as 16, top faces 1.3 um above a gcell line (commit 1ff2692)
      - global route; stopped by the route gate (setup)
      - -2.252 placed; -0.735 after the tree's repair; -1.00 at global route
-     - -526.7 placed; -25.5 at global route
+     - -526.7 placed; -28.32 at global route
      - 200 hold buffers after the tree, 23 at global route; met
      - 0, 5.49 million um
      - --
