@@ -93,9 +93,12 @@ export MAX_ROUTING_LAYER = met4
 export MIN_CLK_ROUTING_LAYER = met3
 
 # PLACEMENT
-# Timing-driven global placement repairs the whole design at each timing iteration; at 62,000
-# cells one repair ran past half an hour, so placement is wirelength-driven by default and the
-# resizer and repair steps after it close timing.
+# Global placement is timing-driven. Wirelength-driven at density 0.30, the repair after placement
+# ended at -2.35 and -2.25 ns (802 and 840 endpoints), and at global route the same flow gave
+# -0.12 ns once and -1.00 ns after a 0.5 um shift of the macro rows (runs 16 and 18). Timing-driven
+# on run 18's floorplan, the repair ended at +0.033 ns with no failing endpoint and the densest
+# 100 um bin at 0.38 against 0.50, for 20 minutes of global placement at three threads
+# against one (run 18's trial).
 # The R stage (skid and output registers) is placed where the placer puts it. Moved into the
 # band above the north macro row, under the R pins, its wiring filled the band over the first
 # write-buffer macro: 7,936 overflows at global route after the tree against 356 without the
@@ -116,7 +119,7 @@ export MIN_CLK_ROUTING_LAYER = met3
 # takes to about 0.55 (0.35 gave 0.40, and 0.40 with one site of padding 0.38; run 16).
 export PLACE_DENSITY ?= 0.30
 export GPL_ROUTABILITY_DRIVEN ?= 0
-export GPL_TIMING_DRIVEN ?= 0
+export GPL_TIMING_DRIVEN ?= 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/global_place_post.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/padding.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_SCRIPTS)/repair_timing_pre.tcl
