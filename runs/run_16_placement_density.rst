@@ -164,3 +164,75 @@ shift of the macro rows gave a different placement, and the repairs that
 closed run 16 to -0.12 ns stopped at -1.00 ns here: at density 0.30 the
 timing after placement depends on where the placer puts the heads, and the
 repair does not make up for it reliably.
+
+Run 18 past the gate
+--------------------
+
+To learn whether detailed routing converges on this placement, run 18 was
+continued by hand past the failing gate on its own global route database
+(``make signoff NUM_CORES=12 ROUTE_GATE=0`` in the same folder; every stage
+up to ``grt`` was reused by its stamp). This is a trial, not a sign-off run.
+
+Detailed routing converged without an iteration bound: 0 violations after 17
+iterations in 38 minutes at 12 threads, against 11,304 still left after seven
+iterations in run 15c.
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 8
+     - 10
+     - 12
+     - 16
+   * - violations
+     - 56,501
+     - 35,118
+     - 32,663
+     - 8,730
+     - 2,950
+     - 1,342
+     - 862
+     - 471
+     - 174
+     - 22
+     - 0
+
+The antenna check after it found 503 nets (``GRT-0012``), and the first
+antenna round's diodes sent the router back to 16,074 violations, from where
+it converged again.
+
+Timing-driven placement
+-----------------------
+
+On run 18's floorplan database, global placement with ``GPL_TIMING_DRIVEN =
+1`` and the same density (three threads, run 18's configuration otherwise):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 18, wirelength-driven
+     - timing-driven trial
+   * - global placement
+     - 72 s
+     - 1,214 s (two timing-driven rounds)
+   * - placement repair (``3_4``, ``3_6``)
+     - 759 s, 378 s
+     - 175 s, 125 s
+   * - repair after placement
+     - -2.252 ns, 840 endpoints
+     - +0.033 ns, no failing endpoint
+   * - densest 100 um bin after placement
+     - 0.505
+     - 0.380
+
+Global placement is timing-driven from commit bd91c45, and run 19 is the next
+``make signoff`` with it.
