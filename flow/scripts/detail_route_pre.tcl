@@ -85,3 +85,34 @@ if {[info commands ::tmc_detailed_route_stock] eq ""} {
     return -options $options $result
   }
 }
+
+# ANTENNA DIODES
+# repair_antennas puts its diodes beside the gates that they protect without regard to the
+# padding of those gates, and run 18's routed database had 170 padded cells with a diode in
+# their padding (DPL-0011). After each repair the diodes alone are legalized again, every other
+# cell locked, before the router connects them.
+proc ::legalize_diodes {} {
+  set block [ord::get_db_block]
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst isFixed] || [string match "*__diode_*" [[$inst getMaster] getName]]} {
+      continue
+    }
+    lappend held $inst [$inst getPlacementStatus]
+    $inst setPlacementStatus LOCKED
+  }
+  detailed_placement
+  foreach {inst status} $held {
+    $inst setPlacementStatus $status
+  }
+}
+
+if {[info commands ::tmc_repair_antennas_stock] eq ""} {
+  rename ::repair_antennas ::tmc_repair_antennas_stock
+  proc ::repair_antennas {args} {
+    set result [uplevel 1 [list ::tmc_repair_antennas_stock {*}$args]]
+    legalize_diodes
+    utl::info FLW 951 "Antenna diodes legalized against the padding of their neighbours."
+    return $result
+  }
+}

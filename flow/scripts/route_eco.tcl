@@ -110,13 +110,15 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 lap repair_hold
 
 # PLACEMENT OF NEW AND RESIZED CELLS
+# Antenna diodes stay free as well, so that those that the route stage left in a padded cell's
+# padding are moved out of it.
 set changed [dict create]
 set status [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $placed $name] || [lindex [dict get $placed $name] 0] ne [[$inst getMaster] getName]} {
     dict set changed $name 1
-  } elseif {![$inst isFixed]} {
+  } elseif {![$inst isFixed] && ![string match "*__diode_*" [[$inst getMaster] getName]]} {
     dict set status $name [$inst getPlacementStatus]
     $inst setPlacementStatus LOCKED
   }
