@@ -205,9 +205,11 @@ iterations in run 15c.
      - 22
      - 0
 
-The antenna check after it found 503 nets (``GRT-0012``), and the first
-antenna round's diodes sent the router back to 16,074 violations, from where
-it converged again.
+The antenna check after it found 503 nets (``GRT-0012``). The first antenna
+round's diodes sent the router back to 16,074 violations, from where it
+converged again, and the three rounds took the antenna nets from 503 to 72, 9
+and 3, each route ending with 0 violations. The ECO stage that followed is in
+the run 19 record.
 
 Timing-driven placement
 -----------------------

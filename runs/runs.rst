@@ -274,4 +274,14 @@ exists. A dash means the stage was not reached.
      - --
      - --
      - run_16_placement_density.rst
-
+   * - 19
+     - as 18, timing-driven global placement (commit bd91c45; route stage on 874d55a)
+     - detailed route (route gate passed); not finished when recorded
+     - +0.033 placed; +0.061 after the tree's repair; -0.04 at global route
+     - -0.04 at global route
+     - 132 hold buffers after the tree, 8 at global route; met
+     - 0, 5.63 million um
+     - 53,606 and 32,145 after iterations 0 and 1 (seven threads)
+     - 2,565,114 (cells and macros, 37%)
+     - --
+     - run_19_timing_driven.rst

@@ -21,24 +21,26 @@ The picture is run 13's final layout (cells by kind, macros with their data face
 The block is not signed off. Run 13 (commit c465cbe) is still the last
 `make signoff` that ended with a sign-off report; its detailed route was
 bounded to five iterations, so its layout figures are those of a dirty route.
-Runs 16 and 18 are `make signoff` on clean checkouts of the later flow (commits
-aff565c and 1ff2692); both stopped at the route gate, run 16 on 110 overflows
-at the macro faces and run 18 on setup (-1.00 ns at global route), and their
-figures are in the table where they reached. Figures that depend on the SRAM
-timing rest on the macros' typical-only Liberty view and are estimates.
+Run 19 (commit bd91c45) is the first `make signoff` on a clean checkout to
+pass the route gate, with no overflow and -0.04 ns at global route; its
+detailed route was still running when these figures were written, so the
+ECO stage, the GDS and the sign-off command have not run on it. Runs 16 and
+18 stopped at the route gate. Figures that depend on the SRAM timing rest on
+the macros' typical-only Liberty view and are estimates.
 
 | target | requirement | measured | run, commit |
 |---|---|---|---|
 | cells after synthesis | about 50,000 planned (plan, section Size by unit) | 50,189 (nine SRAMs included, `HEAD_DEPTH` 2) | 15 to 18, fbab585 and later |
 | utilization over the L | 46% at the start | 45.7% after global placement | CI, `make check-floorplan` |
-| placed slack, ideal clocks | -0.63 ns or better at ss | -2.25 ns (840 endpoints) at placement density 0.30; -0.126 ns at 0.50 | 18, 1ff2692; 15c, e4a149e |
-| slack after the tree's repair | 0 or better | -0.735 ns (91 endpoints); -0.198 ns in run 16 | 18; 16, aff565c |
-| global route after the tree | no overflow | 0, 5.49 million um; 110 in run 16, 356 in run 15c | 18, 1ff2692 |
-| setup at global route | within 0.3 ns of zero (route gate) | -1.00 ns, 224 endpoints after the repair; -0.12 ns in run 16 | 18; 16 |
-| hold at global route | 0 or better | met (23 hold buffers) | 18 |
+| placed slack, ideal clocks | -0.63 ns or better at ss | +0.033 ns, no failing endpoint (timing-driven placement) | 19, bd91c45 |
+| slack after the tree's repair | 0 or better | +0.061 ns, no failing endpoint, 132 hold buffers | 19 |
+| global route after the tree | no overflow | 0, 5.63 million um; densest 100 um bin 0.48 | 19 |
+| setup at global route | within 0.3 ns of zero (route gate) | -0.04 ns, TNS -0.04 ns | 19 |
+| hold at global route | 0 or better | met (8 hold buffers) | 19 |
+| detailed route without iteration bound | converges to no violation | 0 after 17 iterations (38 min, 12 threads); three antenna rounds took the antenna nets from 503 to 72, 9 and 3, each route ending with 0 violations; on run 18's route past the gate, a trial | 18 by hand, 1ff2692 |
 | setup, sign-off | 0 or better in every mode and corner | -5.08 ns at ss in func on a dirty route; met at tt and ff and in shift | 13, c465cbe |
 | hold, sign-off | 0 or better | met at ss, tt and ff in both modes | 13 |
-| detailed route | no violations | 27,129 after five bounded iterations | 13 |
+| detailed route, sign-off | no violations | 27,129 after five bounded iterations | 13 |
 | antennas | none | 748 nets, no repair after routing | 13 |
 | clocks | port registers within 0.5 ns of the mean at every corner, clock slew at most 150 ps at tt | 0.81 ns at ss, 221 ps at tt | 13 |
 | sign-off command | SIGNOFF PASS | SIGNOFF FAIL; slack, electrical, clocks, antenna, routing, drc, lvs and structure fail and stand in `signoff/pending` | 13 |
