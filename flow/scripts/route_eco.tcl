@@ -203,9 +203,11 @@ lap detailed_route
 
 # ANTENNAS
 # Rerouted long nets can break antenna rules again, so repair and route up to three times.
+# The repair reroutes globally, and without -allow_congestion it marked the guides congested
+# after the ECO's incremental route, which the detailed router then refused (DRT-0352).
 set antenna_rounds 0
 while {[check_antennas] > 0 && $antenna_rounds < 3} {
-  repair_antennas
+  repair_antennas -allow_congestion
   route
   incr antenna_rounds
   lap "antenna_round_$antenna_rounds"
