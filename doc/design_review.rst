@@ -219,7 +219,7 @@ the requirements after it ended. CR1 to CR8 are the findings, each worked as
 a case like the ones above. CR9 to CR17 come from one review of the changed
 floorplan by a reviewer who had not written it and was given only the
 requirements, the plan and the floorplan scripts; it stopped at five serious
-faults. CR18 and CR19 come from runs 15c and 16. Run numbers refer to the
+faults. CR18 to CR22 come from runs 15c to 19. Run numbers refer to the
 run records.
 
 .. list-table::
@@ -399,3 +399,29 @@ run records.
      - Top faces 1.3 um above a gcell line, so that every face pin lies in
        one gcell (plan, section Macro rows and strips).
      - Run 18: global routing after the tree without overflow.
+   * - CR20
+     - serious
+     - At density 0.30 with wirelength-driven placement the repair after
+       placement ended at -2.35 and -2.25 ns on 800 or more endpoints, and at
+       global route the same flow gave -0.12 ns once and -1.00 ns after a
+       0.5 um shift of the macro rows (runs 16 and 18): closure depended on
+       where the placer happened to put the heads.
+     - Timing-driven global placement.
+     - Run 19: +0.033 ns after placement, +0.061 ns after the tree, -0.04 ns
+       at global route, route gate passed.
+   * - CR21
+     - moderate
+     - ``repair_antennas`` put its diodes in the padding of the gates that
+       they protect: 170 padding failures in run 18's routed database, on
+       which the ECO stage stopped (DPL-0033).
+     - The diodes alone are legalized after every repair, every other cell
+       locked, and the ECO's placement leaves them free.
+     - The ECO stage on run 18's routed database passed its placement check.
+       Open until a full run's route stage shows no padding failure.
+   * - CR22
+     - moderate
+     - The ECO's first antenna round stopped the detailed router on guides
+       marked congested (DRT-0352), because ``repair_antennas`` reroutes
+       globally without ``-allow_congestion`` after an incremental route.
+     - The ECO passes ``-allow_congestion`` to ``repair_antennas``.
+     - Open until the ECO stage ends on a full run.
