@@ -244,8 +244,8 @@ run records.
        derived from crossing counts (plan, section Macro rows and strips).
      - Global route after the tree: run 13 2,164 overflows, run 14 10,988,
        run 15c 356 with none inside macros (with the scan order of CR12 and
-       the R stage of CR9); the route gate, ``scripts/layout/sram_pins.tcl``.
-       Open until global routing shows no overflow.
+       the R stage of CR9), runs 18 and 19 none (with CR18 and CR19); the
+       route gate, ``scripts/layout/sram_pins.tcl``.
    * - CR2
      - serious
      - Run 13 left 1,785 clock-trunk segments below met3 on 734 nets (longest
