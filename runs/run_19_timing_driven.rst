@@ -43,11 +43,41 @@ gate::
      - 2,565,114 um2, 37%
 
 Its first detailed route, at four threads, was stopped after the first
-iterations and started again at seven threads on commit
-874d55a, which changes only the route and ECO stages' scripts (the antenna
-diodes below); every stage up to ``grt`` was reused by its stamp. That route
-had not ended when this record was written, and the ECO stage, the GDS and
-the sign-off command have not run on run 19.
+iterations and started again at seven threads on commit 874d55a, which
+changes only the route and ECO stages' scripts (the antenna diodes below);
+every stage up to ``grt`` was reused by its stamp, and commit 007ce67 (the
+ECO's antenna rounds) was pulled before the ECO stage. Detailed routing
+converged to 0 violations in 16 iterations (42:45 at seven threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 6
+     - 8
+     - 10
+     - 12
+     - 15
+   * - violations
+     - 53,606
+     - 32,145
+     - 30,722
+     - 6,036
+     - 1,659
+     - 548
+     - 212
+     - 69
+     - 2
+     - 0
+
+The antenna check after it found 697 nets, and the antenna rounds were
+running when this record was written. The ECO stage, the GDS and the
+sign-off command have not run on run 19.
 
 The ECO stage on a routed database
 ----------------------------------

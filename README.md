@@ -22,9 +22,10 @@ The block is not signed off. Run 13 (commit c465cbe) is still the last
 `make signoff` that ended with a sign-off report; its detailed route was
 bounded to five iterations, so its layout figures are those of a dirty route.
 Run 19 (commit bd91c45) is the first `make signoff` on a clean checkout to
-pass the route gate, with no overflow and -0.04 ns at global route; its
-detailed route was still running when these figures were written, so the
-ECO stage, the GDS and the sign-off command have not run on it. Runs 16 and
+pass the route gate, with no overflow and -0.04 ns at global route, and its
+detailed route converged to 0 violations. Its antenna rounds were still
+running when these figures were written, so the ECO stage, the GDS and the
+sign-off command have not run on it. Runs 16 and
 18 stopped at the route gate. Figures that depend on the SRAM timing rest on
 the macros' typical-only Liberty view and are estimates.
 
@@ -37,7 +38,8 @@ the macros' typical-only Liberty view and are estimates.
 | global route after the tree | no overflow | 0, 5.63 million um; densest 100 um bin 0.48 | 19 |
 | setup at global route | within 0.3 ns of zero (route gate) | -0.04 ns, TNS -0.04 ns | 19 |
 | hold at global route | 0 or better | met (8 hold buffers) | 19 |
-| detailed route without iteration bound | converges to no violation | 0 after 17 iterations (38 min, 12 threads); three antenna rounds took the antenna nets from 503 to 72, 9 and 3, each route ending with 0 violations; on run 18's route past the gate, a trial | 18 by hand, 1ff2692 |
+| detailed route without iteration bound | converges to no violation | 0 after 16 iterations (43 min, 7 threads), then 697 antenna nets; antenna rounds running at the stop | 19, route stage on 874d55a |
+| antenna rounds after routing | no antenna net left | 503, 72, 9, then 3 nets left after three rounds, each route ending with 0 violations (run 18's route past the gate, a trial) | 18 by hand, 1ff2692 |
 | setup, sign-off | 0 or better in every mode and corner | -5.08 ns at ss in func on a dirty route; met at tt and ff and in shift | 13, c465cbe |
 | hold, sign-off | 0 or better | met at ss, tt and ff in both modes | 13 |
 | detailed route, sign-off | no violations | 27,129 after five bounded iterations | 13 |
@@ -73,8 +75,10 @@ Closed:
   check in every run and a frame-position check in `random_mix` (DR16);
 - the floorplan for routing: logic spread at placement density 0.30 (CR18),
   macro top faces 1.3 um above a gcell line (CR19), halos, port registers at
-  their pins, scan chains by band. Run 18's global route after the tree has no
-  overflow (`runs/run_16_placement_density.rst`);
+  their pins, scan chains by band, timing-driven placement (CR20). Runs 18
+  and 19 route globally after the tree without overflow, and run 19 passes
+  the route gate at -0.04 ns (`runs/run_16_placement_density.rst`,
+  `runs/run_19_timing_driven.rst`);
 - hand-off views: `make handoff` writes the GDS, our own abstract LEF (the L,
   reserved met4 tracks open, met5 supply pins), Liberty at ss, tt and ff,
   SPEF at each corner, netlists with and without supplies, both SDCs and the
@@ -85,13 +89,15 @@ Closed:
 
 Open (`signoff/pending` holds run 13's figures for each):
 
-- Setup at global route. Placement at density 0.30 leaves long paths (AXI
-  AW registers to the head entries, the arbiter's error length, the read
-  buffer's ECC flags), which the repairs brought to -0.12 ns in run 16 and
-  only to -1.00 ns in run 18, so the route gate stopped run 18.
-- Detailed routing, the ECO stage, antennas, DRC and LVS: no full run has
-  passed the route gate yet. The ECO stage now writes its database even with
-  violations left, so that the GDS and the sign-off command report on it.
+- The ECO stage, antennas, DRC and LVS on a full run. Run 19 passed the
+  route gate (timing-driven placement, CR20) and its detailed route
+  converged; its antenna rounds were running at the stop, and its ECO, GDS
+  and sign-off had not run. On run 18's route the ECO stage met three faults in turn, each fixed
+  since and not yet through a full run: diodes in padded cells' padding
+  (CR21), congested guides after its antenna repair (CR22), and a diode moved
+  without new guides (`runs/run_19_timing_driven.rst`). The ECO stage writes
+  its database even with violations left, so that the GDS and the sign-off
+  command report on it.
 - Clocks: port-register skew 0.81 ns at ss, clock slew 221 ps at tt (run 13).
   Branch `clock-trees` holds a post-tree step that brings early port
   registers to the mean and flattens small gated branches; on run 16's
