@@ -90,7 +90,8 @@ if {[info commands ::tmc_detailed_route_stock] eq ""} {
 # repair_antennas puts its diodes beside the gates that they protect without regard to the
 # padding of those gates, and run 18's routed database had 170 padded cells with a diode in
 # their padding (DPL-0011). After each repair the diodes alone are legalized again, every other
-# cell locked, before the router connects them.
+# cell locked, inside an incremental global route: moved without new guides, a diode's net
+# stopped the detailed router (DRT-0206, pin not visited).
 proc ::legalize_diodes {} {
   set block [ord::get_db_block]
   set held {}
@@ -101,7 +102,9 @@ proc ::legalize_diodes {} {
     lappend held $inst [$inst getPlacementStatus]
     $inst setPlacementStatus LOCKED
   }
+  global_route -start_incremental
   detailed_placement
+  global_route -end_incremental -allow_congestion
   foreach {inst status} $held {
     $inst setPlacementStatus $status
   }
