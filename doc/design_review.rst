@@ -415,9 +415,12 @@ run records.
        they protect: 170 padding failures in run 18's routed database, on
        which the ECO stage stopped (DPL-0033).
      - The diodes alone are legalized after every repair, every other cell
-       locked, and the ECO's placement leaves them free.
-     - The ECO stage on run 18's routed database passed its placement check.
-       Open until a full run's route stage shows no padding failure.
+       locked, inside an incremental global route so that their nets get new
+       guides (moved without them, a diode's net stopped the router with
+       DRT-0206), and the ECO's placement leaves them free.
+     - The ECO stage on run 18's routed database passed its placement check
+       and its first antenna round. Open until a full run's route stage shows
+       no padding failure.
    * - CR22
      - moderate
      - The ECO's first antenna round stopped the detailed router on guides

@@ -114,4 +114,16 @@ stopped::
 ``repair_antennas`` reroutes the changed nets globally, and without
 ``-allow_congestion`` it marked the guides congested after the ECO's
 incremental route. The ECO's antenna rounds now pass ``-allow_congestion``
-(the option exists in the installed OpenROAD).
+(the option exists in the installed OpenROAD, commit 007ce67).
+
+Run again, the ECO's detailed route ended at 0 violations, the first antenna
+round found 24 nets, and its route stopped three iterations in::
+
+   Error: net5610 6 pin not visited #guides = 47
+   [ERROR DRT-0206] checkConnectivity error.
+
+The diodes that the legalization had moved out of the padding kept the
+guides that ``repair_antennas`` had made for their old places. Commit 6f1046a
+moves them inside an incremental global route, so that their nets get new
+guides. Run a third time, the first antenna round ended in 328 s and the
+second round (6 nets) started.
