@@ -219,7 +219,7 @@ the requirements after it ended. CR1 to CR8 are the findings, each worked as
 a case like the ones above. CR9 to CR17 come from one review of the changed
 floorplan by a reviewer who had not written it and was given only the
 requirements, the plan and the floorplan scripts; it stopped at five serious
-faults. CR18 to CR22 come from runs 15c to 19. Run numbers refer to the
+faults. CR18 to CR23 come from runs 15c to 19. Run numbers refer to the
 run records.
 
 .. list-table::
@@ -428,3 +428,12 @@ run records.
        globally without ``-allow_congestion`` after an incremental route.
      - The ECO passes ``-allow_congestion`` to ``repair_antennas``.
      - Open until the ECO stage ends on a full run.
+   * - CR23
+     - serious
+     - The ECO repairs on the extraction of the routed database and then
+       reroutes. On run 18's route it ended clean (no violation, no antenna
+       net) with setup at ss at -3.782 ns against -0.695 ns before, on a
+       ``nand3_1`` that drives 167 fF of a rerouted net.
+     - Open. A second round, repair on the new extraction and an incremental
+       route, is to follow the first.
+     - The ECO stage on run 18's routed database.

@@ -125,5 +125,19 @@ round found 24 nets, and its route stopped three iterations in::
 The diodes that the legalization had moved out of the padding kept the
 guides that ``repair_antennas`` had made for their old places. Commit 6f1046a
 moves them inside an incremental global route, so that their nets get new
-guides. Run a third time, the first antenna round ended in 328 s and the
-second round (6 nets) started.
+guides. Run a third time, the stage ran to its end (eight threads)::
+
+   after   slow  setup WNS   -3.782 TNS   -249.592  hold WNS    0.274 TNS      0.000 ns
+   after   fast  setup WNS    4.117 TNS      0.000  hold WNS    0.032 TNS      0.000 ns
+   after   slew 227, capacitance 6 violations
+   antenna rounds 2, nets with antenna violations 0, detailed-route violations 0
+   route clean
+
+The route is clean, with no antenna net, and hold is met at both corners,
+but setup at ss fell from -0.695 to -3.782 ns. The worst path, from
+``g_head[6].u_head.oldest[23]`` to ``u_bank_tracker.target[14]``, has a
+``nand3_1`` driving 167 fF with 3.84 ns of slew: the ECO repairs before it
+routes, and the nets that it and its antenna rounds rerouted are not
+repaired again. The ECO needs a second round (repair on the new extraction,
+then an incremental route), which is open. This was a trial on run 18's
+route; it shows the stage running to its end, not a result of the flow.

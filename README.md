@@ -95,7 +95,10 @@ Open (`signoff/pending` holds run 13's figures for each):
   and sign-off had not run. On run 18's route the ECO stage met three faults in turn, each fixed
   since and not yet through a full run: diodes in padded cells' padding
   (CR21), congested guides after its antenna repair (CR22), and a diode moved
-  without new guides (`runs/run_19_timing_driven.rst`). The ECO stage writes
+  without new guides (`runs/run_19_timing_driven.rst`). With the fixes it ran
+  to its end on that route, clean and without antenna nets, but setup at ss
+  fell from -0.695 to -3.782 ns on nets that it rerouted after its repair
+  (CR23): a second repair round is still to be written. The ECO stage writes
   its database even with violations left, so that the GDS and the sign-off
   command report on it.
 - Clocks: port-register skew 0.81 ns at ss, clock slew 221 ps at tt (run 13).
