@@ -49,10 +49,10 @@ the macros' typical-only Liberty view and are estimates.
 | gate-level bench | every run passes | 24 of 24 items | 13 |
 | row-hit bus busy | at least 90% at every head depth | 98% at depths 2 to 6 | 13, `scripts/sim/rowhit_depths.py` |
 | mixed-direction bus busy | reported | 90.6% | 13, bench `workload` |
-| idle request latency | at most 12 cycles | 11 cycles, every case equal to the specification's tables | CI on f3c4917, bench `idle_latency` |
-| reserved slot shortfall | 0 at the derived maximum (112 slots) | 0, counted over frames numbered from the reset release | CI on f3c4917, bench `random_mix` |
-| mutants caught | 85% general, 70% control | 96.7% and 95% | CI on f3c4917 |
-| coverage | 90% of lines and branches | 99.08% of lines, 98.09% of branches | CI on f3c4917 |
+| idle request latency | at most 12 cycles | 11 cycles, every case equal to the specification's tables | CI on bd91c45, bench `idle_latency` |
+| reserved slot shortfall | 0 at the derived maximum (112 slots) | 0, counted over frames numbered from the reset release | CI on bd91c45, bench `random_mix` |
+| mutants caught | 85% general, 70% control | 96.7% and 95% | CI on bd91c45 |
+| coverage | 90% of lines and branches | 99.08% of lines, 98.09% of branches | CI on bd91c45 |
 | outline | 3:2 box, SE quarter notched | die 3,260 x 2,174 um, notch 1,631.6 x 1,087 um | `flow/config.mk` |
 
 ## Status
