@@ -85,7 +85,11 @@ Closed:
   PHY view, and reads each back with the tool that consumes it (integration
   notes, section Hand-off views). On run 13's database the read-back fails 13
   of 61 checks, each from a fault of that run (reserved-track shapes, scan-in
-  nets, a GDS box over the notch), and the bad case fails as it should.
+  nets, a GDS box over the notch), and the bad case fails as it should. On
+  the clean route of the ECO trial on run 18 (GDS written with the present
+  platform copy), the abstract stops on one met4 wire across a reserved track
+  at the inner corner (x = 1,627 um, y = 1,089.6 um); written past it with
+  `HANDOFF_TRACK_GATE=0`, all 61 read-back checks pass.
 
 Open (`signoff/pending` holds run 13's figures for each):
 
