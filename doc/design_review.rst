@@ -358,7 +358,12 @@ run records.
        four macros of a buffer, so one register drives four macros, and the
        capture step leaves such a shared driver where it was (630 of 658
        registers moved).
-     - Open.
+     - Open. Keeping the wrapper modules whole in synthesis by name
+       (``SYNTH_KEEP_MODULES``) does not apply, because the front end names
+       each elaborated wrapper after its instance
+       (``tmc_sram_256x32$tomelloso_mc.u_write_buffer...``), and a ``keep``
+       attribute on the registers' variables did not stop the merge in a
+       small Yosys case.
      - ``scripts/layout/sram_pins.tcl``
    * - CR15
      - minor
