@@ -71,7 +71,7 @@ floorplan: synth
 place: floorplan
 	$(call stage,place,$(STAMPS)/floorplan $(ROOT)/flow/config.mk \
 	  $(addprefix $(SCRIPTS)/,padding.tcl global_place_post.tcl capture.tcl \
-	    scan_stitch.tcl fanout_tree.tcl),\
+	    scan_stitch.tcl fanout_tree.tcl port_buffers.tcl),\
 	  $(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
 
 early: place
