@@ -467,18 +467,29 @@ run records.
        met1 in the logic strip), 2,444 of them the same as after iteration
        1: the router did not work on them. Both ECO trials, which met no
        DRT-1231, converged to 0 in seven and eleven iterations.
-     - Open. The run was stopped and the sign-off command was run on the
-       route stage's clean database (``ECO_ROUNDS=0``). A copy of the round
-       with that pin's net (``net29213``, a reset net of 15 pins) unrouted
-       before its first route met no DRT-1231 and converged: 3,527, 639,
-       476, 78, 45 and 37 violations after iterations 0 to 5. The net's
-       guides were the same before and after the round's global route, and
-       no cell in the pin's row or the rows beside it, within 5 um, had
-       changed. So the retry inside the
-       same session is what stalls; the fix to make is to route after a
-       DRT-1231 in a fresh session, not in the one that failed.
-     - Run 20 (stalled ECO) and three diagnostic copies of its first round
-       (run 20 record).
+     - The run was stopped and the sign-off command was run on the route
+       stage's clean database (``ECO_ROUNDS=0``). A copy of the round with
+       that pin's net (``net29213``, a reset net of 15 pins) unrouted before
+       its first route met no DRT-1231 and converged: 3,527, 639, 476, 78,
+       45 and 37 violations after iterations 0 to 5. The net's guides were
+       the same before and after the round's global route, and no cell in
+       the pin's row or the rows beside it, within 5 um, had changed. So the
+       retry inside the same session is what stalls. Fix: the ECO stage is a
+       sequence of OpenROAD sessions, each started from a database written by
+       the one before (repair with its route, each antenna round, each
+       extraction, the timing report, fill). A route stopped by a DRT-1231
+       starts again in a fresh session from the database written just before
+       it, with the wires of every net named so far in the stage destroyed,
+       and those nets lose their wires before every later route of the stage.
+     - ECO trial on run 20's route stage database (four threads, by hand, on
+       the commit that brings the sessions): the first round's route stopped
+       on the same pin after 362 s; the fresh session converged to 0
+       violations in eight iterations (3,527, 639, 476, 78, 45, 37, 37, 0;
+       1,580 s). Its antenna round (24 nets, 65 diodes) stopped on the same
+       pin once more, and its fresh session also ended at 0 (603 to 0 in
+       eight iterations), leaving 5 antenna nets. A second round on that
+       database (no DRT-1231, the net's wires having been laid anew) is in
+       the run 21 record. Run 21's ECO stage.
    * - CR25
      - moderate
      - Run 20's route has 1,858 clock-trunk segments below met3 outside pin

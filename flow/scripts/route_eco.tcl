@@ -1,5 +1,5 @@
 # INPUTS
-foreach name {ROUTE_ECO_INPUT ROUTE_ECO_OUTPUT ROUTE_ECO_REPORT TMC_SDC PLATFORM_DIR FLOW_SCRIPTS
+foreach name {PDK_ROOT ROUTE_ECO_INPUT ROUTE_ECO_OUTPUT ROUTE_ECO_REPORT TMC_SDC PLATFORM_DIR FLOW_SCRIPTS
   CORNERS SLOW_LIB_FILES FAST_LIB_FILES RCX_RULES FILL_CELLS DONT_USE_CELLS SETUP_SLACK_MARGIN
   HOLD_SLACK_MARGIN OR_SEED} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
@@ -14,78 +14,86 @@ foreach path [list $::env(ROUTE_ECO_INPUT) $::env(TMC_SDC) $::env(RCX_RULES)] {
 set output $::env(ROUTE_ECO_OUTPUT)
 set work [file dirname $::env(ROUTE_ECO_REPORT)]
 file mkdir [file dirname $output] $work
-set report [open $::env(ROUTE_ECO_REPORT) w]
+set step [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : "drive"}]
+set eco_script [file normalize [info script]]
+
+# The stage's report: the driver starts it, and every session appends to it.
+if {$step eq "drive"} {
+  close [open $::env(ROUTE_ECO_REPORT) w]
+}
+proc report_line {line} {
+  set file [open $::env(ROUTE_ECO_REPORT) a]
+  puts $file $line
+  close $file
+}
 
 set ::lap_start [clock seconds]
 proc lap {step} {
   set now [clock seconds]
   set line [format "time %-24s %6d s" $step [expr {$now - $::lap_start}]]
-  puts $::report $line
-  flush $::report
+  report_line $line
   utl::info FLW 982 "Route ECO: $line"
   set ::lap_start $now
 }
 
-# DESIGN AND CONSTRAINTS
-define_corners {*}$::env(CORNERS)
-foreach corner $::env(CORNERS) {
-  foreach lib $::env([string toupper $corner]_LIB_FILES) {
-    read_liberty -corner $corner $lib
-  }
+# SESSIONS
+# The stage runs as a sequence of OpenROAD sessions, each started from a database written by
+# the one before; this script drives them, and each session runs this same script with
+# ECO_STEP set. On run 20 the first round's detailed route stopped on a pin without access
+# point (DRT-1231) on a net that the round had not touched; with that net's wires destroyed
+# the route ran again in the same session and stalled at about 2,450 violations, the same
+# markers unworked from its first iteration to its fifth, while a route with the same wires
+# destroyed before its first start converged (3,527 to 37 violations in five iterations; CR24).
+# So after a DRT-1231 the route starts again in a fresh session from the database written
+# before it, with the wires of every net so named destroyed first.
+proc result {values} {
+  set file [open $::env(ECO_RESULT) w]
+  puts $file $values
+  close $file
 }
-read_db $::env(ROUTE_ECO_INPUT)
-set ::clock_tree_built 1
-read_sdc $::env(TMC_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_propagated_clock [all_clocks]
-set_dont_use $::env(DONT_USE_CELLS)
-source $::env(FLOW_SCRIPTS)/detail_route_pre.tcl
-lap load
 
-# EXTRACTION
-# RCX rewrites the wires that it extracts, and the detailed router then stopped on 114 of them,
-# on nets that the ECO had not touched (DRT-1010, non-orthogonal wire; run 13's 5_route.odb).
-# Each database is therefore extracted in a session of its own, the output after it is written.
-# The platform's rules hold one process corner, so both STA corners read the same SPEF.
-proc extract {database name} {
-  set script [open $::work/$name.tcl w]
-  puts $script "read_db $database"
-  puts $script "define_process_corner -ext_model_index 0 X"
-  puts $script "extract_parasitics -ext_model_file $::env(RCX_RULES)"
-  puts $script "write_spef $::work/$name.spef"
-  close $script
-  exec openroad -no_init -no_splash -exit -threads [ord::thread_count] $::work/$name.tcl >@ stdout 2>@ stderr
-  read_spef $::work/$name.spef
+# DESIGN AND CONSTRAINTS
+proc load_timing {database spef} {
+  # spef: a dict from STA corner to its SPEF file.
+  define_corners {*}$::env(CORNERS)
+  foreach corner $::env(CORNERS) {
+    foreach lib $::env([string toupper $corner]_LIB_FILES) {
+      read_liberty -corner $corner $lib
+    }
+  }
+  read_db $database
+  set ::clock_tree_built 1
+  read_sdc $::env(TMC_SDC)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_propagated_clock [all_clocks]
+  set_dont_use $::env(DONT_USE_CELLS)
+  source $::env(FLOW_SCRIPTS)/detail_route_pre.tcl
+  dict for {corner file} $spef {
+    read_spef -corner $corner $file
+  }
 }
 
 proc report_state {label} {
   foreach corner $::env(CORNERS) {
-    puts $::report [format "%-7s %-5s setup WNS %8.3f TNS %10.3f  hold WNS %8.3f TNS %10.3f ns" $label $corner \
+    report_line [format "%-7s %-5s setup WNS %8.3f TNS %10.3f  hold WNS %8.3f TNS %10.3f ns" $label $corner \
       [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
       [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
   }
   # sta::max_fanout_violation_count crashes in CheckFanouts on this design, so fanout is left
   # to repair_design's own report.
-  puts $::report [format "%-7s slew %d, capacitance %d violations" $label \
+  report_line [format "%-7s slew %d, capacitance %d violations" $label \
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
-  flush $::report
 }
 
-extract $::env(ROUTE_ECO_INPUT) before
-report_state before
-lap extraction
-
-# REPAIR ROUNDS
-# One round: repair at ss and ff on the extracted parasitics, placement of the new and changed
-# cells, an incremental global route, a detailed route of the changed nets and the antenna
-# rounds. The repair sees a changed net only through the resizer's own estimate, and on run 18's
-# ECO trial the detailed route and the antenna diodes of the first round took setup at ss from
-# -0.695 to -3.782 ns (a nand3_1 left driving 167 fF on a rerouted net; CR23). So after a round
-# the database is extracted again and, while timing or the electrical limits are still missed,
-# a further round repairs on those parasitics, up to ECO_ROUNDS rounds.
-set block [ord::get_db_block]
-remove_fillers
-set max_rounds [expr {[info exists ::env(ECO_ROUNDS)] && $::env(ECO_ROUNDS) ne "" ? $::env(ECO_ROUNDS) : 3}]
+# Timing and the electrical limits met on the parasitics that were read.
+proc timing_met {} {
+  foreach corner $::env(CORNERS) {
+    if {[sta::worst_slack -max -corner $corner] < 0 || [sta::worst_slack -min -corner $corner] < 0} {
+      return 0
+    }
+  }
+  return [expr {[sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0}]
+}
 
 proc net_pins {net} {
   set pins {}
@@ -98,182 +106,340 @@ proc net_pins {net} {
   return [lsort $pins]
 }
 
-# The detailed route and its retries.
-# The flow's settings without its iteration bound: the stage must end clean.
-# On run 13 the route stopped nine minutes in on a pin of an untouched net that had no access
-# point (DRT-1231). The wires of the nets so named are destroyed and the route runs again, as
-# long as it names pins whose nets still have wires.
+# Nets that an earlier route of the stage named in a DRT-1231 lose their wires before every
+# later route: on run 20's first round the same reset net came back in the antenna round's
+# route, six minutes into it.
+proc clear_access_nets {} {
+  if {![info exists ::env(ECO_NETS)]} {
+    return
+  }
+  set block [ord::get_db_block]
+  foreach name $::env(ECO_NETS) {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+
+# The detailed route: the flow's settings without its iteration bound, since the stage must end
+# clean. It returns "ok", or the list of nets whose pins had no access point (DRT-1231); any
+# other failure stops the stage.
 set route_args [list -output_drc $work/route_eco_drc.rpt -or_seed $::env(OR_SEED) -verbose 1]
 proc route {} {
-  while {1} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route {*}$::route_args} message]
-    set log [utl::teeStringEnd]
-    if {!$failed} {
-      return
-    }
-    set cleared 0
-    foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $log] {
-      set iterm [[ord::get_db_block] findITerm $pin]
-      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
-        odb::dbWire_destroy [[$iterm getNet] getWire]
-        incr cleared
-      }
-    }
-    if {!$cleared} {
-      error $message
-    }
-    puts $::report "DRT-1231: wires of $cleared nets destroyed, routing again"
-    utl::warn FLW 984 "Route ECO: pins without access point; wires of $cleared nets destroyed, routing again."
+  utl::teeStringBegin
+  set failed [catch {detailed_route {*}$::route_args} message]
+  set log [utl::teeStringEnd]
+  if {!$failed} {
+    return ok
   }
+  set nets {}
+  foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $log] {
+    set iterm [[ord::get_db_block] findITerm $pin]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      lappend nets [[$iterm getNet] getName]
+    }
+  }
+  if {[llength $nets] == 0} {
+    error $message
+  }
+  return [lsort -unique $nets]
 }
 
-proc eco_round {round} {
-  set block [ord::get_db_block]
-  set placed [dict create]
-  foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    dict set placed [$inst getName] [list [[$inst getMaster] getName] [$box xMin] [$box yMin] [$inst getOrient]]
+# After a route: the nets that still break an antenna rule and the router's violations.
+# A route that ended writes its database; one stopped by a DRT-1231 does not.
+proc route_result {status} {
+  if {$status ne "ok"} {
+    result [list status access nets $status]
+    return
   }
-  set connected [dict create]
-  foreach net [$block getNets] {
-    if {![$net isSpecial]} {
-      dict set connected [$net getName] [net_pins $net]
-    }
-  }
-
-  global_route -start_incremental
-  repair_design -verbose
-  lap "round_${round}_repair_design"
-  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
-  lap "round_${round}_repair_setup"
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-  lap "round_${round}_repair_hold"
-
-  # Placement of new and resized cells. Antenna diodes stay free as well, so that those that
-  # the route stage left in a padded cell's padding are moved out of it.
-  set changed [dict create]
-  set status [dict create]
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $placed $name] || [lindex [dict get $placed $name] 0] ne [[$inst getMaster] getName]} {
-      dict set changed $name 1
-    } elseif {![$inst isFixed] && ![string match "*__diode_*" [[$inst getMaster] getName]]} {
-      dict set status $name [$inst getPlacementStatus]
-      $inst setPlacementStatus LOCKED
-    }
-  }
-  detailed_placement
-  dict for {name value} $status {
-    [$block findInst $name] setPlacementStatus $value
-  }
-  check_placement
-  foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    set name [$inst getName]
-    if {[dict exists $placed $name] && [lrange [dict get $placed $name] 1 end] ne [list [$box xMin] [$box yMin] [$inst getOrient]]} {
-      dict set changed $name 1
-    }
-  }
-  lap "round_${round}_placement"
-
-  # Wires of changed nets: a net is rerouted when it is new, its pins changed, or one of its
-  # cells is new, resized or moved.
-  set rerouted 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    set name [$net getName]
-    set touched [expr {![dict exists $connected $name] || [dict get $connected $name] ne [net_pins $net]}]
-    foreach iterm [$net getITerms] {
-      if {$touched} {
-        break
-      }
-      set touched [dict exists $changed [[$iterm getInst] getName]]
-    }
-    if {$touched} {
-      incr rerouted
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-  }
-  puts $::report "round $round: cells new, resized or moved: [dict size $changed]; nets rerouted: $rerouted"
-  lap "round_${round}_wires"
-
-  # The flow's global-route hook passes -allow_congestion to every call; without it the
-  # incremental route stops on overflow that the detailed router clears (GRT-0232).
-  global_route -end_incremental -allow_congestion
-  lap "round_${round}_global_route"
-  route
-  lap "round_${round}_detailed_route"
-
-  # Antennas: rerouted long nets can break antenna rules again, so repair and route up to three
-  # times. The repair reroutes globally, and without -allow_congestion it marked the guides
-  # congested after the ECO's incremental route, which the detailed router then refused
-  # (DRT-0352).
-  set antenna_rounds 0
-  while {[check_antennas] > 0 && $antenna_rounds < 3} {
-    repair_antennas -allow_congestion
-    route
-    incr antenna_rounds
-    lap "round_${round}_antenna_round_$antenna_rounds"
-  }
-  puts $::report "round $round: antenna rounds $antenna_rounds"
+  set antennas [check_antennas]
+  write_db $::env(ECO_OUT)
+  result [list status ok violations [detailed_route_num_drvs] antennas $antennas]
 }
 
-# Timing and the electrical limits met on the parasitics that were read last.
-proc timing_met {} {
+# EXTRACTION
+# RCX rewrites the wires that it extracts, and the detailed router then stopped on 114 of them,
+# on nets that the ECO had not touched (DRT-1010, non-orthogonal wire; run 13's 5_route.odb).
+# Each database is therefore extracted in a session of its own.
+# Each STA corner gets the kit's rules for its own process corner, as the sign-off command
+# extracts: maximum RC at the slow corner, minimum at the fast one. On run 20 the platform's
+# single nominal set gave setup at ss -0.278 ns where the sign-off command read -0.463 ns.
+proc rcx_rules {corner} {
+  set kind [dict get {slow max fast min} $corner]
+  set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$kind.calibre
+  if {![file exists $rules]} {
+    utl::error FLW 989 "Route ECO: extraction rules $rules not found."
+  }
+  return $rules
+}
+
+proc extract {database name} {
+  set spef [dict create]
   foreach corner $::env(CORNERS) {
-    if {[sta::worst_slack -max -corner $corner] < 0 || [sta::worst_slack -min -corner $corner] < 0} {
-      return 0
+    set script [open $::work/${name}_$corner.tcl w]
+    puts $script "read_db $database"
+    puts $script "define_process_corner -ext_model_index 0 X"
+    puts $script "extract_parasitics -ext_model_file [rcx_rules $corner]"
+    puts $script "write_spef $::work/${name}_$corner.spef"
+    close $script
+    exec openroad -no_init -no_splash -exit -threads [ord::thread_count] $::work/${name}_$corner.tcl >@ stdout 2>@ stderr
+    dict set spef $corner $::work/${name}_$corner.spef
+  }
+  return $spef
+}
+
+switch -- $step {
+  repair {
+    # One round's repair: at ss and ff on the extracted parasitics, placement of the new and
+    # changed cells, an incremental global route and the detailed route of the changed nets.
+    # The repair sees a changed net only through the resizer's own estimate, and on run 18's
+    # ECO trial the detailed route and the antenna diodes of the first round took setup at ss
+    # from -0.695 to -3.782 ns (a nand3_1 left driving 167 fF on a rerouted net; CR23). So after
+    # a round the database is extracted again and, while timing or the electrical limits are
+    # still missed, a further round repairs on those parasitics.
+    set round $::env(ECO_ROUND)
+    load_timing $::env(ECO_IN) $::env(ECO_SPEF)
+    set block [ord::get_db_block]
+    remove_fillers
+    set placed [dict create]
+    foreach inst [$block getInsts] {
+      set box [$inst getBBox]
+      dict set placed [$inst getName] [list [[$inst getMaster] getName] [$box xMin] [$box yMin] [$inst getOrient]]
     }
+    set connected [dict create]
+    foreach net [$block getNets] {
+      if {![$net isSpecial]} {
+        dict set connected [$net getName] [net_pins $net]
+      }
+    }
+
+    global_route -start_incremental
+    repair_design -verbose
+    lap "round_${round}_repair_design"
+    repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
+    lap "round_${round}_repair_setup"
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+    lap "round_${round}_repair_hold"
+
+    # Placement of new and resized cells. Antenna diodes stay free as well, so that those that
+    # the route stage left in a padded cell's padding are moved out of it.
+    set changed [dict create]
+    set status [dict create]
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {![dict exists $placed $name] || [lindex [dict get $placed $name] 0] ne [[$inst getMaster] getName]} {
+        dict set changed $name 1
+      } elseif {![$inst isFixed] && ![string match "*__diode_*" [[$inst getMaster] getName]]} {
+        dict set status $name [$inst getPlacementStatus]
+        $inst setPlacementStatus LOCKED
+      }
+    }
+    detailed_placement
+    dict for {name value} $status {
+      [$block findInst $name] setPlacementStatus $value
+    }
+    check_placement
+    foreach inst [$block getInsts] {
+      set box [$inst getBBox]
+      set name [$inst getName]
+      if {[dict exists $placed $name] && [lrange [dict get $placed $name] 1 end] ne [list [$box xMin] [$box yMin] [$inst getOrient]]} {
+        dict set changed $name 1
+      }
+    }
+    lap "round_${round}_placement"
+
+    # Wires of changed nets: a net is rerouted when it is new, its pins changed, or one of its
+    # cells is new, resized or moved.
+    set rerouted 0
+    foreach net [$block getNets] {
+      if {[$net isSpecial]} {
+        continue
+      }
+      set name [$net getName]
+      set touched [expr {![dict exists $connected $name] || [dict get $connected $name] ne [net_pins $net]}]
+      foreach iterm [$net getITerms] {
+        if {$touched} {
+          break
+        }
+        set touched [dict exists $changed [[$iterm getInst] getName]]
+      }
+      if {$touched} {
+        incr rerouted
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+    }
+    report_line "round $round: cells new, resized or moved: [dict size $changed]; nets rerouted: $rerouted"
+    lap "round_${round}_wires"
+
+    # The flow's global-route hook passes -allow_congestion to every call; without it the
+    # incremental route stops on overflow that the detailed router clears (GRT-0232).
+    global_route -end_incremental -allow_congestion
+    lap "round_${round}_global_route"
+    # The database before the detailed route, for a fresh start after a DRT-1231.
+    clear_access_nets
+    write_db $::env(ECO_RESTART)
+    route_result [route]
+    lap "round_${round}_detailed_route"
+    exit
   }
-  return [expr {[sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0}]
+  route {
+    # A fresh start of a detailed route, with the wires of the named nets destroyed first.
+    read_db $::env(ECO_IN)
+    source $::env(FLOW_SCRIPTS)/detail_route_pre.tcl
+    clear_access_nets
+    route_result [route]
+    lap "route_fresh_session"
+    exit
+  }
+  antenna {
+    # One antenna round: diodes, then the detailed route of the changed nets. The repair
+    # reroutes globally, and without -allow_congestion it marked the guides congested after the
+    # ECO's incremental route, which the detailed router then refused (DRT-0352).
+    read_db $::env(ECO_IN)
+    source $::env(FLOW_SCRIPTS)/detail_route_pre.tcl
+    repair_antennas -allow_congestion
+    clear_access_nets
+    write_db $::env(ECO_RESTART)
+    route_result [route]
+    lap "antenna_round"
+    exit
+  }
+  state {
+    load_timing $::env(ECO_IN) $::env(ECO_SPEF)
+    report_state $::env(ECO_LABEL)
+    result [list met [timing_met] antennas [check_antennas]]
+    exit
+  }
+  finish {
+    # Fill and supplies; the antenna report of the output.
+    read_db $::env(ECO_IN)
+    remove_fillers
+    set antennas [check_antennas -report_file $work/route_eco_antennas.rpt]
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    check_placement
+    result [list antennas $antennas routed [design_is_routed]]
+    write_db $::env(ECO_OUT)
+    lap fill
+    exit
+  }
+  drive {}
+  default {
+    utl::error FLW 985 "Route ECO: unknown step $step."
+  }
 }
 
-# ECO_ROUNDS=0 writes the routed database as it is, with fill: no repair and no route. On run
-# 20 the first round's detailed route stalled at about 2,450 violations (CR24), and the
-# sign-off command was run on the route stage's database this way.
+# DRIVER
+set max_rounds [expr {[info exists ::env(ECO_ROUNDS)] && $::env(ECO_ROUNDS) ne "" ? $::env(ECO_ROUNDS) : 3}]
+proc note {line} {
+  report_line $line
+  utl::info FLW 986 "Route ECO: $line"
+}
+
+# A session of this script for one step; its result is a dict written by the session.
+proc session {step values} {
+  set ::env(ECO_STEP) $step
+  set ::env(ECO_RESULT) $::work/session.result
+  file delete -force $::env(ECO_RESULT)
+  dict for {key value} $values {
+    set ::env($key) $value
+  }
+  exec openroad -no_init -no_splash -exit -threads [ord::thread_count] $::eco_script >@ stdout 2>@ stderr
+  if {![file exists $::env(ECO_RESULT)]} {
+    utl::error FLW 987 "Route ECO: the $step session wrote no result."
+  }
+  set file [open $::env(ECO_RESULT)]
+  set result [read $file]
+  close $file
+  return $result
+}
+
+# A route result that names nets without access point starts the route again in a fresh
+# session from the database written before it, with the wires of those nets, and of every net
+# named before in the stage, destroyed; the stage stops when a start names no new net.
+set ::env(ECO_NETS) {}
+proc settle {result restart output} {
+  while {[dict get $result status] eq "access"} {
+    set new {}
+    foreach net [dict get $result nets] {
+      if {$net ni $::env(ECO_NETS)} {
+        lappend new $net
+      }
+    }
+    if {[llength $new] == 0} {
+      utl::error FLW 988 "Route ECO: DRT-1231 again on nets whose wires were destroyed: [dict get $result nets]."
+    }
+    set ::env(ECO_NETS) [concat $::env(ECO_NETS) $new]
+    note "DRT-1231 on [llength $new] nets ([join $new {, }]): fresh route session with [llength $::env(ECO_NETS)] nets' wires destroyed"
+    set result [session route [list ECO_IN $restart ECO_OUT $output]]
+  }
+  return $result
+}
+
+set current $::env(ROUTE_ECO_INPUT)
+set spef [extract $current before]
+set state [session state [list ECO_IN $current ECO_SPEF $spef ECO_LABEL before]]
+lap extraction
+
+# Rounds: repair, route and extraction while timing or the electrical limits are missed, up to
+# ECO_ROUNDS; then the antenna rounds on the last round's database. Each antenna round is a
+# further detailed route of its own (25 minutes at four threads on run 20's first round), and a
+# round's diodes would be rerouted by the next round, so antennas are repaired once, at the end.
 set round 0
-while {$round < $max_rounds} {
+set violations "not measured (no round)"
+set antennas_left ""
+while {$round < $max_rounds && ![dict get $state met]} {
   incr round
-  eco_round $round
-  if {$round >= $max_rounds} {
-    break
-  }
-  write_db $work/round_$round.odb
-  extract $work/round_$round.odb round_$round
-  report_state "round $round"
+  set routed $work/round_${round}.odb
+  set result [session repair [list ECO_IN $current ECO_SPEF $spef ECO_ROUND $round \
+    ECO_RESTART $work/round_${round}_grt.odb ECO_OUT $routed]]
+  set result [settle $result $work/round_${round}_grt.odb $routed]
+  set violations [dict get $result violations]
+  set antennas_left [dict get $result antennas]
+  note "round $round: route violations $violations, antenna nets $antennas_left"
+  set current $routed
+  set spef [extract $current round_$round]
+  set state [session state [list ECO_IN $current ECO_SPEF $spef ECO_LABEL "round $round"]]
   lap "round_${round}_extraction"
-  if {[timing_met]} {
-    break
-  }
 }
-set antennas [check_antennas -report_file $work/route_eco_antennas.rpt]
-# Without a round no detailed route ran here, and the route stage's count stands.
-set violations [expr {$round > 0 ? [detailed_route_num_drvs] : "not measured (no round)"}]
 
-# FILL AND SUPPLIES
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-lap fill
+# Antennas: rerouted long nets can break antenna rules again, so repair and route up to three
+# times. Without a repair round the route stage's antennas are repaired here all the same
+# (run 20's route stage left 5 nets after its three rounds), unless ECO_ROUNDS is 0.
+if {$round == 0 && $max_rounds > 0} {
+  set antennas_left [dict get $state antennas]
+}
+set antenna_rounds 0
+while {$antennas_left ne "" && $antennas_left > 0 && $antenna_rounds < 3} {
+  incr antenna_rounds
+  set routed $work/antenna_${antenna_rounds}.odb
+  set result [session antenna [list ECO_IN $current ECO_RESTART $work/antenna_${antenna_rounds}_repaired.odb \
+    ECO_OUT $routed]]
+  set result [settle $result $work/antenna_${antenna_rounds}_repaired.odb $routed]
+  set violations [dict get $result violations]
+  set antennas_left [dict get $result antennas]
+  note "antenna round $antenna_rounds: route violations $violations, antenna nets $antennas_left"
+  set current $routed
+}
+if {$antenna_rounds > 0} {
+  set spef [extract $current antennas]
+  set state [session state [list ECO_IN $current ECO_SPEF $spef ECO_LABEL "antennas"]]
+  lap "antenna_extraction"
+}
 
 # OUTPUT
 # A route left with violations or antennas is still written as the output, so that the GDS and
 # the sign-off command report on the best database; the stage's report and a warning say so.
-set clean [expr {($round == 0 || $violations == 0) && $antennas == 0 && [design_is_routed]}]
-write_db $output
-lap write
-
-extract $output after
-report_state after
-lap extraction_after
-puts $report "repair rounds $round, nets with antenna violations $antennas, detailed-route violations $violations"
-puts $report [expr {$clean ? "route clean" : "route NOT clean"}]
-close $report
+# Fill adds no signal wire, so the last extraction stands for the output's timing.
+set result [session finish [list ECO_IN $current ECO_OUT $::env(ROUTE_ECO_OUTPUT)]]
+set antennas [dict get $result antennas]
+# Without a route here the route stage's count stands.
+set clean [expr {(![string is integer -strict $violations] || $violations == 0) && $antennas == 0 && [dict get $result routed]}]
+note "repair rounds $round, antenna rounds $antenna_rounds, nets with antenna violations $antennas, detailed-route violations $violations"
+note [expr {$clean ? "route clean" : "route NOT clean"}]
 if {!$clean} {
-  utl::warn FLW 983 "Route ECO: $violations routing violations and $antennas antenna nets left in $output."
+  utl::warn FLW 983 "Route ECO: $violations routing violations and $antennas antenna nets left in $::env(ROUTE_ECO_OUTPUT)."
 }
