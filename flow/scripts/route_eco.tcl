@@ -106,6 +106,100 @@ proc net_pins {net} {
   return [lsort $pins]
 }
 
+# DETOUR GUARD
+# The incremental global route reroutes every net that the repair touched on the capacities
+# that it reads back from the full route's guides, and it sent some of them far round: on run
+# 21's first round the net of a nor4_4 whose load had only been resized went from 13 guides
+# within 83 um of its driver to 55 guides on a loop of about 500 um, from 21 fF to 108 fF, and
+# setup at ss fell from -0.348 to -1.550 ns (-6.103 ns after the second round). A rerouted net
+# whose pins all lie in its old guides gets those guides back whenever the new ones are longer,
+# so that the detailed router lays it where it lay before; the others keep the new guides, and
+# those more than twice as long as the old ones (plus four gcells) are listed in the report.
+proc guide_list {net} {
+  set guides {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] \
+      [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] \
+      [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+  }
+  return $guides
+}
+
+proc guide_length {guides} {
+  set length 0
+  foreach guide $guides {
+    lassign [lindex $guide 2] x0 y0 x1 y1
+    incr length [expr {max($x1 - $x0, $y1 - $y0)}]
+  }
+  return $length
+}
+
+proc guard_detours {old_guides} {
+  set block [ord::get_db_block]
+  set grid [$block getGCellGrid]
+  set gcell [expr {[lindex [$grid getGridX] 1] - [lindex [$grid getGridX] 0]}]
+  set unit [$block getDbUnitsPerMicron]
+  set longer 0
+  set restored 0
+  set left {}
+  dict for {name guides} $old_guides {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || ![llength $guides]} {
+      continue
+    }
+    set old_length [guide_length $guides]
+    set new_length [guide_length [guide_list $net]]
+    if {$new_length <= $old_length} {
+      continue
+    }
+    incr longer
+    set inside [expr {[llength [$net getBTerms]] == 0}]
+    foreach iterm [$net getITerms] {
+      if {!$inside} {
+        break
+      }
+      lassign [$iterm getAvgXY] found x y
+      set inside 0
+      if {!$found} {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+      foreach guide $guides {
+        lassign [lindex $guide 2] x0 y0 x1 y1
+        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+          set inside 1
+          break
+        }
+      }
+    }
+    if {!$inside} {
+      if {$new_length > 2 * $old_length + 4 * $gcell} {
+        lappend left [format "%s %.1f um against %.1f um" $name \
+          [expr {$new_length / double($unit)}] [expr {$old_length / double($unit)}]]
+      }
+      continue
+    }
+    foreach guide [$net getGuides] {
+      odb::dbGuide_destroy $guide
+    }
+    foreach guide $guides {
+      lassign $guide layer via box congested jumper term
+      set rect [odb::Rect]
+      $rect init {*}$box
+      set new [odb::dbGuide_create $net $layer $via $rect $congested]
+      $new setIsJumper $jumper
+      $new setIsConnectedToTerm $term
+    }
+    incr restored
+  }
+  report_line "detour guard: $longer rerouted nets with longer guides, $restored given their old guides back, [llength $left] left over twice as long"
+  foreach line $left {
+    report_line "  detour left: $line"
+  }
+}
+
 # Nets that an earlier route of the stage named in a DRT-1231 lose their wires before every
 # later route: on run 20's first round the same reset net came back in the antenna round's
 # route, six minutes into it.
@@ -252,6 +346,7 @@ switch -- $step {
     # Wires of changed nets: a net is rerouted when it is new, its pins changed, or one of its
     # cells is new, resized or moved.
     set rerouted 0
+    set old_guides [dict create]
     foreach net [$block getNets] {
       if {[$net isSpecial]} {
         continue
@@ -266,6 +361,7 @@ switch -- $step {
       }
       if {$touched} {
         incr rerouted
+        dict set old_guides $name [guide_list $net]
         if {[$net getWire] ne "NULL"} {
           odb::dbWire_destroy [$net getWire]
         }
@@ -278,6 +374,7 @@ switch -- $step {
     # incremental route stops on overflow that the detailed router clears (GRT-0232).
     global_route -end_incremental -allow_congestion
     lap "round_${round}_global_route"
+    guard_detours $old_guides
     # The database before the detailed route, for a fresh start after a DRT-1231.
     clear_access_nets
     write_db $::env(ECO_RESTART)
@@ -300,6 +397,7 @@ switch -- $step {
     # ECO's incremental route, which the detailed router then refused (DRT-0352).
     read_db $::env(ECO_IN)
     source $::env(FLOW_SCRIPTS)/detail_route_pre.tcl
+    remove_fillers
     repair_antennas -allow_congestion
     clear_access_nets
     write_db $::env(ECO_RESTART)
@@ -310,7 +408,14 @@ switch -- $step {
   state {
     load_timing $::env(ECO_IN) $::env(ECO_SPEF)
     report_state $::env(ECO_LABEL)
-    result [list met [timing_met] antennas [check_antennas]]
+    set setup 1e9
+    set hold 1e9
+    foreach corner $::env(CORNERS) {
+      set setup [expr {min($setup, [sta::worst_slack -max -corner $corner])}]
+      set hold [expr {min($hold, [sta::worst_slack -min -corner $corner])}]
+    }
+    result [list met [timing_met] antennas [check_antennas] setup $setup hold $hold \
+      electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]]
     exit
   }
   finish {
@@ -388,6 +493,20 @@ lap extraction
 # ECO_ROUNDS; then the antenna rounds on the last round's database. Each antenna round is a
 # further detailed route of its own (25 minutes at four threads on run 20's first round), and a
 # round's diodes would be rerouted by the next round, so antennas are repaired once, at the end.
+# The stage keeps the best database that it has seen, the input included: a round's reroute can
+# lose more than its repair gained (run 21's first attempt: setup at ss -0.348 ns before,
+# then -1.550, -6.103 and -2.163 ns after its three rounds). Better means less negative worst
+# setup and hold slack summed over both, then fewer slew and capacitance violations.
+proc better {a b} {
+  set score_a [expr {min(0.0, [dict get $a setup]) + min(0.0, [dict get $a hold])}]
+  set score_b [expr {min(0.0, [dict get $b setup]) + min(0.0, [dict get $b hold])}]
+  if {abs($score_a - $score_b) > 0.005} {
+    return [expr {$score_a > $score_b}]
+  }
+  return [expr {[dict get $a electrical] < [dict get $b electrical]}]
+}
+set best [list database $current spef $spef state $state label before violations "not measured (no round)"]
+
 set round 0
 set violations "not measured (no round)"
 set antennas_left ""
@@ -404,6 +523,17 @@ while {$round < $max_rounds && ![dict get $state met]} {
   set spef [extract $current round_$round]
   set state [session state [list ECO_IN $current ECO_SPEF $spef ECO_LABEL "round $round"]]
   lap "round_${round}_extraction"
+  if {[better $state [dict get $best state]]} {
+    set best [list database $current spef $spef state $state label "round $round" violations $violations]
+  }
+}
+if {$round > 0} {
+  note "kept: [dict get $best label]"
+  set current [dict get $best database]
+  set spef [dict get $best spef]
+  set state [dict get $best state]
+  set violations [dict get $best violations]
+  set antennas_left [dict get $state antennas]
 }
 
 # Antennas: rerouted long nets can break antenna rules again, so repair and route up to three
