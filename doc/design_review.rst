@@ -219,7 +219,7 @@ the requirements after it ended. CR1 to CR8 are the findings, each worked as
 a case like the ones above. CR9 to CR17 come from one review of the changed
 floorplan by a reviewer who had not written it and was given only the
 requirements, the plan and the floorplan scripts; it stopped at five serious
-faults. CR18 to CR26 come from runs 15c to 20. Run numbers refer to the
+faults. CR18 to CR29 come from runs 15c to 21. Run numbers refer to the
 run records.
 
 .. list-table::
@@ -528,3 +528,50 @@ run records.
        floorplan check passes 40 of 40. Placed setup at ss (ideal clocks,
        placement parasitics, before the repair) is -0.144 ns on one endpoint
        against +0.177 ns. Not yet through a full run.
+   * - CR27
+     - serious
+     - The ECO timed the routed database on one extraction with the
+       platform's single, nominal rule set for both corners. On run 20 it
+       read setup at ss as -0.278 ns and 542 slew pins, where the sign-off
+       command, which extracts with the kit's maximum RC rules at the slow
+       corner and minimum RC at the fast one, read -0.463 ns and 875 pins:
+       the repair aimed at the wrong figures.
+     - Each STA corner of the ECO reads a SPEF of its own, extracted with
+       the kit's maximum RC rules for the slow corner and minimum RC for the
+       fast one.
+     - Run 21's ECO: before its first round it reads -0.348 ns and 980 slew
+       pins on the route stage's database.
+   * - CR28
+     - serious
+     - The ECO's rounds made setup worse. On run 21's first ECO attempt
+       setup at ss went from -0.348 ns before to -1.550, -6.103 and
+       -2.163 ns after rounds 1 to 3, and the stage would have passed the
+       last one on. The incremental global route reroutes every net that the
+       repair touched on the usage that it reads back from the full route's
+       guides, and sent some far round: the net of a ``nor4_4`` whose load
+       had only been resized went from 13 guides within 83 um of its driver
+       to 55 guides on a loop of about 500 um (21 fF to 108 fF, 2.0 ns of
+       delay at ss on the worst path).
+     - A rerouted net whose pins all lie in its old guides gets those
+       guides back when the new ones are longer (detour guard); the stage
+       keeps the best of its input and its rounds (less negative worst
+       setup and hold summed, then fewer slew and capacitance violations)
+       and runs the antenna rounds on that one.
+     - Trials on run 21's route stage database: round 1 without the guard
+       -1.550 ns (TNS -57.1), with the guard restoring only nets more than
+       twice as long -0.858 ns (TNS -15.7), with the guard as committed
+       -0.885 ns (TNS -16.2; 76 nets lengthened, 16 restored, 5 left more
+       than twice as long, the longest 2,166.6 um against 496.8 um, nets
+       with a new pin outside their old guides). Still worse than the
+       input, so the guard does not settle it; run 21's ECO stage.
+   * - CR29
+     - moderate
+     - ``buffer_ports`` leaves out inputs under case analysis, and
+       ``scan_mode`` is held at 0 in func: on run 20 the port drove two
+       ``mux2_8`` selects over an unbuffered net, the worst slew pin of the
+       sign-off report at ss (1.625 ns), which no repair step reached since
+       they start from a cell's output.
+     - A buffer at the ``scan_mode`` port after global placement, so that
+       the repair that follows can size and split the net.
+     - Run 21's placement: buffer inserted at the port ahead of both
+       loads; sign-off slew figures in the run 21 record.

@@ -296,3 +296,14 @@ exists. A dash means the stage was not reached.
      - 706,715 (cells)
      - 49.50%
      - run_20_first_clean_route.rst
+   * - 21
+     - clean clone of e02abd5 (``scan_mode`` port buffer, CR26 buffer removal); ECO stage on 36ae846 (sessions, kit RC corners, detour guard)
+     - sign-off command: slack, electrical and clocks open (SIGNOFF FAIL on the stale antenna row and record, renewed)
+     - -0.104 at sign-off (ss, func); 0.00 at global route
+     - -0.136
+     - +0.047 (ff)
+     - 0, 5.62 million um
+     - routing, DRC and LVS checks passed; no antenna net
+     - 711,614 (cells)
+     - 49.59%
+     - run_21_eco_sessions.rst
