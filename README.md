@@ -12,56 +12,51 @@ with (72,64) SEC-DED on every 64-bit beat toward the PHY. Configuration arrives
 over the chip's register ring. The block is one flat level on sky130hd at
 80 MHz, in an L-shaped outline beside the SDRAM PHY's hard macro.
 
-![Run 20 after detailed routing: queue SRAM and write-buffer row under the AXI band, read buffer in the lower arm, PHY notch to the south-east](runs/run_20_routed.png)
+![Run 21 after detailed routing and the ECO: queue SRAM and write-buffer row under the AXI band, read buffer in the lower arm, PHY notch to the south-east](runs/run_21_routed.png)
 
-The picture is run 20's final layout (cells by kind, macros with their data faces in red). Run 20 is `make signoff` in run 19's build folder: the stages up to global routing from a clean checkout of commit bd91c45, reused by their stamps, the route stage on commit db66245 and the GDS and sign-off on commit 79c058e (record: `runs/run_20_first_clean_route.rst`). `runs/run_20_inner_corner.png` shows the inner corner. Its global route had no overflowing gcell, so there is no congestion map; the last one, with overflow, is run 15's.
+The picture is run 21's final layout (cells by kind, macros with their data faces in red); `runs/run_21_inner_corner.png` shows the inner corner. Run 21 is `make signoff NUM_CORES=11` in a clean clone of commit e02abd5 with an empty build folder; its ECO stage ran on commit 36ae846, which changes only the ECO script and the design review after e02abd5, and every earlier stage was reused by its stamp (record: `runs/run_21_eco_sessions.rst`). Its global route had no overflowing gcell, so there is no congestion map; the last one, with overflow, is run 15's.
 
 ## Results
 
-The figures below are run 20's unless a row says otherwise. The commits after
-0f83a6f change documents, except f571304 (placement, CR26 below), which has been
-through a placement trial and CI only.
+The figures below are run 21's unless a row says otherwise. The commits after
+36ae846 change documents and records only.
 
-The block is not signed off. Run 20 ends with `SIGNOFF OPEN` (25 checks
-passed; slack, electrical, clocks and antenna open and listed in
-`signoff/pending`), and two of our own checks fail: the layout rules (clock
-trunk below met3) and the SRAM pin distances. Its first sign-off report had
-also failed structure, routing, DRC and LVS on their out-of-date pending rows
-and the record check on run 13's figures; with the rows removed and
-`runs/signoff.csv` renewed from run 20's build, the sign-off command ran again
-on the same database (commit 0f83a6f). Its ECO stage, which repairs timing and the
-electrical limits after detailed routing, stalled in its own detailed route
-(CR24 in the design review), so the sign-off ran on the route stage's clean
-database without that repair (`ECO_ROUNDS=0`). Figures that depend on the
-SRAM timing rest on the macros' typical-only Liberty view and are estimates.
+The block is not signed off. With the pending rows and the record renewed
+from run 21 (commit 411a920), the sign-off command gives `SIGNOFF OPEN`:
+slack, electrical and clocks are open and listed in `signoff/pending`, every
+other check passes. Two of our own checks fail: the layout rules (clock trunk
+below met3, met4 shapes over reserved tracks) and the SRAM pin distances (one
+pin, tied to a constant). Figures that depend on the SRAM timing rest on the
+macros' typical-only Liberty view and are estimates.
 
 | target | requirement | measured | run, commit |
 |---|---|---|---|
-| cells after synthesis | about 50,000 planned (plan, section Size by unit) | 50,248 (nine SRAMs included, `HEAD_DEPTH` 2) | 20 (synthesis of 19, bd91c45) |
-| utilization over the L | 46% at the start | 45.7% after global placement | CI, `make check-floorplan` |
-| placed slack, ideal clocks | -0.63 ns or better at ss | +0.033 ns, no failing endpoint (timing-driven placement) | 19, bd91c45 |
-| slack after the tree's repair | 0 or better | +0.061 ns, no failing endpoint, 132 hold buffers | 19 |
-| global route after the tree | no overflow | 0, 5.63 million um | 19 |
-| setup at global route | within 0.3 ns of zero (route gate) | -0.04 ns | 19 |
-| detailed route without iteration bound | converges to no violation | 0 after 16 iterations (41 min, 12 threads), 4.42 million um | 20, db66245 |
-| antenna rounds after routing | no antenna net left | 697, 114, 23, then 5 nets after three rounds | 20 |
-| setup, sign-off | 0 or better in every mode and corner | -0.463 ns at ss in func (24 endpoints); met at tt and ff and in shift | 20, 79c058e |
-| hold, sign-off | 0 or better | -0.022 ns at ff (2 endpoints, both modes); met at ss and tt | 20 |
-| electrical | no slew or capacitance violation | 875 slew pins at ss, 5 at tt, none at ff; capacitance met | 20 |
-| detailed route, sign-off | no violations, no open net | routing check passed | 20 |
-| DRC and LVS | clean without waivers | both passed (SRAMs are the kit's black boxes) | 20 |
-| antennas | none | 5 nets | 20 |
-| structure | no multiple drivers, floating inputs or loops | passed | 20 |
-| clocks | port registers within 0.5 ns of the mean at every corner, clock slew at most 150 ps at tt | 0.90 ns at ss (294 of 876 over); 180 ps at tt on 5 pins | 20 |
-| sign-off command | SIGNOFF PASS | SIGNOFF OPEN: 25 passed; slack, electrical, clocks and antenna open | 20, 0f83a6f |
-| gate-level bench | every run passes | 24 of 24 items | 20 |
-| row-hit bus busy | at least 90% at every head depth | 98% at depths 2 to 6 | 20, `scripts/sim/rowhit_depths.py` |
-| mixed-direction bus busy | reported | 90.6% | 20, bench `workload` |
-| idle request latency | at most 12 cycles | 11 cycles, every case equal to the specification's tables | 20, bench `idle_latency` |
-| reserved slot shortfall | 0 at the derived maximum (112 slots) | 0, counted over frames numbered from the reset release | 20, bench `random_mix` |
-| mutants caught | 85% general, 70% control | 96.7% (29 of 30) and 95% (19 of 20); survivors 22 and 106 | 20 |
-| coverage | 90% of lines and branches | 99.08% of lines, 98.09% of branches | 20 |
-| hand-off views | each read back by its consumer | 61 of 61 read-back checks pass | 20, `make handoff-views` |
+| cells after synthesis | about 50,000 planned (plan, section Size by unit) | 50,248 (nine SRAMs included, `HEAD_DEPTH` 2) | 21, e02abd5 |
+| utilization over the L | 46% at the start | 47.9% after global placement; 49.59% final | CI `make check-floorplan` on 36ae846; 21 |
+| slack after placement repair | 0 or better | +0.02 ns (ideal clocks) | 21 |
+| global route after the tree | no overflow | 0, 5.62 million um | 21 |
+| setup at global route | within 0.3 ns of zero (route gate) | 0.00 ns | 21 |
+| detailed route without iteration bound | converges to no violation | 0 after 14 iterations (11 threads), 4.41 million um | 21 |
+| antenna rounds after routing | no antenna net left | route stage 716, 125, 36, then 10; ECO 35, 6, then 0 | 21, 36ae846 |
+| setup, sign-off | 0 or better in every mode and corner | -0.104 ns at ss in func (2 endpoints); met at tt and ff and in shift | 21, 36ae846 |
+| hold, sign-off | 0 or better | +0.047 ns worst; met everywhere | 21 |
+| electrical | no slew or capacitance violation | 57 slew pins at ss, 18 at tt, 10 at ff; 2 capacitance pins at ss, 1 at tt | 21 |
+| detailed route, sign-off | no violations, no open net | routing check passed | 21 |
+| DRC and LVS | clean without waivers | both passed (SRAMs are the kit's black boxes) | 21 |
+| antennas | none | none | 21 |
+| structure | no multiple drivers, floating inputs or loops | passed | 21 |
+| clocks | port registers within 0.5 ns of the mean at every corner, clock slew at most 150 ps at tt | 0.862 ns at ss (358 of 875 over); 173.6 ps at tt on 5 pins | 21 |
+| sign-off command | SIGNOFF PASS | SIGNOFF OPEN: slack, electrical, clocks open; `--release`: see Release 1.0 | 21, 411a920 |
+| gate-level bench | every run passes | 24 of 24 items | 21 |
+| row-hit bus busy | at least 90% at every head depth | 98% at depths 2 to 6 | 21, `scripts/sim/rowhit_depths.py` |
+| mixed-direction bus busy | reported | 90.6% | 21, bench `workload` |
+| idle request latency | at most 12 cycles | 11 cycles, every case equal to the specification's tables | 21, bench `idle_latency` |
+| reserved slot shortfall | 0 at the derived maximum (112 slots) | 0, counted over frames numbered from the reset release | 21, bench `random_mix` |
+| mutants caught | 85% general, 70% control | 96.7% (29 of 30) and 95% (19 of 20); survivors 22 and 106 | 21 |
+| coverage | 90% of lines and branches | 99.08% of lines, 98.09% of branches | 21 |
+| SRAM pin distances (own check) | every data and read pin within 120 um of its register | 573 of 574, longest 36.3 um; `din0[0]` of the queue is tied to 0 | 21 |
+| clock trunk on met3 and met4 (own check) | no trunk wire below met3 outside pin access | 1,788 segments below met3 (longest 111.49 um) | 21 |
+| hand-off views | each read back by its consumer | 61 of 61 read-back checks pass | 21, `make handoff-views` |
 | outline | 3:2 box, SE quarter notched | die 3,260 x 2,174 um, notch 1,631.6 x 1,087 um | `flow/config.mk` |
 
 ## Status
@@ -84,55 +79,52 @@ Closed:
   check in every run and a frame-position check in `random_mix` (DR16);
 - the floorplan for routing: logic spread at placement density 0.30 (CR18),
   macro top faces 1.3 um above a gcell line (CR19), halos, port registers at
-  their pins, scan chains by band, timing-driven placement (CR20);
-- routing: run 20's detailed route converged without an iteration bound, and
-  the sign-off command's routing, DRC, LVS and structure checks passed on it
-  (the scan-in fix through a full run); diodes stay out of padding (CR21);
-  reserved met4 tracks are obstructed over the die's full height for the
-  detailed router, and the abstract found no block shape on one;
+  their pins with the buffers between them and the SRAMs removed (CR26), scan
+  chains by band, timing-driven placement (CR20);
+- routing: run 21's detailed route converged without an iteration bound, and
+  the sign-off command's routing, DRC, LVS, structure and antenna checks
+  passed on the final layout; diodes stay out of padding (CR21); reserved met4
+  tracks are obstructed over the die's full height for the detailed router;
+- the ECO after routing (CR23, CR24, CR27, CR28): repair at ss and ff on the
+  kit's maximum and minimum RC extraction, each route in a session of its own
+  with a fresh start after a pin without access point, old guides given back
+  to nets that the incremental global route sent round, the best round kept,
+  antenna rounds at the end. On run 21 it took setup at ss from -0.348 to
+  -0.100 ns and slew pins from 980 to 57 on its own extraction, which agreed
+  with the sign-off command's to 5 ps;
 - hand-off views: `make handoff` writes the GDS, our own abstract LEF (the L,
   reserved met4 tracks open, met5 supply pins), Liberty at ss, tt and ff,
   SPEF at each corner, netlists with and without supplies, both SDCs and the
   PHY view, and reads each back with the tool that consumes it (integration
-  notes, section Hand-off views). On run 20's database every view was built
+  notes, section Hand-off views). On run 21's database every view was built
   and all 61 read-back checks pass.
 
-Open (`signoff/pending` holds run 20's figures for each):
+Open (`signoff/pending` holds run 21's figures for each):
 
-- Slack and electrical: the ECO stage (repair at ss and ff on the extracted
-  routed database, incremental route, antenna rounds, in up to three rounds,
-  CR23) stalled in run 20: its detailed route stopped once on a pin without
-  an access point and the retry in the same session did not converge
-  (CR24). A copy of the round with that net unrouted beforehand, so that no
-  retry was needed, converged (3,527 to 37 violations in five iterations).
-  Without the ECO, setup is -0.463 ns at ss and hold -0.022 ns at ff, and
-  875 pins exceed the slew limit at ss; the worst slew is on the
-  `scan_mode` input net, which has no buffer at its port.
-- Clocks: port-register skew 0.90 ns at ss and 180 ps of clock slew at tt
-  (run 20). The worst setup path is launched from a head clock-gate branch
-  2.2 ns after its capture register's clock. Branch `clock-trees` holds a
-  post-tree step that brings early port registers to the mean and flattens
-  small gated branches (on run 16's placement: 2 of 876 port registers over
-  0.5 ns, 142.6 ps at tt); it is not on main and has not been through a full
-  run, and the head branches stay about 1.4 ns late in it.
-- Antennas: 5 nets after the route stage's three rounds (run 20).
-- Clock trunk below met3 (own layout-rule check): run 20's route has 1,858
-  trunk segments below met3 outside pin access. They follow the global
-  router's guides: the clock nets that drive clock buffers carry 7,850 met1
-  and 4,543 met2 guides against 4,490 on met3 and 1,494 on met4
-  (`runs/run_20_first_clean_route.rst`).
-- SRAM pins (own check): 180 of 574 pin-to-flop distances over 120 um in run
-  20, 179 of them read- and write-buffer `din0` pins whose registers
-  timing-driven placement buffered and left away from the macro (CR26).
-  Commit f571304, after run 20, removes those buffers before the registers
-  go to their pins; on a placement trial the check then finds one distance
-  over 120 um (a tie cell on the queue's `din0[0]`), longest 15.3 um, with
-  placed setup -0.144 ns before the placement repair. It has not been
-  through a full run. Synthesis merges the equal port-0 address and select
-  registers of the four macros of a buffer (CR14).
+- Slack: setup -0.104 ns at ss on 2 endpoints. The path starts at a head
+  register whose clock comes through the head's clock gate and branch at
+  5.21 ns and ends at a PHY port register clocked at 3.20 ns; the ECO closed
+  the rest of the data path. The cause is the clock tree (below).
+- Electrical: 57 slew pins and 2 capacitance pins at ss, the worst on a net
+  of 81 x 557 um that the ECO's last round gave a `clkbuf_1`; the stage stops
+  after three rounds.
+- Clocks: port-register skew 0.862 ns at ss and 173.6 ps of clock slew at tt.
+  The gated registers come 0.50 to 1.56 ns after the median of the ungated
+  ones. Branch `clock-trees` holds a post-tree step that brings early port
+  registers to the mean and flattens small gated branches (on run 16's
+  placement: 2 of 876 port registers over 0.5 ns, 142.6 ps at tt); it is not
+  on main and has not been through a full run.
+- Clock trunk below met3 (own layout-rule check): 1,788 segments on 731
+  trunk nets. The global route keeps those nets on met3 and met4 outside their
+  pin gcells (53 longer met1 or met2 guides on 12 nets), so the guides alone
+  do not explain the count (CR25); 45 signal met4 shapes over reserved tracks
+  outside pin access.
+- SRAM pins (own check): the queue's `din0[0]` is driven by a tie cell, bit 0
+  of a queue entry being a constant 0; the check counts it as a pin without
+  a register. Synthesis merges the equal port-0 address and select registers
+  of the four macros of a buffer (CR14).
 - The read buffer drops read data for 48 cycles after a core reset, which
   requires a PHY read delay of at most 47 cycles (integration notes).
-- Release 1.0 has not been made (below).
 
 ## Tools
 
