@@ -121,9 +121,12 @@ route: grt
 # ECO on the routed database: repair at ss and ff on extracted parasitics, incremental
 # routing, antenna rounds. It overwrites 5_route.odb, a copy of 5_3_fillcell.odb. Violations or
 # antennas left are reported in route_eco.rpt and the log, and the GDS and sign-off go on.
-# ECO_ROUNDS (default 3) bounds the repair rounds; ECO_ROUNDS=0 passes the routed database on
-# with fill only, for a sign-off report when the ECO's own route does not converge.
-ECO_ROUNDS ?= 3
+# ECO_ROUNDS (default 5) bounds the repair rounds; ECO_ROUNDS=0 passes the routed database on
+# with fill only, for a sign-off report when the ECO's own route does not converge. Run 21's
+# three rounds were still gaining when they stopped (slew pins at ss 205, 93, then 58; setup
+# -0.885, -0.121, then -0.097 ns), and its worst slew pin sat on a net that the last round's
+# repair had made, which only a further round measures on its own extraction.
+ECO_ROUNDS ?= 5
 export ECO_ROUNDS
 
 route-eco: route

@@ -190,6 +190,84 @@ Clocks, resets, crossings and test
   crosses clocks. In shift both clocks run at 25 MHz with ``scan_en`` = 1 by
   case analysis.
 
+Clock trees
+-----------
+
+Both trees are built by the OpenROAD builder from their ports, with the trunk
+on met3 and met4 and a buffer every 600 um. On run 22's placement (density
+0.30) the ``clk`` tree drives 8,378 registers and 316 clock gates. The leaf
+buffers hold up to 24 registers within 60 um. The builder puts each clock gate
+on a leaf net like a register and builds a separate tree of one to three
+levels below it. The ``ring_clk`` tree serves 182 registers in the ring node on
+the west edge.
+
+The sign-off command holds every register on a port path within 0.5 ns of the
+mean clock arrival of all registers of its clock. The gated registers come
+after the ungated ones, because a gate adds its own delay and its branch's
+levels to a leaf position. On run 22's tree they were 0.50 to 1.56 ns after the
+median ungated register (3.50 ns at ss). That raised the mean to 4.13 ns at
+ss, so 360 of the 875 port registers, most of them ungated and near the
+median, fell more than 0.5 ns before it. The steps after the tree are these:
+
+* Every gate becomes an sdlclkp_4. A branch of at most 16 registers within
+  100 um (half perimeter) is flattened onto the gate's own net: 191 of the
+  316 branches, most of them frame-table slots. The head branches keep the
+  builder's buffers, because their 62 registers are spread over 600 to 1,000
+  um.
+* A leaf buffer that drives only gates moves up one or two levels where that
+  brings its gated registers closer to the ungated median. An early gate gets
+  a clkbuf_2 in front of it.
+* A port register behind a gate that is more than 0.3 ns after the mean gets
+  a copy of its gate of its own at the register. The copy is clocked from the
+  leaf net of the nearest ungated register of the same clock, and moves up one
+  level while it stays late. On run 22's placement these were five
+  configuration registers, 0.64 to 0.94 ns late.
+* Port registers more than 0.15 ns before the mean move behind a clkbuf_8 per
+  tree net, in up to three rounds (249 buffers on run 22's placement).
+
+Moving single gates up the tree does not work here. Up to 78 gates landed on
+one net, with 976 ps of slew at ss, and head gates moved by three levels
+slowed whole subtrees (trial on run 16's placement).
+
+The figures below come from run 22's placement. They were measured after the
+tree, the post-tree steps and the repair, on placement parasitics. The
+"before" column is run 22's own tree stage and the "after" column a trial of
+these steps on the same database, without the one-level move of the gate
+copies. The routed tree of the run that carries these steps is given in its
+record in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - ``clk``, tree stage
+     - Before
+     - After
+   * - Mean register arrival, ss
+     - 4.13 ns
+     - 4.13 ns
+   * - Port registers from the mean, ss
+     - -0.83 to +0.98 ns, 360 over 0.5
+     - -0.23 to +0.38 ns, none over 0.5
+   * - Port registers from the mean, tt / ff
+     - not measured
+     - -0.13 to +0.19 / -0.09 to +0.12 ns
+   * - Gated registers from the ungated median, ss
+     - +0.50 to +1.56 ns
+     - -0.11 to +1.67 ns
+   * - Worst setup and hold slack after the repair, ss
+     - +0.06 / +0.05 ns
+     - +0.06 / +0.05 ns
+
+The ``ring_clk`` port registers are within 20 ps of their mean at ss.
+
+The head registers are still about 1.4 ns after the ungated median at ss.
+They are not port registers, but their paths into the bank tracker's PHY
+registers are the ones that run 21 missed at ss. With the PHY registers moved
+to the mean, those paths gain about 0.6 ns of clock. Balancing the head
+branches themselves needs their gates on a net two or three levels up with a
+buffer of their own, and that has not been tried.
+
 
 Floorplan
 =========

@@ -1,23 +1,14 @@
-# PORT BUDGETS
-# The SDC places the port budgets at the tree's mean arrival (at_mean_arrival), so it is read
-# again now that the tree is built. The flow has unset SDC_FILE by now, hence TMC_SDC.
-set ::clock_tree_built 1
-read_sdc $::env(TMC_SDC)
-estimate_parasitics -placement
-
-# CLOCK GATES
-# The builder puts each clock gate on the macro tree as one sink and builds its gated branch
-# below it. With its latency balancing (run 11's first tree) it put nine delay buffers (2 ns)
-# in front of the register tree, and the 16 head gates' registers were clocked at 3.88 to 4.47
-# ns against 5.49 ns for the median ungated register at ss; the repair after the tree stopped
-# at -1.89 ns on 1,043 endpoints. Without it (-no_insertion_delay in the tree arguments) the
-# registers' median is 3.32 ns and every gated branch is late instead, by 0.59 ns or more.
-# Early gated registers are brought to the median of their clock's ungated registers, within
-# the tolerance.
-set gate_tolerance 0.2
 set block [ord::get_db_block]
+set ::clock_tree_built 1
 
-proc ::gate_arrival {pin} {
+# TREE HELPERS
+proc ::is_tree_buffer {inst} {
+  return [regexp {__clk(buf|inv)_\d+$|__clkdlybuf4s\d+_\d+$|__(buf|inv)_\d+$} [[$inst getMaster] getName]]
+}
+
+# Rising-edge arrival at a clock pin, which is its latency (the fall arrival carries the
+# half period).
+proc ::clock_arrival {pin} {
   set value [get_property $pin arrival_max_rise]
   if {$value eq "" || ![string is double $value] || abs($value) > 1e6} {
     return ""
@@ -25,37 +16,10 @@ proc ::gate_arrival {pin} {
   return $value
 }
 
-# Clock pins of the registers, SRAMs and further gates under a net, through clock buffers and
-# inverters.
-proc ::gated_sinks {net} {
-  set sinks {}
-  set stack [list $net]
-  while {[llength $stack]} {
-    set stack [lassign $stack current]
-    foreach iterm [$current getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[regexp {__clk(buf|inv)_\d+$|__(buf|inv)_\d+$} $master]} {
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend stack [$output getNet]
-          }
-        }
-      } else {
-        lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
-      }
-    }
-  }
-  return $sinks
-}
-
 proc ::mean_arrival {pins} {
   set arrivals {}
   foreach name $pins {
-    set value [gate_arrival [get_pins $name]]
+    set value [clock_arrival [get_pins $name]]
     if {$value ne ""} {
       lappend arrivals $value
     }
@@ -66,18 +30,171 @@ proc ::mean_arrival {pins} {
   return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 }
 
-set gates [dict create]
-set behind_gate [dict create]
-foreach inst [$block getInsts] {
-  if {[regexp {__s?dlclkp_\d+$} [[$inst getMaster] getName]]} {
-    set sinks [gated_sinks [[$inst findITerm GCLK] getNet]]
-    dict set gates [$inst getName] $sinks
-    foreach pin $sinks {
-      dict set behind_gate [lindex [split $pin /] 0] 1
+# The clock buffer that drives a net, if one does.
+proc ::driving_buffer {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set inst [$iterm getInst]
+      if {[regexp {__clkbuf_\d+$} [[$inst getMaster] getName]]} {
+        return $inst
+      }
     }
   }
+  return ""
 }
+
+# The sink pins under a net through clock buffers and inverters, the buffers on the way and
+# the nets below the first.
+proc ::branch_contents {net} {
+  set sinks {}
+  set buffers {}
+  set nets {}
+  set stack [list $net]
+  while {[llength $stack]} {
+    set stack [lassign $stack current]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[is_tree_buffer $inst]} {
+        lappend buffers $inst
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend stack [$output getNet]
+            lappend nets [$output getNet]
+          }
+        }
+      } else {
+        lappend sinks $iterm
+      }
+    }
+  }
+  return [list $sinks $buffers $nets]
+}
+
+proc ::gated_sinks {net} {
+  set names {}
+  foreach iterm [lindex [branch_contents $net] 0] {
+    lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return $names
+}
+
+# GATED BRANCHES
+# The builder makes a separate tree below each clock gate, behind an sdlclkp_1 on a leaf net:
+# two clkbuf_16 levels for a frame-table gate's five registers, two or three for a head gate's
+# 62. Their registers were 0.54 to 1.45 ns after the median of the ungated ones at ss (run
+# 16 placement, tree stage). Each gate becomes an sdlclkp_4, and a branch of at most 16 registers
+# within 100 um (half perimeter) is flattened onto the gate's own net. The other branches keep
+# the builder's buffers: a head gate's registers are spread over 600 to 1,000 um, and a gate
+# that drove the second level directly, or clkbuf_8 leaves at the centres of 16 registers, left
+# them later still; a flattened timing-register gate with 16 registers over 310 um gave them
+# 526 ps of slew at ss.
+set leaf_size 16
+set leaf_span 100
+set gates [dict create]
+set flattened 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![regexp {__s?dlclkp_\d+$} $master]} {
+    continue
+  }
+  $inst swapMaster [[ord::get_db] findMaster [regsub {_\d+$} $master _4]]
+  set gated_net [[$inst findITerm GCLK] getNet]
+  lassign [branch_contents $gated_net] sinks buffers nets
+  set xs {}
+  set ys {}
+  foreach iterm $sinks {
+    lassign [$iterm getAvgXY] - x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double([$block getDbUnitsPerMicron])}]
+  if {[llength $sinks] <= $leaf_size && $span <= $leaf_span} {
+    foreach iterm $sinks {
+      $iterm disconnect
+    }
+    foreach buffer $buffers {
+      odb::dbInst_destroy $buffer
+    }
+    foreach net $nets {
+      odb::dbNet_destroy $net
+    }
+    foreach iterm $sinks {
+      $iterm connect $gated_net
+    }
+    incr flattened
+  }
+  dict set gates [$inst getName] [gated_sinks $gated_net]
+}
+estimate_parasitics -placement
+utl::info FLW 946 "Gated branches: [dict size $gates] gates, $flattened branches flattened."
+
+# MIXED TREE NETS
+# A tree net that drives clock buffers and sink pins both is routed as a leaf, on the signal
+# layers. Run 7 had 63 such nets: they made most of its 2,550 trunk segments below met3, and
+# axi_rdata[1], whose register hung on one (1,408 um of met1), arrived 1.2 ns after the mean
+# port register. Register, clock-gate and macro clock pins on such a net move behind a leaf
+# buffer of their own, before the steps below put gates, SRAM pins and delay buffers on tree
+# nets on purpose.
+set leaf_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
+set mixed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set sinks {}
+  set drives_tree 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[is_tree_buffer $inst]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          set drives_tree 1
+        }
+      }
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  if {!$drives_tree || ![llength $sinks]} {
+    continue
+  }
+  set x 0
+  set y 0
+  foreach iterm $sinks {
+    lassign [$iterm getAvgXY] - sink_x sink_y
+    set x [expr {$x + $sink_x / [llength $sinks]}]
+    set y [expr {$y + $sink_y / [llength $sinks]}]
+  }
+  set name "mixed_leaf_$mixed"
+  set leaf [odb::dbInst_create $block $leaf_master $name]
+  set leaf_net [odb::dbNet_create $block "${name}_net"]
+  $leaf_net setSigType CLOCK
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $leaf_net
+  }
+  [$leaf findITerm A] connect $net
+  [$leaf findITerm X] connect $leaf_net
+  $leaf setLocation [expr {round($x)}] [expr {round($y)}]
+  $leaf setPlacementStatus PLACED
+  incr mixed
+}
+utl::info FLW 938 "Mixed tree nets: $mixed leaf buffers put in front of their sink pins."
+
 # The target of each clock: the median arrival of its registers outside every gated branch.
+set behind_gate [dict create]
+dict for {gate sinks} $gates {
+  foreach pin $sinks {
+    dict set behind_gate [lindex [split $pin /] 0] 1
+  }
+}
 set ungated [dict create]
 foreach inst [$block getInsts] {
   if {![regexp {__s?df\w+$} [[$inst getMaster] getName]] || [dict exists $behind_gate [$inst getName]]} {
@@ -87,7 +204,7 @@ foreach inst [$block getInsts] {
   if {$pin eq ""} {
     continue
   }
-  set value [gate_arrival $pin]
+  set value [clock_arrival $pin]
   set clocks [get_property $pin clocks]
   if {$value ne "" && [llength $clocks] == 1} {
     dict lappend ungated [get_name $clocks] $value
@@ -107,26 +224,77 @@ dict for {gate sinks} $gates {
     dict set gate_clock $gate [dict get $targets [get_name $clocks]]
   }
 }
-# Each round, a gate whose registers are early gets a clock buffer in front of its clock pin.
-# Late gated branches are left as they are and reported: on run 11's placement without the
-# builder's balancing they were 0.59 to 1.80 ns late, and moving their gates up the tree (to
-# the input net of the buffer that drives them, 1,163 moves in five rounds) brought them to
-# -0.20 to +0.78 ns but loaded the upper tree nets, so that the registers' arrivals rose to up
-# to 5.77 ns and the repair met 445 failing endpoints (-2.06 ns) instead of 71 (-1.96 ns).
-set gate_buffers 0
+
+# A gated branch still keeps the gate and at least one level below it, so late gates move up
+# the tree: a leaf buffer that drives only clock gates moves its input up to the net above,
+# and a gate that shares its net with registers moves alone. A move is made while it leaves
+# the registers less early than they were late, and at most two levels up. Run 11 moved the
+# gates themselves by up to five levels (1,163 moves), which loaded the upper tree nets.
+set gate_tolerance 0.15
 set first_offsets {}
-for {set round 0} {$round < 12} {incr round} {
+set offsets [dict create]
+dict for {gate target} $gate_clock {
+  set mean [mean_arrival [dict get $gates $gate]]
+  if {$mean ne ""} {
+    dict set offsets $gate [expr {$mean - $target}]
+    lappend first_offsets [expr {$mean - $target}]
+  }
+}
+
+proc ::gate_only_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![regexp {__s?dlclkp_\d+$} [[[$iterm getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Moves an input pin up the tree while that shrinks its offset; returns the number of moves.
+proc ::climb {iterm offset levels tolerance} {
+  set moves 0
+  while {$moves < $levels && $offset > $tolerance} {
+    set driver [driving_buffer [$iterm getNet]]
+    if {$driver eq ""} {
+      break
+    }
+    set here [clock_arrival [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+    set upper [clock_arrival [get_pins "[$driver getName]/A"]]
+    if {$here eq "" || $upper eq "" || $here - $upper >= 2 * $offset} {
+      break
+    }
+    set upper_net [[$driver findITerm A] getNet]
+    $iterm disconnect
+    $iterm connect $upper_net
+    set offset [expr {$offset - ($here - $upper)}]
+    incr moves
+  }
+  return $moves
+}
+
+set gate_moves 0
+set groups [dict create]
+dict for {gate offset} $offsets {
+  set net [[[$block findInst $gate] findITerm CLK] getNet]
+  set driver [driving_buffer $net]
+  if {$driver ne "" && [gate_only_net $net]} {
+    dict lappend groups [$driver getName] $offset
+  }
+}
+dict for {buffer values} $groups {
+  set offset [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  incr gate_moves [climb [[$block findInst $buffer] findITerm A] $offset 2 $gate_tolerance]
+}
+estimate_parasitics -placement
+utl::info FLW 947 "Clock gates: $gate_moves moves up the tree, [dict size $groups] leaf buffers of gates among them."
+
+# Each round, a gate whose registers are early gets a clock buffer in front of its clock pin.
+set gate_buffers 0
+for {set round 0} {$round < 6} {incr round} {
   set early_gates {}
   dict for {gate target} $gate_clock {
     set mean [mean_arrival [dict get $gates $gate]]
-    if {$mean eq ""} {
-      continue
-    }
-    set offset [expr {$mean - $target}]
-    if {$round == 0} {
-      lappend first_offsets $offset
-    }
-    if {$offset < -$gate_tolerance} {
+    if {$mean ne "" && $mean - $target < -$gate_tolerance} {
       lappend early_gates $gate
     }
   }
@@ -149,7 +317,7 @@ dict for {gate target} $gate_clock {
   }
 }
 if {[llength $first_offsets]} {
-  utl::info FLW 945 [format "Clock gates: %d gates; gated registers from %.3f to %.3f ns off their clock's median before, %.3f to %.3f after %d buffers." \
+  utl::info FLW 945 [format "Clock gates: %d gates; gated registers from %.3f to %.3f ns off their clock's median after the rebuild, %.3f to %.3f after the moves and %d buffers." \
     [dict size $gate_clock] [tcl::mathfunc::min {*}$first_offsets] [tcl::mathfunc::max {*}$first_offsets] \
     [tcl::mathfunc::min {*}$last_offsets] [tcl::mathfunc::max {*}$last_offsets] $gate_buffers]
 }
@@ -161,17 +329,6 @@ if {[llength $first_offsets]} {
 # as that takes it no more than half a nanosecond early; where it is then early, clock buffers
 # are put in front of its pin.
 set tolerance 0.15
-set block [ord::get_db_block]
-
-# Rising-edge arrival at a clock pin, which is its latency (the fall arrival carries the
-# half period).
-proc ::clock_arrival {pin} {
-  set value [get_property $pin arrival_max_rise]
-  if {$value eq "" || ![string is double $value] || abs($value) > 1e6} {
-    return ""
-  }
-  return $value
-}
 
 proc ::sram_partner_flops {inst} {
   set flops {}
@@ -196,19 +353,6 @@ proc ::sram_partner_flops {inst} {
     }
   }
   return [dict keys $flops]
-}
-
-# The clock buffer that drives a net, if one does.
-proc ::driving_buffer {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set inst [$iterm getInst]
-      if {[regexp {__clkbuf_\d+$} [[$inst getMaster] getName]]} {
-        return $inst
-      }
-    }
-  }
-  return ""
 }
 
 set adjusted 0
@@ -281,66 +425,225 @@ foreach inst [$block getInsts] {
     }
   }
 }
+estimate_parasitics -placement
 utl::info FLW 935 "SRAM clock pins: $moved moves up the tree, $adjusted pins delayed."
 
-# MIXED TREE NETS
-# A tree net that drives clock buffers and sink pins both is routed as a leaf, on the signal
-# layers. Run 7 had 63 such nets: they made most of its 2,550 trunk segments below met3, and
-# axi_rdata[1], whose register hung on one (1,408 um of met1), arrived 1.2 ns after the mean
-# port register. Register, clock-gate and macro clock pins on such a net move behind a leaf
-# buffer of their own.
-proc ::is_tree_buffer {inst} {
-  return [regexp {__clk(buf|inv)_\d+$|__clkdlybuf4s\d+_\d+$|__(buf|inv)_\d+$} [[$inst getMaster] getName]]
+# PORT REGISTERS
+# The port budgets count from the mean arrival of each clock's registers, so a register on a
+# port path is held near that mean. The registers near the clk root (PHY command and read-data
+# flops) come early: each round, the early ones on one tree net move behind one clkbuf_8 at
+# their centre. A clkbuf_2 in front of 20 registers gave them 620 ps of slew at ss, and a
+# clkbuf_4 in front of three registers spread over 179 um gave them 279 ps.
+set port_tolerance 0.15
+set control_ports {clk ring_clk rst_n ring_rst_n scan_en scan_mode}
+set port_registers [dict create]
+foreach port [get_ports -filter "direction == input" *] {
+  if {[get_name $port] in $control_ports} {
+    continue
+  }
+  foreach pin [get_fanout -from $port -endpoints_only -flat] {
+    dict set port_registers [regsub {/[^/]+$} [get_full_name $pin] {}] 1
+  }
+}
+foreach pin [get_fanin -to [get_ports -filter "direction == output" *] -startpoints_only -flat] {
+  dict set port_registers [regsub {/[^/]+$} [get_full_name $pin] {}] 1
 }
 
-set leaf_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
-set mixed 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  set sinks {}
-  set drives_tree 0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
+proc ::register_means {} {
+  set arrivals [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {__s?df\w+$} [[$inst getMaster] getName]]} {
       continue
     }
-    set inst [$iterm getInst]
-    if {[is_tree_buffer $inst]} {
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          set drives_tree 1
-        }
-      }
-    } else {
-      lappend sinks $iterm
+    set pin [get_pins -quiet "[$inst getName]/CLK"]
+    if {$pin eq ""} {
+      continue
+    }
+    set value [clock_arrival $pin]
+    set clocks [get_property $pin clocks]
+    if {$value ne "" && [llength $clocks] == 1} {
+      dict lappend arrivals [get_name $clocks] $value
     }
   }
-  if {!$drives_tree || ![llength $sinks]} {
+  return [dict map {clock values} $arrivals {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]
+}
+
+# Late gated port registers. A port register behind a clock gate whose branch keeps the
+# builder's buffers comes after the mean (the trial on run 22's placement: five configuration
+# rate registers, up to 0.96 ns late at ss, after the steps above). Each gets a copy of its gate
+# of its own, at the register, clocked from the leaf net of the nearest ungated register and
+# enabled like the original; the rounds below then bring it to the mean like the early ones.
+proc ::gate_of {iterm} {
+  set net [$iterm getNet]
+  for {set level 0} {$level < 8 && $net ne "NULL"} {incr level} {
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {[regexp {__s?dlclkp_\d+$} $master]} {
+      return $driver
+    }
+    if {![is_tree_buffer $driver]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+set means [register_means]
+set leaf_pins [dict create]
+foreach inst [$block getInsts] {
+  if {![regexp {__s?df\w+$} [[$inst getMaster] getName]] || [dict exists $behind_gate [$inst getName]]} {
     continue
   }
-  set x 0
-  set y 0
-  foreach iterm $sinks {
-    lassign [$iterm getAvgXY] - sink_x sink_y
-    set x [expr {$x + $sink_x / [llength $sinks]}]
-    set y [expr {$y + $sink_y / [llength $sinks]}]
+  set iterm [$inst findITerm CLK]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    continue
   }
-  set name "mixed_leaf_$mixed"
-  set leaf [odb::dbInst_create $block $leaf_master $name]
-  set leaf_net [odb::dbNet_create $block "${name}_net"]
-  $leaf_net setSigType CLOCK
-  foreach iterm $sinks {
-    $iterm disconnect
-    $iterm connect $leaf_net
+  set driver [driving_buffer [$iterm getNet]]
+  set clocks [get_property [get_pins "[$inst getName]/CLK"] clocks]
+  if {$driver ne "" && [llength $clocks] == 1} {
+    lassign [$iterm getAvgXY] - x y
+    dict lappend leaf_pins [get_name $clocks] [list $x $y [$iterm getNet]]
   }
-  [$leaf findITerm A] connect $net
-  [$leaf findITerm X] connect $leaf_net
-  $leaf setLocation [expr {round($x)}] [expr {round($y)}]
-  $leaf setPlacementStatus PLACED
-  incr mixed
 }
-utl::info FLW 938 "Mixed tree nets: $mixed leaf buffers put in front of their sink pins."
+set gate_copies 0
+set copied {}
+dict for {name -} $port_registers {
+  set pin [get_pins -quiet "$name/CLK"]
+  if {$pin eq ""} {
+    continue
+  }
+  set clocks [get_property $pin clocks]
+  set value [clock_arrival $pin]
+  if {$value eq "" || [llength $clocks] != 1 || ![dict exists $means [get_name $clocks]]} {
+    continue
+  }
+  if {$value - [dict get $means [get_name $clocks]] <= 2 * $port_tolerance} {
+    continue
+  }
+  set clock_iterm [sta::sta_to_db_pin $pin]
+  set gate [gate_of $clock_iterm]
+  if {$gate eq ""} {
+    continue
+  }
+  lassign [$clock_iterm getAvgXY] - x y
+  set best ""
+  set best_distance 1e18
+  if {![dict exists $leaf_pins [get_name $clocks]]} {
+    continue
+  }
+  foreach entry [dict get $leaf_pins [get_name $clocks]] {
+    lassign $entry leaf_x leaf_y leaf_net
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best $leaf_net
+    }
+  }
+  if {$best eq ""} {
+    continue
+  }
+  set copy [odb::dbInst_create $block [$gate getMaster] "port_gate_copy_$gate_copies"]
+  foreach gate_iterm [$gate getITerms] {
+    set mterm [[$gate_iterm getMTerm] getName]
+    if {![$gate_iterm isInputSignal] || $mterm eq "CLK" || [$gate_iterm getNet] eq "NULL"} {
+      continue
+    }
+    [$copy findITerm $mterm] connect [$gate_iterm getNet]
+  }
+  [$copy findITerm CLK] connect $best
+  set gated_net [odb::dbNet_create $block "port_gate_copy_${gate_copies}_gclk"]
+  $gated_net setSigType CLOCK
+  [$copy findITerm GCLK] connect $gated_net
+  $clock_iterm disconnect
+  $clock_iterm connect $gated_net
+  $copy setLocation [expr {round($x)}] [expr {round($y)}]
+  $copy setPlacementStatus PLACED
+  lappend copied [list $name $value [$gate getName] [$best getName] [dict get $means [get_name $clocks]] \
+    "port_gate_copy_$gate_copies"]
+  incr gate_copies
+}
+estimate_parasitics -placement
+# A copy whose register is still late by more than twice the tolerance climbs one level, as
+# long as that leaves the register less early than it was late (the trial: the four rate
+# registers' copies on the nearest leaf nets left them 0.32 to 0.37 ns late).
+set copy_moves 0
+foreach entry $copied {
+  lassign $entry name value gate leaf mean copy
+  set offset [expr {[clock_arrival [get_pins "$name/CLK"]] - $mean}]
+  if {$offset > 2 * $port_tolerance} {
+    incr copy_moves [climb [[$block findInst $copy] findITerm CLK] $offset 1 [expr {2 * $port_tolerance}]]
+  }
+}
+estimate_parasitics -placement
+foreach entry $copied {
+  lassign $entry name value gate leaf mean copy
+  utl::info FLW 949 [format "%s: %.3f ns after the mean behind %s; with a copy of the gate (first on %s) %.3f ns." \
+    $name [expr {$value - $mean}] $gate $leaf [expr {[clock_arrival [get_pins "$name/CLK"]] - $mean}]]
+}
+utl::info FLW 951 "Late gated port registers: $copy_moves gate copies moved up one level."
+utl::info FLW 950 "Late gated port registers: $gate_copies gate copies."
+
+set port_buffers 0
+for {set round 0} {$round < 3} {incr round} {
+  set means [register_means]
+  set early_pins [dict create]
+  set late 0
+  dict for {name -} $port_registers {
+    set pin [get_pins -quiet "$name/CLK"]
+    if {$pin eq ""} {
+      continue
+    }
+    set clocks [get_property $pin clocks]
+    set value [clock_arrival $pin]
+    if {$value eq "" || [llength $clocks] != 1} {
+      continue
+    }
+    set offset [expr {$value - [dict get $means [get_name $clocks]]}]
+    if {$offset < -$port_tolerance} {
+      dict lappend early_pins [get_full_name [get_nets -of_objects $pin]] $pin
+    } elseif {$offset > 2 * $port_tolerance} {
+      incr late
+    }
+  }
+  if {![dict size $early_pins]} {
+    break
+  }
+  dict for {net pins} $early_pins {
+    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -load_pins $pins \
+      -buffer_name "port_clock_delay_$port_buffers" -net_name "port_clock_delay_$port_buffers"
+    set iterms [lmap pin $pins {sta::sta_to_db_pin $pin}]
+    set x 0
+    set y 0
+    foreach iterm $iterms {
+      lassign [$iterm getAvgXY] - pin_x pin_y
+      set x [expr {$x + $pin_x / [llength $iterms]}]
+      set y [expr {$y + $pin_y / [llength $iterms]}]
+    }
+    foreach iterm [[[lindex $iterms 0] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        [$iterm getInst] setLocation [expr {round($x)}] [expr {round($y)}]
+      }
+    }
+    incr port_buffers
+  }
+  estimate_parasitics -placement
+  utl::info FLW 948 "Port registers, round $round: [dict size $early_pins] clock buffers in front of early registers, $late registers late."
+}
+
+# PORT BUDGETS
+# The SDC places the port budgets at the tree's mean arrival (at_mean_arrival), so it is read
+# again now that the tree is finished. The flow has unset SDC_FILE by now, hence TMC_SDC.
+estimate_parasitics -placement
+read_sdc $::env(TMC_SDC)
 
 # REPAIR
 # The stock post-tree repair is skipped (SKIP_CTS_REPAIR_TIMING), so that it runs here on the

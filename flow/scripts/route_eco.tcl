@@ -438,7 +438,7 @@ switch -- $step {
 }
 
 # DRIVER
-set max_rounds [expr {[info exists ::env(ECO_ROUNDS)] && $::env(ECO_ROUNDS) ne "" ? $::env(ECO_ROUNDS) : 3}]
+set max_rounds [expr {[info exists ::env(ECO_ROUNDS)] && $::env(ECO_ROUNDS) ne "" ? $::env(ECO_ROUNDS) : 5}]
 proc note {line} {
   report_line $line
   utl::info FLW 986 "Route ECO: $line"
