@@ -513,8 +513,17 @@ set antennas_left ""
 while {$round < $max_rounds && ![dict get $state met]} {
   incr round
   set routed $work/round_${round}.odb
-  set result [session repair [list ECO_IN $current ECO_SPEF $spef ECO_ROUND $round \
-    ECO_RESTART $work/round_${round}_grt.odb ECO_OUT $routed]]
+  # A repair session that stops with an error ends the rounds, and the stage goes on from the
+  # best database so far: run 23's fifth round stopped inside repair_timing with RSZ-0074
+  # ("Failed to build tree from global routes", on a fanout-tree net that the round had not
+  # touched), which ended the whole stage and the run.
+  if {[catch {session repair [list ECO_IN $current ECO_SPEF $spef ECO_ROUND $round \
+      ECO_RESTART $work/round_${round}_grt.odb ECO_OUT $routed]} result]} {
+    set first [lindex [split $result "\n"] 0]
+    note "round $round: the repair session failed ($first); no further round"
+    incr round -1
+    break
+  }
   set result [settle $result $work/round_${round}_grt.odb $routed]
   set violations [dict get $result violations]
   set antennas_left [dict get $result antennas]
