@@ -219,7 +219,7 @@ the requirements after it ended. CR1 to CR8 are the findings, each worked as
 a case like the ones above. CR9 to CR17 come from one review of the changed
 floorplan by a reviewer who had not written it and was given only the
 requirements, the plan and the floorplan scripts; it stopped at five serious
-faults. CR18 to CR29 come from runs 15c to 21. Run numbers refer to the
+faults. CR18 to CR31 come from runs 15c to 23. Run numbers refer to the
 run records.
 
 .. list-table::
@@ -259,10 +259,19 @@ run records.
        ``u_bank_tracker.phy_we_n`` at 3.09 ns against a mean of 3.90 ns),
        clock slew 221 ps at tt on 30 pins, and gated registers 0.39 to
        1.45 ns off the median of the ungated ones.
-     - Open. On run 13's tree with placement parasitics, the 195 registers
-       next to a port through buffers only spread from 3.26 to 4.05 ns, so
-       most of the spread comes with the routed clock nets.
-     - Sign-off check ``clocks``
+     - The check counts from the mean of all registers of a clock, and
+       the 2,700 or so gated registers, 0.50 to 1.56 ns after the ungated
+       median, raise that mean by about 0.4 ns: on run 22's tree with
+       placement parasitics 360 of 875 port registers were already more than
+       0.5 ns before it (the earlier reading of run 13 had measured against
+       the port registers' own mean). After the tree, small gated branches
+       are flattened onto their gates, late gated port registers get a copy
+       of their gate on a leaf of their own clock, and early port registers
+       move behind a clkbuf_8 per net (plan, section Clock trees). The
+       clock slew at tt on the configuration timing registers is still open.
+     - Sign-off check ``clocks``: run 23 port-register skew 0.251 ns at
+       every corner's worst (358 of 875 over in runs 21 and 22, none in run
+       23); clock slew 176.35 ps at tt on 4 pins, open
    * - CR4
      - serious
      - No timing repair ran after detailed routing, so nets that the router
@@ -575,3 +584,29 @@ run records.
        the repair that follows can size and split the net.
      - Run 21's placement: buffer inserted at the port ahead of both
        loads; sign-off slew figures in the run 21 record.
+   * - CR30
+     - serious
+     - Run 23's ECO stage stopped in its fifth round: ``repair_timing``
+       failed with RSZ-0074 (``Failed to build tree from global routes``) on
+       a fanout-tree net that the round had not touched, and the error ended
+       the stage and the whole ``make signoff``, after four rounds that had
+       taken setup at ss from -0.471 to -0.146 ns.
+     - A repair session that fails ends the rounds; the stage notes the
+       failure in its report and goes on from the best database so far to
+       the antenna rounds. The tool error itself is not worked round.
+     - Run 23's second ``make signoff``: ``round 5: the repair session
+       failed``, round 4 kept, antenna rounds to 0 nets, route clean.
+   * - CR31
+     - moderate
+     - The clock-tree steps of CR3 put gate copies, the inputs of gate leaf
+       buffers and SRAM clock pins on nets higher up the tree. In run 23 the
+       layout-rule check counted 177 trunk nets that also clock registers
+       directly (47 in run 22) and 1,982 trunk segments below met3 (1,788),
+       the longest 423.61 um. The head branches keep the builder's two or
+       three levels, so their registers stay about 1 ns after their gates,
+       and the two setup misses of run 23 start there.
+     - Open. A trunk net with a sink pin on it could get a leaf buffer of its
+       own after the tree steps, as the mixed-net step does before them; the
+       head gates could be copied per leaf cluster like the small branches.
+       Neither has been tried on a full run.
+     - Own layout-rule check; sign-off check ``slack``

@@ -232,7 +232,7 @@ carries no signal.
 
 The block's own limit is an IR drop of 3% per rail, 48 mV at 1.60 V (plan,
 section Power grid and manufacturability rules), and the sign-off IR check
-passed in run 13 at a workload power of 161.7 mW, in run 20 at 162.0 mW and in run 21 at 161.8 mW. The share of the chip's
+passed in run 13 at a workload power of 161.7 mW, in run 20 at 162.0 mW, in run 21 at 161.8 mW and in run 23 at 164.0 mW (1.06 mV of drop). The share of the chip's
 drop budget that the block may use is not given, and is open.
 
 Reserved met4 tracks
@@ -245,10 +245,10 @@ The platform copy that the flow uses has no track there, and the met4 straps
 rule check measures them in the routed database. In run 13 it found 6 signal
 segments on reserved tracks. Since then each detailed route runs with a thin
 met4 obstruction on every reserved track over the die's full height, apart
-from the SRAMs and 3 um around them. In run 21 the check found no vertical
-segment on a reserved track and 45 other met4 shapes over one outside pin
-access (57 in run 20), which is open; the hand-off abstract found none
-outside the SRAMs and their 3 um margin.
+from the SRAMs and 3 um around them. In run 23 the check found no vertical
+segment on a reserved track and 46 other met4 shapes over one outside pin
+access (45 in run 21, 57 in run 20), which is open; the hand-off abstract
+found none outside the SRAMs and their 3 um margin.
 
 The hand-off abstract is written by our own script (section Abstract under
 Hand-off views): it follows the L, obstructs li1 to met3 over the block and
@@ -479,7 +479,7 @@ about 4 minutes. The read-back failed in three places:
 - The GDS holds a box on layer 14/0 over the notch, the same size as the
   floorplan's placement blockage there.
 
-On run 21's final database the views were built and read back with no
+On run 23's final database the views were built and read back with no
 failure: the abstract found no block shape on a reserved track outside the
 SRAMs and their margin (886 tracks open), and all 61 read-back checks passed
-(``read-back: 61 passed, 0 failed``), as on run 20's.
+(``read-back: 61 passed, 0 failed``), as on runs 20 and 21.

@@ -233,8 +233,8 @@ The figures below come from run 22's placement. They were measured after the
 tree, the post-tree steps and the repair, on placement parasitics. The
 "before" column is run 22's own tree stage and the "after" column a trial of
 these steps on the same database, without the one-level move of the gate
-copies. The routed tree of the run that carries these steps is given in its
-record in ``runs/``.
+copies. Run 23 carries the steps to sign-off: there the port-register skew is
+0.251 ns, and the clock slew at tt is 176.35 ps on 4 pins (run 23's record).
 
 .. list-table::
    :header-rows: 1
@@ -263,10 +263,12 @@ The ``ring_clk`` port registers are within 20 ps of their mean at ss.
 
 The head registers are still about 1.4 ns after the ungated median at ss.
 They are not port registers, but their paths into the bank tracker's PHY
-registers are the ones that run 21 missed at ss. With the PHY registers moved
-to the mean, those paths gain about 0.6 ns of clock. Balancing the head
-branches themselves needs their gates on a net two or three levels up with a
-buffer of their own, and that has not been tried.
+registers are the ones that runs 21 and 23 missed at ss. In run 23 the PHY
+register of the worst path is clocked at 3.516 ns against 3.20 ns in run 21,
+and the miss fell from -0.104 to -0.024 ns. Balancing the head branches
+themselves needs their gates on a net two or three levels up with a buffer of
+their own, or copies of the gate per leaf cluster, and neither has been
+tried.
 
 
 Floorplan

@@ -307,3 +307,25 @@ exists. A dash means the stage was not reached.
      - 711,614 (cells)
      - 49.59%
      - run_21_eco_sessions.rst
+   * - 22
+     - clean clone of 411a920 (run 21's flow from one commit), empty build folder
+     - sign-off command: SIGNOFF OPEN (slack, electrical and clocks open); every figure as in run 21
+     - -0.104 at sign-off (ss, func); 0.00 at global route
+     - -0.136
+     - +0.047 (ff)
+     - 0, 5.62 million um
+     - routing, DRC and LVS checks passed; no antenna net
+     - 711,614 (cells)
+     - 49.59%
+     - run_22_clean_reproduction.rst
+   * - 23
+     - clone of 1ce50ec (clock trees by the mean, CR3), then a9207ec (CR30); stages to detailed placement reused from run 22's build by their stamps
+     - sign-off command: slack, electrical and clocks open (SIGNOFF FAIL on the record's excepted-endpoint count, renewed)
+     - -0.024 at sign-off (ss, func); 0.00 at global route
+     - -0.027
+     - +0.049
+     - 0, 5.62 million um
+     - routing, DRC and LVS checks passed; no antenna net
+     - 701,980 (cells, the record's four figures)
+     - 49.41%
+     - run_23_clock_trees_by_the_mean.rst

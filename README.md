@@ -12,51 +12,53 @@ with (72,64) SEC-DED on every 64-bit beat toward the PHY. Configuration arrives
 over the chip's register ring. The block is one flat level on sky130hd at
 80 MHz, in an L-shaped outline beside the SDRAM PHY's hard macro.
 
-![Run 21 after detailed routing and the ECO: queue SRAM and write-buffer row under the AXI band, read buffer in the lower arm, PHY notch to the south-east](runs/run_21_routed.png)
+![Run 23 after detailed routing and the ECO: queue SRAM and write-buffer row under the AXI band, read buffer in the lower arm, PHY notch to the south-east](runs/run_23_routed.png)
 
-The picture is run 21's final layout (cells by kind, macros with their data faces in red); `runs/run_21_inner_corner.png` shows the inner corner. Run 21 is `make signoff NUM_CORES=11` in a clean clone of commit e02abd5 with an empty build folder; its ECO stage ran on commit 36ae846, which changes only the ECO script and the design review after e02abd5, and every earlier stage was reused by its stamp (record: `runs/run_21_eco_sessions.rst`). Its global route had no overflowing gcell, so there is no congestion map; the last one, with overflow, is run 15's.
+The picture is run 23's final layout (cells by kind, macros with their data faces in red); `runs/run_23_inner_corner.png` shows the inner corner. Run 23 is `make signoff NUM_CORES=8` in a clean clone of commit 1ce50ec, run again after the clone was moved to a9207ec (an ECO fix, CR30). Its build folder held run 22's stages up to detailed placement, whose inputs are the same in both commits, and `make` reused them by their stamps; every later stage ran in run 23 (record: `runs/run_23_clock_trees_by_the_mean.rst`). Run 22 is the same flow as run 21, end to end from one clean clone of 411a920 with an empty build folder, and gave every figure of run 21 again (`runs/run_22_clean_reproduction.rst`). Run 23's global route had no overflowing gcell, so there is no congestion map; the last one, with overflow, is run 15's.
 
 ## Results
 
-The figures below are run 21's unless a row says otherwise. The commits after
-36ae846 change documents and records only.
+The figures below are run 23's unless a row says otherwise. The commits after
+a9207ec change documents and records only.
 
 The block is not signed off. With the pending rows and the record renewed
-from run 21 (commit 411a920), the sign-off command gives `SIGNOFF OPEN`:
-slack, electrical and clocks are open and listed in `signoff/pending`, every
-other check passes. Two of our own checks fail: the layout rules (clock trunk
-below met3, met4 shapes over reserved tracks) and the SRAM pin distances (one
-pin, tied to a constant). Figures that depend on the SRAM timing rest on the
-macros' typical-only Liberty view and are estimates.
+from run 23, the sign-off command gives `SIGNOFF OPEN`: slack, electrical and
+clocks are open and listed in `signoff/pending`, and every other check passes
+(see Release 1.0 for the runs that show it). Two of our own checks fail: the
+layout rules (clock trunk below met3, met4 shapes over reserved tracks) and
+the SRAM pin distances (one pin, tied to a constant). Figures that depend on
+the SRAM timing rest on the macros' typical-only Liberty view and are
+estimates.
 
 | target | requirement | measured | run, commit |
 |---|---|---|---|
-| cells after synthesis | about 50,000 planned (plan, section Size by unit) | 50,248 (nine SRAMs included, `HEAD_DEPTH` 2) | 21, e02abd5 |
-| utilization over the L | 46% at the start | 47.9% after global placement; 49.59% final | CI `make check-floorplan` on 36ae846; 21 |
-| slack after placement repair | 0 or better | +0.02 ns (ideal clocks) | 21 |
-| global route after the tree | no overflow | 0, 5.62 million um | 21 |
-| setup at global route | within 0.3 ns of zero (route gate) | 0.00 ns | 21 |
-| detailed route without iteration bound | converges to no violation | 0 after 14 iterations (11 threads), 4.41 million um | 21 |
-| antenna rounds after routing | no antenna net left | route stage 716, 125, 36, then 10; ECO 35, 6, then 0 | 21, 36ae846 |
-| setup, sign-off | 0 or better in every mode and corner | -0.104 ns at ss in func (2 endpoints); met at tt and ff and in shift | 21, 36ae846 |
-| hold, sign-off | 0 or better | +0.047 ns worst; met everywhere | 21 |
-| electrical | no slew or capacitance violation | 57 slew pins at ss, 18 at tt, 10 at ff; 2 capacitance pins at ss, 1 at tt | 21 |
-| detailed route, sign-off | no violations, no open net | routing check passed | 21 |
-| DRC and LVS | clean without waivers | both passed (SRAMs are the kit's black boxes) | 21 |
-| antennas | none | none | 21 |
-| structure | no multiple drivers, floating inputs or loops | passed | 21 |
-| clocks | port registers within 0.5 ns of the mean at every corner, clock slew at most 150 ps at tt | 0.862 ns at ss (358 of 875 over); 173.6 ps at tt on 5 pins | 21 |
-| sign-off command | SIGNOFF PASS | SIGNOFF OPEN: slack, electrical, clocks open; `--release`: see Release 1.0 | 21, 411a920 |
-| gate-level bench | every run passes | 24 of 24 items | 21 |
-| row-hit bus busy | at least 90% at every head depth | 98% at depths 2 to 6 | 21, `scripts/sim/rowhit_depths.py` |
-| mixed-direction bus busy | reported | 90.6% | 21, bench `workload` |
-| idle request latency | at most 12 cycles | 11 cycles, every case equal to the specification's tables | 21, bench `idle_latency` |
-| reserved slot shortfall | 0 at the derived maximum (112 slots) | 0, counted over frames numbered from the reset release | 21, bench `random_mix` |
-| mutants caught | 85% general, 70% control | 96.7% (29 of 30) and 95% (19 of 20); survivors 22 and 106 | 21 |
-| coverage | 90% of lines and branches | 99.08% of lines, 98.09% of branches | 21 |
-| SRAM pin distances (own check) | every data and read pin within 120 um of its register | 573 of 574, longest 36.3 um; `din0[0]` of the queue is tied to 0 | 21 |
-| clock trunk on met3 and met4 (own check) | no trunk wire below met3 outside pin access | 1,788 segments below met3 (longest 111.49 um) | 21 |
-| hand-off views | each read back by its consumer | 61 of 61 read-back checks pass | 21, `make handoff-views` |
+| cells after synthesis | about 50,000 planned (plan, section Size by unit) | 50,248 (nine SRAMs included, `HEAD_DEPTH` 2) | 23 (synthesis of run 22, 411a920) |
+| utilization over the L | 46% at the start | 47.9% after global placement; 49.41% final | CI `make check-floorplan` on a9207ec; 23 |
+| slack after placement repair | 0 or better | +0.02 ns (ideal clocks) | 22 |
+| global route after the tree | no overflow | 0, 5.62 million um | 23, 1ce50ec |
+| setup at global route | within 0.3 ns of zero (route gate) | 0.00 ns | 23 |
+| detailed route without iteration bound | converges to no violation | 0 after 15 iterations (8 threads), 4.41 million um | 23 |
+| antenna rounds after routing | no antenna net left | route stage 707, 113, then 29; ECO 34, 3, 2, then 0 | 23, a9207ec |
+| setup, sign-off | 0 or better in every mode and corner | -0.024 ns at ss in func (2 endpoints, 0.027 ns in all); met at tt and ff and in shift | 23, a9207ec |
+| hold, sign-off | 0 or better | +0.049 ns worst; met everywhere | 23 |
+| electrical | no slew or capacitance violation | 47 slew pins at ss; none at tt or ff; no capacitance pin | 23 |
+| detailed route, sign-off | no violations, no open net | routing check passed | 23 |
+| DRC and LVS | clean without waivers | both passed (SRAMs are the kit's black boxes) | 23 |
+| antennas | none | none | 23 |
+| structure | no multiple drivers, floating inputs or loops | passed | 23 |
+| clocks | port registers within 0.5 ns of the mean at every corner, clock slew at most 150 ps at tt | 0.251 ns, passed; 176.35 ps at tt on 4 pins | 23, 1ce50ec |
+| power and IR drop | reported; IR drop at most 3% per rail (plan) | 163.98 mW; 1.06 mV (0.06%) | 23 |
+| sign-off command | SIGNOFF PASS | SIGNOFF OPEN: slack, electrical, clocks open; `--release`: see Release 1.0 | 23 |
+| gate-level bench | every run passes | 24 of 24 items | 23 |
+| row-hit bus busy | at least 90% at every head depth | 98% at depths 2 to 6 | 23, `scripts/sim/rowhit_depths.py` |
+| mixed-direction bus busy | reported | 90.6% | 23, bench `workload` |
+| idle request latency | at most 12 cycles | 11 cycles, every case equal to the specification's tables | 23, bench `idle_latency` |
+| reserved slot shortfall | 0 at the derived maximum (112 slots) | 0, counted over frames numbered from the reset release | 23, bench `random_mix` |
+| mutants caught | 85% general, 70% control | 96.7% (29 of 30) and 95% (19 of 20); survivors 22 and 106 | 23 |
+| coverage | 90% of lines and branches | 99.08% of lines, 98.09% of branches | 23 |
+| SRAM pin distances (own check) | every data and read pin within 120 um of its register | 573 of 574, longest 36.3 um; `din0[0]` of the queue is tied to 0 | 23 |
+| clock trunk on met3 and met4 (own check) | no trunk wire below met3 outside pin access | 1,982 segments below met3 on 595 nets (longest 423.61 um) | 23 |
+| hand-off views | each read back by its consumer | 61 of 61 read-back checks pass | 23, `make handoff-views` |
 | outline | 3:2 box, SE quarter notched | die 3,260 x 2,174 um, notch 1,631.6 x 1,087 um | `flow/config.mk` |
 
 ## Status
@@ -81,44 +83,49 @@ Closed:
   macro top faces 1.3 um above a gcell line (CR19), halos, port registers at
   their pins with the buffers between them and the SRAMs removed (CR26), scan
   chains by band, timing-driven placement (CR20);
-- routing: run 21's detailed route converged without an iteration bound, and
+- routing: run 23's detailed route converged without an iteration bound, and
   the sign-off command's routing, DRC, LVS, structure and antenna checks
   passed on the final layout; diodes stay out of padding (CR21); reserved met4
   tracks are obstructed over the die's full height for the detailed router;
-- the ECO after routing (CR23, CR24, CR27, CR28): repair at ss and ff on the
-  kit's maximum and minimum RC extraction, each route in a session of its own
-  with a fresh start after a pin without access point, old guides given back
-  to nets that the incremental global route sent round, the best round kept,
-  antenna rounds at the end. On run 21 it took setup at ss from -0.348 to
-  -0.100 ns and slew pins from 980 to 57 on its own extraction, which agreed
-  with the sign-off command's to 5 ps;
+- port-register skew (CR3): the sign-off check counts from the mean of all
+  registers, which the late gated branches raise; after the tree, small
+  gated branches are flattened, late gated port registers get a gate copy on
+  a leaf, and early port registers move behind a buffer. Run 23: 0.251 ns
+  against 0.862 ns (358 of 875 over) in runs 21 and 22;
+- the ECO after routing (CR23, CR24, CR27, CR28, CR30): repair at ss and ff
+  on the kit's maximum and minimum RC extraction, each route in a session of
+  its own, old guides given back to nets that the incremental global route
+  sent round, the best round kept, a failing repair session ending the
+  rounds, antenna rounds at the end. On run 23 it took setup at ss from
+  -0.471 to -0.152 ns and slew pins from 891 to 47 on its own extraction;
 - hand-off views: `make handoff` writes the GDS, our own abstract LEF (the L,
-  reserved met4 tracks open, met5 supply pins), Liberty at ss, tt and ff,
-  SPEF at each corner, netlists with and without supplies, both SDCs and the
-  PHY view, and reads each back with the tool that consumes it (integration
-  notes, section Hand-off views). On run 21's database every view was built
-  and all 61 read-back checks pass.
+  reserved met4 tracks open, met5 supply pins), Liberty at ss, tt and ff
+  (each in a session with only its corner loaded), SPEF at each corner,
+  netlists with and without supplies, both SDCs and the PHY view, and reads
+  each back with the tool that consumes it (integration notes, section
+  Hand-off views). On run 23's database every view was built and all 61
+  read-back checks pass. What the read-back does not check (timing
+  closure, LVS and DRC of the views, antenna data, pin access by the chip's
+  router, the PHY view against the real PHY) is listed in the integration
+  notes, section Hand-off views.
 
-Open (`signoff/pending` holds run 21's figures for each):
+Open (`signoff/pending` holds run 23's figures for each):
 
-- Slack: setup -0.104 ns at ss on 2 endpoints. The path starts at a head
-  register whose clock comes through the head's clock gate and branch at
-  5.21 ns and ends at a PHY port register clocked at 3.20 ns; the ECO closed
-  the rest of the data path. The cause is the clock tree (below).
-- Electrical: 57 slew pins and 2 capacitance pins at ss, the worst on a net
-  of 81 x 557 um that the ECO's last round gave a `clkbuf_1`; the stage stops
-  after three rounds.
-- Clocks: port-register skew 0.862 ns at ss and 173.6 ps of clock slew at tt.
-  The gated registers come 0.50 to 1.56 ns after the median of the ungated
-  ones. Branch `clock-trees` holds a post-tree step that brings early port
-  registers to the mean and flattens small gated branches (on run 16's
-  placement: 2 of 876 port registers over 0.5 ns, 142.6 ps at tt); it is not
-  on main and has not been through a full run.
-- Clock trunk below met3 (own layout-rule check): 1,788 segments on 731
-  trunk nets. The global route keeps those nets on met3 and met4 outside their
-  pin gcells (53 longer met1 or met2 guides on 12 nets), so the guides alone
-  do not explain the count (CR25); 45 signal met4 shapes over reserved tracks
-  outside pin access.
+- Slack: setup -0.024 ns at ss on 2 endpoints. The path starts at a head
+  register 0.96 ns below its clock gate, in the builder's branch, and ends at
+  a PHY register of the bank tracker (CR31).
+- Electrical: 47 slew pins at ss, the worst (1.322 ns) on a net of a repair
+  buffer of the ECO; the stage's fifth round stopped on a tool error (CR30),
+  so round 4 was kept.
+- Clocks: 176.35 ps of clock slew at tt on 4 configuration timing registers,
+  whose gate drives them through a branch whose last buffer spans about
+  730 um. Three trials of splitting such branches onto gate copies did not
+  help (run 23 record).
+- Clock trunk below met3 (own layout-rule check): 1,982 segments on 595
+  trunk nets, more than run 22's 1,788, since the tree steps put sink pins on
+  upper tree nets (CR31); the cause of the remaining segments is not
+  settled (CR25); 46 signal met4 shapes over reserved tracks outside pin
+  access.
 - SRAM pins (own check): the queue's `din0[0]` is driven by a tie cell, bit 0
   of a queue entry being a constant 0; the check counts it as a pin without
   a register. Synthesis merges the equal port-0 address and select registers
