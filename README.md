@@ -170,9 +170,39 @@ tools and installs the Debian packages that the scripts use.
 
 ## Release 1.0
 
-Not made. A release needs a `make signoff` from a clean checkout of the
-release commit, no stage run by hand, the hand-off views built and read back
-from that run's database, and `signoff run signoff/tomelloso_mc.toml
---release` on it. Run 20 reached the sign-off command, but its stages came
-from three commits in one build folder, and its ECO stage stalled; the
-release run is still to be made. Every row of `signoff/pending` is open.
+Release 1.0 is made, and the block is **not signed off**. The release commit is
+the commit that adds this section. Its flow inputs are those of commit
+a9207ec, and the commits after a9207ec change documents, records and the
+pending rows only.
+
+- Run: run 23 (`runs/run_23_clock_trees_by_the_mean.rst`). It ran in a clean
+  clone with no stage driven by hand, but not from an empty build folder in
+  one call. Its stages up to detailed placement were reused by their stamps
+  from run 22's build of 411a920, which has the same inputs for them. Its
+  first `make signoff` on 1ce50ec stopped in the ECO stage (CR30), and the
+  second, on a9207ec, ran the ECO stage and all later steps. A single `make
+  signoff` from an empty build folder on the release commit has not been
+  run. Run 22, which is such a run of the earlier flow (411a920), gave every
+  figure of run 21 again.
+- Hand-off views: `make handoff-views` on run 23's final database built
+  every view, and all 61 read-back checks pass.
+- `signoff run signoff/tomelloso_mc.toml` on run 23's build, with the pending
+  rows and record of the release commit, gives `SIGNOFF OPEN tomelloso_mc
+  (not signed off): 27 passed; open: slack, clocks, electrical`.
+- `signoff run signoff/tomelloso_mc.toml --release` on the same build gives
+  `SIGNOFF FAIL tomelloso_mc (not signed off): 27 passed; failed: slack,
+  clocks, electrical`: under `--release`, an open item fails.
+- CI (`bash .ci/run` in a clean clone with an empty `HOME`) passed on
+  a9207ec: 4 passed (test 226 s, place 1,305 s, early 54 s,
+  check-floorplan 6 s). The later commits change only documents, run
+  records, `signoff/pending` and `runs/signoff.csv`.
+
+Every row still in `signoff/pending`, with its reason:
+
+| row | reason (run 23) |
+|---|---|
+| `tomelloso_mc:slack` | setup -0.024 ns at ss in func on 2 of 17,902 endpoints, from a head register 0.96 ns below its clock gate to a PHY register of the bank tracker; the head branches keep the tree builder's levels (CR31) |
+| `tomelloso_mc:electrical` | 47 pins over the 0.75 ns slew limit at ss, none at tt or ff; worst 1.322 ns on a net of an ECO repair buffer; the ECO's fifth round stopped on a tool error (RSZ-0074, CR30) and round 4 was kept |
+| `tomelloso_mc:clocks` | clock slew 176.35 ps at tt on 4 configuration timing registers, whose gate drives them through a builder branch whose last buffer spans about 730 um; port-register skew passes (0.251 ns) |
+| `own-sram-pins` | the queue SRAM's `din0[0]` is driven by a tie cell, bit 0 of a queue entry being a constant 0; every other pin is within 36.3 um of its register |
+| `own-rules` | 1,982 clock-trunk segments below met3 on 595 trunk nets (longest 423.61 um) and 46 signal met4 shapes over reserved tracks outside pin access (CR25, CR31) |
