@@ -105,9 +105,14 @@ proc timing_met {} {
 # the whole design resized 2,226 cells and put in 429 buffers (8 pins over). So the nets still
 # over the limit after repair_design are repaired one by one with that margin.
 # The limit is the design's (the SDC's 0.75 ns, under every cell's own), as the checker gives it
-# for the pin with the least slack.
+# for the pin with the least slack. repair_design leaves the nets that it repairs at the limit
+# (three of the four nets of run 25's worst chain at 0.750 ns on its trial), and the reroute and
+# the antenna diodes then move them by a few percent: four of the five nets over the limit at
+# run 25's sign-off were at 0.759 to 0.778 ns. So a net within 5 percent of the limit is
+# repaired with the others.
+set ::slew_band 0.95
 proc slew_nets {} {
-  set limit [sta::max_slew_check_limit]
+  set limit [expr {$::slew_band * [sta::max_slew_check_limit]}]
   set nets [dict create]
   foreach pin [get_pins -hierarchical *] {
     set slew [get_property $pin slew_max]
@@ -137,7 +142,7 @@ proc repair_slew_nets {label} {
   foreach net $nets {
     rsz::repair_net_cmd $net $max_length 30 20
   }
-  report_line [format "%s: %d nets over the slew limit after repair_design, repaired one by one with a 30%% slew margin (%d cells added)" \
+  report_line [format "%s: %d nets over 95%% of the slew limit after repair_design, repaired one by one with a 30%% slew margin (%d cells added)" \
     $label [llength $nets] [expr {[llength [get_cells *]] - $before}]]
 }
 
@@ -246,6 +251,105 @@ proc guard_detours {old_guides} {
   }
 }
 
+# ANTENNA NETS THAT DIODES DO NOT MEND
+# repair_antennas gives no further diode to a net that has one (GRT-0243, "Unable to repair
+# antennas on net with diodes"). Run 25's last antenna net, u_axi_front.aw_size[0], carried six
+# diodes from the route stage and broke the met1 side-area rule at _40849_/A_N (456.89 against
+# 400) through all three antenna rounds: its global route had given it a met1 guide of 90 um
+# along its row, the detailed router laid an 80 um met1 wire in it from the and4b's A_N pin to
+# a via up to met2, and the diodes hang on another met1 piece, beyond that via. A net that
+# breaks a met1 rule and already has diodes therefore gets its met1 guides longer than two
+# gcells lifted to met3 (the next layer in met1's direction; met2 guides at both ends carry the
+# vias), and its wire destroyed, so that the router lays the long run above the gate's layer.
+# A violation on another layer is only reported: met2 would be lifted to met4, whose reserved
+# tracks the layout rules keep free.
+proc stubborn_antenna_nets {} {
+  set report $::work/antenna_stubborn.rpt
+  check_antennas -report_file $report
+  set channel [open $report]
+  set net ""
+  set layer ""
+  set violations [dict create]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^Net: (\S+)} $line -> name]} {
+      set net $name
+    } elseif {[regexp {^\s*Layer: (\S+)} $line -> name]} {
+      set layer $name
+    } elseif {[string match "*(VIOLATED)*" $line]} {
+      if {$net eq "" || $layer eq ""} {
+        utl::error FLW 991 "Route ECO: unparsed antenna report line: $line"
+      }
+      dict lappend violations $net $layer
+    }
+  }
+  close $channel
+  set block [ord::get_db_block]
+  set stubborn {}
+  dict for {name layers} $violations {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      utl::error FLW 992 "Route ECO: antenna report names net $name, which is not in the database."
+    }
+    set diodes 0
+    foreach iterm [$net getITerms] {
+      if {[string match "*__diode_*" [[[$iterm getInst] getMaster] getName]]} {
+        incr diodes
+      }
+    }
+    if {$diodes == 0} {
+      continue
+    }
+    if {[lsort -unique $layers] eq "met1"} {
+      lappend stubborn $name
+    } else {
+      report_line "antenna net $name with $diodes diodes breaks a rule on [join [lsort -unique $layers] {, }]: not lifted"
+    }
+  }
+  return $stubborn
+}
+
+proc lift_antenna_nets {names} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set met1 [$tech findLayer met1]
+  set met2 [$tech findLayer met2]
+  set met3 [$tech findLayer met3]
+  set grid [$block getGCellGrid]
+  set gcell [expr {[lindex [$grid getGridX] 1] - [lindex [$grid getGridX] 0]}]
+  foreach name $names {
+    set net [$block findNet $name]
+    set lifted 0
+    foreach guide [$net getGuides] {
+      if {[$guide getLayer] ne $met1 || [$guide getViaLayer] ne $met1} {
+        continue
+      }
+      set box [$guide getBox]
+      set x0 [$box xMin]
+      set y0 [$box yMin]
+      set x1 [$box xMax]
+      set y1 [$box yMax]
+      if {$x1 - $x0 <= 2 * $gcell} {
+        continue
+      }
+      odb::dbGuide_destroy $guide
+      foreach {a b} [list $x0 [expr {$x0 + $gcell}] [expr {$x1 - $gcell}] $x1] {
+        set rect [odb::Rect]
+        $rect init $a $y0 $b $y1
+        odb::dbGuide_create $net $met1 $met2 $rect 0
+        odb::dbGuide_create $net $met2 $met3 $rect 0
+      }
+      set rect [odb::Rect]
+      $rect init $x0 $y0 $x1 $y1
+      odb::dbGuide_create $net $met3 $met3 $rect 0
+      incr lifted
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    report_line "antenna net $name with diodes breaks a met1 rule: $lifted met1 guides lifted to met3, wire destroyed"
+  }
+}
+
 # Nets that an earlier route of the stage named in a DRT-1231 lose their wires before every
 # later route: on run 20's first round the same reset net came back in the antenna round's
 # route, six minutes into it.
@@ -314,17 +418,45 @@ proc rcx_rules {corner} {
   return $rules
 }
 
+# The corners are extracted side by side, each session with half of the threads: the
+# extraction runs on one thread for most of its time, and on run 25 the two corners one after
+# the other took 7 to 8 minutes for each database. A session that fails, or a SPEF that is
+# missing, stops the stage.
 proc extract {database name} {
   set spef [dict create]
+  set threads [expr {max(1, [ord::thread_count] / [llength $::env(CORNERS)])}]
+  set shell {status=0}
+  set logs {}
   foreach corner $::env(CORNERS) {
+    set file $::work/${name}_$corner.spef
+    file delete -force $file
     set script [open $::work/${name}_$corner.tcl w]
     puts $script "read_db $database"
     puts $script "define_process_corner -ext_model_index 0 X"
     puts $script "extract_parasitics -ext_model_file [rcx_rules $corner]"
-    puts $script "write_spef $::work/${name}_$corner.spef"
+    puts $script "write_spef $file"
     close $script
-    exec openroad -no_init -no_splash -exit -threads [ord::thread_count] $::work/${name}_$corner.tcl >@ stdout 2>@ stderr
-    dict set spef $corner $::work/${name}_$corner.spef
+    append shell "; openroad -no_init -no_splash -exit -threads $threads $::work/${name}_$corner.tcl > $::work/${name}_$corner.log 2>&1 & pid_$corner=\$!"
+    lappend logs $::work/${name}_$corner.log
+    dict set spef $corner $file
+  }
+  foreach corner $::env(CORNERS) {
+    append shell "; wait \$pid_$corner || status=1"
+  }
+  append shell "; exit \$status"
+  set failed [catch {exec sh -c $shell} message]
+  foreach log $logs {
+    set channel [open $log]
+    puts -nonewline [read $channel]
+    close $channel
+  }
+  dict for {corner file} $spef {
+    if {![file exists $file]} {
+      set failed 1
+    }
+  }
+  if {$failed} {
+    utl::error FLW 990 "Route ECO: extraction of $database failed (see [join $logs {, }])."
   }
   return $spef
 }
@@ -359,10 +491,29 @@ switch -- $step {
     lap "round_${round}_repair_design"
     repair_slew_nets "round $round"
     lap "round_${round}_repair_slew_nets"
-    repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
-    lap "round_${round}_repair_setup"
-    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-    lap "round_${round}_repair_hold"
+    if {![info exists ::env(ECO_TIMING)] || $::env(ECO_TIMING)} {
+      repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
+      lap "round_${round}_repair_setup"
+      repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+      lap "round_${round}_repair_hold"
+    }
+
+    # New nets. The SPEF annotates only the nets that it was extracted from: a net that the
+    # repair makes has no parasitics, and the resizer sees its driver load only pin capacitance.
+    # On run 25's second round repair_design put a clkbuf_1 (wire35473) on a new net of 564 um
+    # (half perimeter) that it judged at 0.079 ns; the routed net read 2.25 ns at the next
+    # extraction and 2.29 ns at sign-off (the worst slew pin, and the one capacitance pin).
+    # So after the repairs on the SPEF every net is estimated from the placement and repaired
+    # once more: the same repair on the same database, with the placement estimate, chose a
+    # buf_12 for that net (0.196 ns estimated). The estimate comes last because repair_timing
+    # stopped on it (GRT-0703, no route segment at a pin position; trial on run 25's input),
+    # and it replaces the SPEF of every net, which the repairs before it have used.
+    estimate_parasitics -placement
+    set before [llength [get_cells *]]
+    repair_design -verbose
+    report_line [format "round %s: repair_design on the placement estimate of every net, new nets included (%d cells added)" \
+      $round [expr {[llength [get_cells *]] - $before}]]
+    lap "round_${round}_repair_new_nets"
 
     # Placement of new and resized cells. Antenna diodes stay free as well, so that those that
     # the route stage left in a padded cell's padding are moved out of it.
@@ -446,7 +597,9 @@ switch -- $step {
     read_db $::env(ECO_IN)
     source $::env(FLOW_SCRIPTS)/detail_route_pre.tcl
     remove_fillers
+    set stubborn [stubborn_antenna_nets]
     repair_antennas -allow_congestion
+    lift_antenna_nets $stubborn
     clear_access_nets
     write_db $::env(ECO_RESTART)
     route_result [route]
@@ -575,7 +728,7 @@ while {$round < $max_rounds && ![dict get $state met]} {
   # best database so far: run 23's fifth round stopped inside repair_timing with RSZ-0074
   # ("Failed to build tree from global routes", on a fanout-tree net that the round had not
   # touched), which ended the whole stage and the run.
-  if {[catch {session repair [list ECO_IN $current ECO_SPEF $spef ECO_ROUND $round \
+  if {[catch {session repair [list ECO_IN $current ECO_SPEF $spef ECO_ROUND $round ECO_TIMING 1 \
       ECO_RESTART $work/round_${round}_grt.odb ECO_OUT $routed]} result]} {
     set first [lindex [split $result "\n"] 0]
     note "round $round: the repair session failed ($first); no further round"
@@ -610,21 +763,87 @@ if {$round == 0 && $max_rounds > 0} {
   set antennas_left [dict get $state antennas]
 }
 set antenna_rounds 0
-while {$antennas_left ne "" && $antennas_left > 0 && $antenna_rounds < 3} {
-  incr antenna_rounds
-  set routed $work/antenna_${antenna_rounds}.odb
-  set result [session antenna [list ECO_IN $current ECO_RESTART $work/antenna_${antenna_rounds}_repaired.odb \
-    ECO_OUT $routed]]
-  set result [settle $result $work/antenna_${antenna_rounds}_repaired.odb $routed]
-  set violations [dict get $result violations]
-  set antennas_left [dict get $result antennas]
-  note "antenna round $antenna_rounds: route violations $violations, antenna nets $antennas_left"
-  set current $routed
+proc antenna_rounds {} {
+  global current violations antennas_left work
+  set rounds 0
+  while {$antennas_left ne "" && $antennas_left > 0 && $rounds < 3} {
+    incr rounds
+    set n [incr ::antenna_rounds]
+    set routed $work/antenna_${n}.odb
+    set result [session antenna [list ECO_IN $current ECO_RESTART $work/antenna_${n}_repaired.odb \
+      ECO_OUT $routed]]
+    set result [settle $result $work/antenna_${n}_repaired.odb $routed]
+    set violations [dict get $result violations]
+    set antennas_left [dict get $result antennas]
+    note "antenna round $n: route violations $violations, antenna nets $antennas_left"
+    set current $routed
+  }
+  return $rounds
 }
-if {$antenna_rounds > 0} {
-  set spef [extract $current antennas]
+if {[antenna_rounds] > 0} {
+  set spef [extract $current antennas_$antenna_rounds]
   set state [session state [list ECO_IN $current ECO_SPEF $spef ECO_LABEL "antennas"]]
   lap "antenna_extraction"
+}
+
+# CLOSING CYCLES
+# The antenna rounds' diodes load nets that the repair rounds had left at the slew limit, and
+# their reroutes lengthen others: on run 25 they took the slew pins at ss from 7 to 12, with no
+# repair after them. So while timing or the electrical limits are missed, or nets still break
+# an antenna rule, a closing cycle repairs once more on the last extraction and repairs the
+# antennas after it, up to two cycles. Where timing is met, its repair leaves repair_timing out
+# (ECO_TIMING 0): the electrical repair alone changes fewer nets, and run 25's fourth round
+# stopped inside repair_timing (RSZ-0074). The output is the best database after an antenna
+# phase, by worst setup and hold slack as for the rounds, then by the count of slew,
+# capacitance and antenna violations.
+proc closing_better {a b} {
+  set score_a [expr {min(0.0, [dict get $a setup]) + min(0.0, [dict get $a hold])}]
+  set score_b [expr {min(0.0, [dict get $b setup]) + min(0.0, [dict get $b hold])}]
+  if {abs($score_a - $score_b) > 0.005} {
+    return [expr {$score_a > $score_b}]
+  }
+  return [expr {[dict get $a electrical] + [dict get $a antennas] < [dict get $b electrical] + [dict get $b antennas]}]
+}
+proc timing_only_met {state} {
+  return [expr {[dict get $state setup] >= 0 && [dict get $state hold] >= 0}]
+}
+set closing 0
+set final [list database $current spef $spef state $state violations $violations label "antenna rounds"]
+while {$max_rounds > 0 && $closing < 2 && (![dict get $state met] || [dict get $state antennas] > 0)} {
+  incr closing
+  if {![dict get $state met]} {
+    incr round
+    set routed $work/round_${round}.odb
+    set timing [expr {[timing_only_met $state] ? 0 : 1}]
+    if {[catch {session repair [list ECO_IN $current ECO_SPEF $spef ECO_ROUND $round ECO_TIMING $timing \
+        ECO_RESTART $work/round_${round}_grt.odb ECO_OUT $routed]} result]} {
+      set first [lindex [split $result "\n"] 0]
+      note "closing cycle $closing: the repair session (round $round) failed ($first); no further cycle"
+      incr round -1
+      break
+    }
+    set result [settle $result $work/round_${round}_grt.odb $routed]
+    set violations [dict get $result violations]
+    set antennas_left [dict get $result antennas]
+    note "closing cycle $closing, round $round ([expr {$timing ? "timing and electrical" : "electrical"}] repair): route violations $violations, antenna nets $antennas_left"
+    set current $routed
+  } else {
+    set antennas_left [dict get $state antennas]
+  }
+  antenna_rounds
+  set spef [extract $current closing_$closing]
+  set state [session state [list ECO_IN $current ECO_SPEF $spef ECO_LABEL "closing $closing"]]
+  lap "closing_${closing}_extraction"
+  if {[closing_better $state [dict get $final state]]} {
+    set final [list database $current spef $spef state $state violations $violations label "closing cycle $closing"]
+  }
+}
+if {$closing > 0} {
+  note "output: [dict get $final label]"
+  set current [dict get $final database]
+  set spef [dict get $final spef]
+  set state [dict get $final state]
+  set violations [dict get $final violations]
 }
 
 # OUTPUT
@@ -635,7 +854,7 @@ set result [session finish [list ECO_IN $current ECO_OUT $::env(ROUTE_ECO_OUTPUT
 set antennas [dict get $result antennas]
 # Without a route here the route stage's count stands.
 set clean [expr {(![string is integer -strict $violations] || $violations == 0) && $antennas == 0 && [dict get $result routed]}]
-note "repair rounds $round, antenna rounds $antenna_rounds, nets with antenna violations $antennas, detailed-route violations $violations"
+note "repair rounds $round, antenna rounds $antenna_rounds, closing cycles $closing, nets with antenna violations $antennas, detailed-route violations $violations"
 note [expr {$clean ? "route clean" : "route NOT clean"}]
 if {!$clean} {
   utl::warn FLW 983 "Route ECO: $violations routing violations and $antennas antenna nets left in $::env(ROUTE_ECO_OUTPUT)."
