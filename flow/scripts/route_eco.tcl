@@ -138,12 +138,48 @@ proc slew_nets {} {
 proc repair_slew_nets {label} {
   set nets [slew_nets]
   set before [llength [get_cells *]]
-  set max_length [rsz::check_max_wire_length 0 1]
+  # The resizer's own wire limit for its buffer (3,159 um) leaves long routed wires whole: in
+  # trial 26a (the ECO of 21aee0d on run 25's route database) the last three slew pins sat on
+  # two nets of 553 and 840 um (half perimeter), from a buf_8 to an SRAM address pin (0.45 ns
+  # at the driver, 0.78 ns at the pin) and from a buf_16, through both closing cycles, where
+  # this repair added nothing to them. Trial 26b, on that ECO's output, cut them at 400 um.
+  set max_length [expr {min([rsz::check_max_wire_length 0 1], 400e-6)}]
   foreach net $nets {
     rsz::repair_net_cmd $net $max_length 30 20
   }
   report_line [format "%s: %d nets over 95%% of the slew limit after repair_design, repaired one by one with a 30%% slew margin (%d cells added)" \
     $label [llength $nets] [expr {[llength [get_cells *]] - $before}]]
+}
+
+# Placement of the cells that are new or resized since the snapshot 'placed' (name to master,
+# x, y and orientation), every other cell locked; returns the names of the cells that are new,
+# resized or moved.
+proc place_changed {placed} {
+  set block [ord::get_db_block]
+  set changed [dict create]
+  set status [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $placed $name] || [lindex [dict get $placed $name] 0] ne [[$inst getMaster] getName]} {
+      dict set changed $name 1
+    } elseif {![$inst isFixed] && ![string match "*__diode_*" [[$inst getMaster] getName]]} {
+      dict set status $name [$inst getPlacementStatus]
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  dict for {name value} $status {
+    [$block findInst $name] setPlacementStatus $value
+  }
+  check_placement
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    set name [$inst getName]
+    if {[dict exists $placed $name] && [lrange [dict get $placed $name] 1 end] ne [list [$box xMin] [$box yMin] [$inst getOrient]]} {
+      dict set changed $name 1
+    }
+  }
+  return $changed
 }
 
 proc net_pins {net} {
@@ -498,49 +534,31 @@ switch -- $step {
       lap "round_${round}_repair_hold"
     }
 
+    # Placement of new and resized cells. Antenna diodes stay free as well, so that those that
+    # the route stage left in a padded cell's padding are moved out of it.
+    set changed [place_changed $placed]
+    lap "round_${round}_placement"
+
     # New nets. The SPEF annotates only the nets that it was extracted from: a net that the
     # repair makes has no parasitics, and the resizer sees its driver load only pin capacitance.
     # On run 25's second round repair_design put a clkbuf_1 (wire35473) on a new net of 564 um
     # (half perimeter) that it judged at 0.079 ns; the routed net read 2.25 ns at the next
     # extraction and 2.29 ns at sign-off (the worst slew pin, and the one capacitance pin).
-    # So after the repairs on the SPEF every net is estimated from the placement and repaired
-    # once more: the same repair on the same database, with the placement estimate, chose a
-    # buf_12 for that net (0.196 ns estimated). The estimate comes last because repair_timing
-    # stopped on it (GRT-0703, no route segment at a pin position; trial on run 25's input),
-    # and it replaces the SPEF of every net, which the repairs before it have used.
+    # The resizer also places a new buffer on the net's Steiner tree, over a macro where the
+    # tree crosses one, and the legalization then moves it: in trial 26b (below) two new
+    # buffers of a long net to an SRAM address pin stood about 450 um from their loads after
+    # placement, one a clkbuf_1 at 4.17 ns.
+    # So once the new cells are legal, every net is estimated from the placement and repaired
+    # once more, and the cells that this changes are placed in turn. The estimate comes after
+    # the repairs on the SPEF because repair_timing stopped on it (GRT-0703, no route segment
+    # at a pin position; trial on run 25's input), and it replaces the SPEF of every net.
     estimate_parasitics -placement
     set before [llength [get_cells *]]
     repair_design -verbose
-    report_line [format "round %s: repair_design on the placement estimate of every net, new nets included (%d cells added)" \
+    report_line [format "round %s: repair_design on the placement estimate of every net after placement, new nets included (%d cells added)" \
       $round [expr {[llength [get_cells *]] - $before}]]
+    set changed [dict merge $changed [place_changed $placed]]
     lap "round_${round}_repair_new_nets"
-
-    # Placement of new and resized cells. Antenna diodes stay free as well, so that those that
-    # the route stage left in a padded cell's padding are moved out of it.
-    set changed [dict create]
-    set status [dict create]
-    foreach inst [$block getInsts] {
-      set name [$inst getName]
-      if {![dict exists $placed $name] || [lindex [dict get $placed $name] 0] ne [[$inst getMaster] getName]} {
-        dict set changed $name 1
-      } elseif {![$inst isFixed] && ![string match "*__diode_*" [[$inst getMaster] getName]]} {
-        dict set status $name [$inst getPlacementStatus]
-        $inst setPlacementStatus LOCKED
-      }
-    }
-    detailed_placement
-    dict for {name value} $status {
-      [$block findInst $name] setPlacementStatus $value
-    }
-    check_placement
-    foreach inst [$block getInsts] {
-      set box [$inst getBBox]
-      set name [$inst getName]
-      if {[dict exists $placed $name] && [lrange [dict get $placed $name] 1 end] ne [list [$box xMin] [$box yMin] [$inst getOrient]]} {
-        dict set changed $name 1
-      }
-    }
-    lap "round_${round}_placement"
 
     # Wires of changed nets: a net is rerouted when it is new, its pins changed, or one of its
     # cells is new, resized or moved.
@@ -791,7 +809,8 @@ if {[antenna_rounds] > 0} {
 # their reroutes lengthen others: on run 25 they took the slew pins at ss from 7 to 12, with no
 # repair after them. So while timing or the electrical limits are missed, or nets still break
 # an antenna rule, a closing cycle repairs once more on the last extraction and repairs the
-# antennas after it, up to two cycles. Where timing is met, its repair leaves repair_timing out
+# antennas after it, up to three cycles (trial 26a used both of the two that it allowed and
+# ended with 3 slew pins at ss). Where timing is met, its repair leaves repair_timing out
 # (ECO_TIMING 0): the electrical repair alone changes fewer nets, and run 25's fourth round
 # stopped inside repair_timing (RSZ-0074). The output is the best database after an antenna
 # phase, by worst setup and hold slack as for the rounds, then by the count of slew,
@@ -809,7 +828,7 @@ proc timing_only_met {state} {
 }
 set closing 0
 set final [list database $current spef $spef state $state violations $violations label "antenna rounds"]
-while {$max_rounds > 0 && $closing < 2 && (![dict get $state met] || [dict get $state antennas] > 0)} {
+while {$max_rounds > 0 && $closing < 3 && (![dict get $state met] || [dict get $state antennas] > 0)} {
   incr closing
   if {![dict get $state met]} {
     incr round
