@@ -123,14 +123,30 @@ proc slew_nets {} {
       }
     }
   }
-  foreach port [get_ports *] {
-    set slew [get_property $port slew_max]
-    if {$slew ne "" && [string is double $slew] && $slew > $limit} {
-      set net [get_nets -quiet -of_objects $port]
-      if {$net ne ""} {
-        dict set nets [get_full_name $net] $net
-      }
+  # A port's slew_max property is its driver's (0.445 ns on phy_wrdata[109] in trial 26d, where
+  # the port itself read 0.770 ns and was the stage's last slew violation), so the ports, and
+  # every other pin over the limit itself, are taken from the checker's own list of violators.
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -digits 3
+  set text [sta::redirect_string_end]
+  set block [ord::get_db_block]
+  foreach line [split $text "\n"] {
+    if {![string match "*VIOLATED*" $line]} {
+      continue
     }
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+      utl::error FLW 993 "Route ECO: unparsed slew violator line: $line"
+    }
+    set bterm [$block findBTerm $name]
+    if {$bterm ne "NULL"} {
+      set net [get_nets -quiet [[$bterm getNet] getName]]
+    } else {
+      set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+    }
+    if {$net eq ""} {
+      utl::error FLW 994 "Route ECO: no net found for slew violator $name."
+    }
+    dict set nets [get_full_name $net] $net
   }
   return [dict values $nets]
 }
@@ -508,6 +524,13 @@ switch -- $step {
     # still missed, a further round repairs on those parasitics.
     set round $::env(ECO_ROUND)
     load_timing $::env(ECO_IN) $::env(ECO_SPEF)
+    # The repairs of slew and capacitance pick the weakest buffer that meets the limit on the
+    # resizer's estimate. In trial 26f, an electrical repair session on trial 26d's output, it
+    # put a clkbuf_1 (wire35638) on a head-register path, 0.73 ns for the stage, and setup at ss
+    # went from +0.060 to -0.048 ns; run 25's worst slew pin was also on a clkbuf_1 of a repair.
+    # The x1 and x2 buffers are kept out of the repair sessions: the same session then left
+    # setup at +0.060 ns with no slew or capacitance pin at ss (trial 26g).
+    set_dont_use {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__buf_1 sky130_fd_sc_hd__buf_2}
     set block [ord::get_db_block]
     remove_fillers
     set placed [dict create]
