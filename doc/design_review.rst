@@ -219,7 +219,7 @@ the requirements after it ended. CR1 to CR8 are the findings, each worked as
 a case like the ones above. CR9 to CR17 come from one review of the changed
 floorplan by a reviewer who had not written it and was given only the
 requirements, the plan and the floorplan scripts; it stopped at five serious
-faults. CR18 to CR32 come from runs 15c to 25. Run numbers refer to the
+faults. CR18 to CR34 come from runs 15c to 27. Run numbers refer to the
 run records.
 
 .. list-table::
@@ -509,11 +509,21 @@ run records.
        and 1,494 on met4 (``clknet_0_clk`` has a met1 guide over three
        gcells between two pin gcells, where the detailed route laid 13.5 um
        of met1).
-     - Open. The guides of the trunk nets that span more than one gcell on
-       met1 or met2 are to move to met3 and met4 before detailed routing,
-       keeping the pin gcells' own guides.
+     - Open. The global router gives the clock layer range only to a clock
+       net with no register or clock-gate clock pin (OpenROAD's
+       ``isNonLeafClock``); 155 of run 25's 272 trunk nets also clock
+       registers or gates, and at its route stage they carry 1,015 of the
+       1,308 segments below met3 (longest 132.57 um), the 117 others 293
+       (longest 121.35 um; the router gave some of them met1 and met2
+       guides all the same, up to 200 um on ``clknet_0_clk``). Trial 26e lifted every trunk net's met1 and
+       met2 guides longer than one gcell to met3 and met4 before the route
+       stage's detailed route, with via stacks at their ends: the route
+       converged, and 1,155 segments stay below met3 (longest 34.82 um, 926
+       of them within one gcell, near pins but over 2 um from them). Not in
+       the flow.
      - Our layout-rule check on run 20's route; the guide count on run 19's
-       global route.
+       global route; run 26's probe of run 25's global route and trial 26e
+       (run 27's record).
    * - CR26
      - serious
      - Run 20's final layout has 180 SRAM pin-to-flop distances over 120 um
@@ -631,3 +641,41 @@ run records.
        ``electrical`` still finds 12 pins at ss, the worst on a 621 um net
        that a clkbuf_1 of the repair drives, after antenna rounds that no
        repair followed; open.
+   * - CR33
+     - serious
+     - The ECO's repair sessions read the extracted SPEF, which has no
+       parasitics for a net that the repair itself makes, so the resizer
+       judges a new net by pin capacitance alone. Run 25's worst slew pin
+       (2.29 ns at ss, and its one capacitance pin) is on such a net: a
+       clkbuf_1 driving 564 um, judged at 0.079 ns. A new buffer is also
+       placed on the Steiner tree, over a macro where the tree crosses one,
+       and legalization can move it hundreds of micrometres. The antenna
+       rounds then load nets that the repair left at the limit, with no
+       repair after them (run 25: 7 slew pins before them, 12 after).
+     - After the repairs on the SPEF, the new cells are legalized, every
+       net is estimated from the placement and ``repair_design`` runs once
+       more, and what it changes is placed in turn (the estimate before
+       ``repair_timing`` stopped it with GRT-0703). Nets within 5% of the
+       slew limit join the repair by net, which cuts them at 400 um. After
+       the antenna rounds, up to three closing cycles repair again (timing
+       left out where it is met) and repair the antennas after them; the
+       output is the best database after an antenna phase.
+     - Trials 26a to 26c and run 27 (run 27's record); the sign-off check
+       ``electrical``.
+   * - CR34
+     - moderate
+     - ``repair_antennas`` gives no further diode to a net that has one
+       (GRT-0243). Run 25's last antenna net carried six diodes from the
+       route stage and broke the met1 side-area rule at an and4b input
+       (456.89 against 400) through all three ECO antenna rounds: its global
+       route had a 90 um met1 guide along its row, and the detailed router
+       laid 80 um of met1 from the gate to a via, with the diodes on another
+       met1 piece beyond it.
+     - In an antenna round, a net that breaks a met1 rule and already has
+       diodes gets its met1 guides longer than two gcells lifted to met3,
+       with met2 at the ends for the vias, and its wire destroyed before the
+       route. A violation on another layer is reported, not lifted (met2
+       would go to met4, whose reserved tracks stay free).
+     - Run 26's probes on run 25's databases (the net routed clean, no
+       antenna net left); run 27's ECO report and the sign-off check
+       ``antenna``.

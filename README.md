@@ -212,14 +212,21 @@ clock-trunk segments below met3 with 46 met4 shapes over reserved tracks.
 
 ## After Release 1.0
 
-The head of `main` carries the flow of commit 40d83cb (the gate clusters of
-CR31 and the ECO changes of CR32 and run 25), and the Results and Status
-above are its run 25. A single `make signoff` from an empty build folder on
+The Results and Status above are run 25's, on the flow of commit 40d83cb
+(the gate clusters of CR31 and the ECO changes of CR32). Commits 21aee0d,
+2b9aeab and 71a6c44 change the ECO stage (CR33, CR34): new nets repaired on
+the placement estimate, closing cycles after the antenna rounds, antenna
+nets that diodes do not mend lifted to met3, output ports in the slew
+repair, x1 and x2 buffers kept out of the repairs. Their trials on run 25's
+route database, and runs 27 and 28, are in
+`runs/run_27_closing_cycles.rst`; until those runs end, no figure above
+comes from the head's ECO stage. A single `make signoff` from an empty build folder on
 this flow has not been run: run 25 started from an empty build folder on
 5ad838b and ran its ECO stage and later steps again on 40d83cb. CI passed on
 the tree of commit 1e6d9eb (`env -i` with an empty `HOME` in a clean clone: test 231 s, place
 1,196 s, early 68 s, check-floorplan 7 s); the later commits change
-documents, run records, `signoff/pending` and `runs/signoff.csv` only.
+documents, run records, `signoff/pending`, `runs/signoff.csv` and the ECO
+stage, which CI does not run.
 
 `signoff run signoff/tomelloso_mc.toml` on run 25's build, with this
 commit's pending rows and record, gives `SIGNOFF OPEN tomelloso_mc (not
