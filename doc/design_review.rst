@@ -605,7 +605,11 @@ run records.
        failure in its report and goes on from the best database so far to
        the antenna rounds. The tool error itself is not worked round.
      - Run 23's second ``make signoff``: ``round 5: the repair session
-       failed``, round 4 kept, antenna rounds to 0 nets, route clean.
+       failed``, round 4 kept, antenna rounds to 0 nets, route clean. The
+       same error stops one repair session in each of trial 26a and runs 27
+       and 28, always on ``net35166`` (driver and one load in one gcell);
+       the stage goes on, and the closing cycles leave ``repair_timing`` out
+       where timing is met.
    * - CR31
      - moderate
      - The clock-tree steps of CR3 put gate copies, the inputs of gate leaf
@@ -640,7 +644,7 @@ run records.
        118, 29 and 7 after its three rounds). The sign-off check
        ``electrical`` still finds 12 pins at ss, the worst on a 621 um net
        that a clkbuf_1 of the repair drives, after antenna rounds that no
-       repair followed; open.
+       repair followed; closed by CR33 in run 28.
    * - CR33
      - serious
      - The ECO's repair sessions read the extracted SPEF, which has no
@@ -660,8 +664,9 @@ run records.
        the antenna rounds, up to three closing cycles repair again (timing
        left out where it is met) and repair the antennas after them; the
        output is the best database after an antenna phase.
-     - Trials 26a to 26c and run 27 (run 27's record); the sign-off check
-       ``electrical``.
+     - Trials 26a to 26g and runs 27 and 28 (run 27's record): run 27 (no
+       port in the slew repair) left one output port at 0.7698 ns at ss; the
+       sign-off check ``electrical`` passes on run 28 at every corner.
    * - CR34
      - moderate
      - ``repair_antennas`` gives no further diode to a net that has one
@@ -677,5 +682,5 @@ run records.
        route. A violation on another layer is reported, not lifted (met2
        would go to met4, whose reserved tracks stay free).
      - Run 26's probes on run 25's databases (the net routed clean, no
-       antenna net left); run 27's ECO report and the sign-off check
-       ``antenna``.
+       antenna net left); the sign-off check ``antenna`` passes on runs 27
+       and 28 (0 nets).

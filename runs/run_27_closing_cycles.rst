@@ -210,7 +210,104 @@ longest 34.82 um; 926 are within one gcell (6.9 um), 198 within two, 31
 longer. The change is not in the flow: it shortens the segments but does
 not meet the check, which allows met1 and met2 only within 2 um of a pin.
 
-Runs 27 and 28
---------------
+Run 27
+------
 
-Both were still running when this revision of the record was written.
+Every stage up to the ECO stage came out as in run 25 (the ECO's "before"
+line and the global and detailed route figures are the same), and the ECO
+stage came out as trial 26d at four threads, line for line: setup +0.060 ns
+and 1 slew violation (the port ``phy_wrdata[109]``) after the antenna rounds,
+closing cycle 1 at -0.049 ns and not kept, closing cycle 2 stopped by
+RSZ-0074, route clean with no antenna net. The route stage ended at 07:29,
+the ECO stage at 08:30, and the sign-off command at 09:00 (3 hours 16
+minutes from the start), with trials and run 28 beside it.
+
+The sign-off command in the clone (run 25's pending rows): ``SIGNOFF FAIL
+tomelloso_mc (not signed off): 27 passed; failed: antenna; open:
+electrical``. Antenna fails only on the stale pending row (0 antenna nets);
+electrical is open on one pin, ``phy_wrdata[109]`` at 0.7698 ns at ss in both
+modes (none at tt or ff). Setup +0.0611 ns (ss, func), hold +0.0505 ns (ff),
+port-register skew 0.418 ns at ss, clock slew 137.39 ps at tt, DRC, LVS,
+routing and structure pass, 166.33 mW, 1.063 mV of drop, 65,408 cells.
+
+Run 28
+------
+
+The ECO stage of 71a6c44 on run 27's route-stage output, at six threads:
+
+====================  ===========  ==========  =====  ===========  =============
+database              setup ss     hold (ff)   slew   capacitance  antenna nets
+====================  ===========  ==========  =====  ===========  =============
+before                -0.133       -0.037      918    0            --
+round 1               -2.052       -0.047      51     1            46
+round 2 (kept)        +0.050       +0.050      9      0            53
+round 3               +0.064       +0.050      10     0            55
+round 4               failed       --          --     --           -- (RSZ-0074)
+antenna rounds 1, 2   +0.051       +0.050      10     0            2, then 0
+closing cycle 1,      +0.051       +0.050      0      0            0
+output
+====================  ===========  ==========  =====  ===========  =============
+
+Round 1 repaired 168 nets within 5% of the slew limit (101 cells added), and
+its reroute sent setup at ss to -2.052 ns, which round 2 repaired. The 9 and
+10 slew violations of rounds 2 and 3 are the 9 loads and the driver of one
+net, ``net35588`` (a buf_4 over 525 um, half perimeter): the repair sessions
+of rounds 3 and 4 found no net over 95% of the limit after
+``repair_design``, which had touched that net and left it without
+parasitics, so the repair by net did not see it. Closing cycle 1, an
+electrical repair on the extraction after the antenna rounds, found it and
+resized its driver: no slew, capacitance or antenna violation and setup
++0.051 ns on the ECO's own extraction, route clean. The ECO stage ended at
+08:39 (57 minutes).
+
+The sign-off command in the clone (run 25's pending rows): ``SIGNOFF FAIL
+tomelloso_mc (not signed off): 27 passed; failed: antenna, electrical``,
+both only on the stale pending rows (``nothing fails under the pending row
+... remove the row``). Antenna: 0 nets. Electrical: every slew,
+capacitance and fanout item passes at ss, tt and ff in both modes (worst slew
+0.7032 ns at ss, an SRAM address pin). Setup +0.0515 ns (ss, func), hold
++0.0495 ns (ff), port-register skew 0.428 ns at ss
+(``u_bank_tracker.phy_addr[4]``, limit 0.5), clock slew 138.11 ps at tt, DRC
+(1,515 s), LVS, routing and structure pass, gate-level bench 24 of 24,
+166.34 mW, 1.063 mV of drop, 65,333 cells, cell area 701,031 um2, 4.44
+million um of wire.
+
+Sign-off from the checkout, own checks and hand-off views
+---------------------------------------------------------
+
+With ``signoff/pending`` renewed from run 28 (the electrical and antenna rows
+removed, the two rows of our own checks restated from run 28) and the record
+renewed from it (``signoff run signoff/tomelloso_mc.toml --record --only
+bench,size,placement,routing,power,slack,exceptions,constrained,record``),
+``signoff run signoff/tomelloso_mc.toml -j 8`` on run 28's build gave
+``SIGNOFF PASS tomelloso_mc: 30 passed; not applicable: frozen, rebuilt, levels, faults``.
+
+Our own checks, in ``make signoff`` after the sign-off command: on run 28
+the scan shift (9 chains, 8,560 flops), the reset check, the row-hit bus
+busy (98% at head depths 2 to 6) and the utilization (49.39% over the L)
+pass; the layout rules fail (1,321 clock-trunk segments below met3 outside
+pin access on 278 trunk nets, longest 132.57 um; 47 signal met4 shapes over
+reserved tracks outside pin access), and so do the SRAM pins (the tied
+``din0[0]`` of the queue, every other pin within 36.3 um). Run 27: the same,
+with 1,317 segments and 48 met4 shapes. ``make signoff`` therefore failed in
+both runs.
+
+``make handoff-views`` on run 28's final database built every view (886 of
+886 reserved met4 tracks open in the abstract) and read them back: 61
+passed, 0 failed.
+
+What is left
+------------
+
+* The ECO's repair by net misses a net that ``repair_design`` has touched in
+  the same session, since the SPEF no longer covers it (run 28's rounds 3 and
+  4); only a later session on a fresh extraction sees it. Taking the list
+  before ``repair_design`` as well is the next change; not tried.
+* ``repair_timing`` stops with RSZ-0074 on the same net in every run since
+  trial 26a (``net35166``, whose driver and one load share a gcell); the
+  stage goes on from its best database (CR30).
+* Run 28's port-register skew at ss is 0.428 ns against 0.263 ns in run 25,
+  within the 0.5 ns limit: the latest register is a bank-tracker PHY
+  register whose clock arrives later after the ECO. Not analysed.
+* The clock-trunk layer rule (CR25) and the tied SRAM pin stay open; trial
+  26e is the third attempt at the first.

@@ -351,3 +351,36 @@ exists. A dash means the stage was not reached.
      - 699,104 (cells)
      - 49.35%
      - run_25_gates_at_their_registers.rst
+   * - 26
+     - clean clone of 21aee0d (ECO: new nets on the placement estimate, closing cycles, antenna lift), empty build folder
+     - stopped in the route stage in favour of 2b9aeab; trial 26a ran its ECO stage on run 25's route database instead
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - run_27_closing_cycles.rst
+   * - 27
+     - clean clone of 2b9aeab (ECO: repair after legalization, slew-listed nets cut at 400 um, three closing cycles), empty build folder, one ``make`` call
+     - sign-off command: electrical open on 1 output port at ss; antenna 0 nets (its stale pending row failed)
+     - +0.061 at sign-off (ss, func); 0.00 at global route
+     - 0
+     - +0.051
+     - 0, 5.63 million um
+     - routing, DRC and LVS checks passed; no antenna net
+     - 701,095 (cells)
+     - 49.39%
+     - run_27_closing_cycles.rst
+   * - 28
+     - run 27's build folder up to the route stage (by its stamps), ECO stage and later steps on 71a6c44 (output ports in the slew repair, x1 and x2 buffers kept out of the repairs)
+     - sign-off command: SIGNOFF PASS with the renewed pending rows (in its clone: only the stale electrical and antenna rows failed); own layout-rule and SRAM-pin checks fail
+     - +0.051 at sign-off (ss, func); 0.00 at global route
+     - 0
+     - +0.049
+     - 0, 5.63 million um
+     - routing, DRC and LVS checks passed; no antenna net
+     - 701,031 (cells)
+     - 49.39%
+     - run_27_closing_cycles.rst

@@ -12,54 +12,58 @@ with (72,64) SEC-DED on every 64-bit beat toward the PHY. Configuration arrives
 over the chip's register ring. The block is one flat level on sky130hd at
 80 MHz, in an L-shaped outline beside the SDRAM PHY's hard macro.
 
-![Run 25 after detailed routing and the ECO: queue SRAM and write-buffer row under the AXI band, read buffer in the lower arm, PHY notch to the south-east](runs/run_25_routed.png)
+![Run 28 after detailed routing and the ECO: queue SRAM and write-buffer row under the AXI band, read buffer in the lower arm, PHY notch to the south-east](runs/run_28_routed.png)
 
-The picture is run 25's final layout (cells by kind, macros with their data faces in red); `runs/run_25_inner_corner.png` shows the inner corner. Run 25 is `make signoff NUM_CORES=8` in a clean clone of commit 5ad838b with an empty build folder; its ECO stage kept its input database (its judgement counted scan-enable paths that sign-off never times), so the clone was moved to 40d83cb, which changes only that judgement, and a second `make signoff` reused every stage up to the route stage by its stamps and ran the ECO stage, the GDS, the sign-off command and our own checks. No stage ran by hand (record: `runs/run_25_gates_at_their_registers.rst`). Run 24 is Release 1.0's single `make signoff` from an empty build folder (see Release 1.0). Run 25's global route had no overflowing gcell, so there is no congestion map; the last one, with overflow, is run 15's.
+The picture is run 28's final layout (cells by kind, macros with their data faces in red); `runs/run_28_inner_corner.png` shows the inner corner. Run 27 is `make signoff NUM_CORES=8` in a clean clone of commit 2b9aeab with an empty build folder, in one `make` call with no stage run by hand. Run 28 is a copy of run 27's build folder taken when its route stage had ended, in a clean clone of commit 71a6c44, which changes only the ECO stage: `make signoff NUM_CORES=6` there reported every stage up to the route stage unchanged by its stamps and ran the ECO stage of 71a6c44, the GDS, the sign-off command and our own checks (record: `runs/run_27_closing_cycles.rst`). A single `make signoff` from an empty build folder on 71a6c44's flow has not been run. Run 28's global route had no overflowing gcell, so there is no congestion map; the last one, with overflow, is run 15's.
 
 ## Results
 
-The figures below are run 25's, on the flow of commit 40d83cb, unless a row
-says otherwise. The commits after 40d83cb change documents, records, the
-pending rows and the Makefile's default kit root only.
+The figures below are run 28's, on the flow of commit 71a6c44 (run 27's
+stages up to the route stage, which 71a6c44 does not change), unless a row
+says otherwise. The commits after 71a6c44 change documents, records, the
+pending rows and `runs/signoff.csv` only.
 
-The block is not signed off. With the pending rows and the record renewed
-from run 25, the sign-off command gives `SIGNOFF OPEN`: electrical and
-antenna are open and listed in `signoff/pending`, and every other check
-passes, setup, hold and the clock checks among them. Two of our own checks
-fail: the layout rules (clock trunk below met3, met4 shapes over reserved
-tracks) and the SRAM pin distances (one pin, tied to a constant). Figures
-that depend on the SRAM timing rest on the macros' typical-only Liberty view
-and are estimates.
+With the pending rows and the record renewed from run 28, the sign-off
+command gives `SIGNOFF PASS tomelloso_mc: 30 passed; not applicable: frozen, rebuilt, levels, faults`: every check passes, setup, hold,
+electrical, antenna and the clock checks among them, and no sign-off item
+stands in `signoff/pending`. Two of our own checks, which cover requirements that
+the command does not measure, fail: the layout rules (clock trunk below
+met3, met4 shapes over reserved tracks) and the SRAM pin distances (one pin,
+tied to a constant). So the block does not meet every requirement, and the
+pass comes from run 28, not from one `make signoff` from an empty build
+folder on the head's flow.
+Figures that depend on the SRAM timing rest on the macros' typical-only
+Liberty view and are estimates.
 
 | target | requirement | measured | run, commit |
 |---|---|---|---|
-| cells after synthesis | about 50,000 planned (plan, section Size by unit) | 50,248 (nine SRAMs included, `HEAD_DEPTH` 2) | 25, 5ad838b |
-| utilization over the L | 46% at the start | 47.9% after global placement; 49.35% final | CI `make check-floorplan` on the tree of 1e6d9eb; 25 |
-| slack after placement repair | 0 or better | +0.02 ns (ideal clocks) | 25 (as 24) |
-| global route after the tree | no overflow | 0, 5.63 million um | 25, 5ad838b |
-| setup at global route | within 0.3 ns of zero (route gate) | 0.00 ns | 25 |
-| detailed route without iteration bound | converges to no violation | 0 after 14 iterations (8 threads), 4.44 million um | 25 |
-| antenna rounds after routing | no antenna net left | route stage 716, 126, 40, then 10; ECO 37, 6, 2, then 1 | 25, 40d83cb |
-| setup, sign-off | 0 or better in every mode and corner | +0.0637 ns worst (ss, func); met everywhere | 25, 40d83cb |
-| hold, sign-off | 0 or better | +0.0509 ns worst; met everywhere | 25 |
-| electrical | no slew or capacitance violation | 12 slew pins at ss, 3 at tt, 3 at ff; 1 capacitance pin at ss | 25 |
-| detailed route, sign-off | no violations, no open net | routing check passed | 25 |
-| DRC and LVS | clean without waivers | both passed (SRAMs are the kit's black boxes) | 25 |
-| antennas | none | 1 net (`u_axi_front.aw_size[0]`, met1 side-area ratio 456.89 against 400) | 25 |
-| structure | no multiple drivers, floating inputs or loops | passed | 25 |
-| clocks | port registers within 0.5 ns of the mean at every corner, clock slew at most 150 ps at tt | both passed: port-register skew 0.263 ns at ss; clock slew 137.33 ps at tt, no pin over 150 | 25, 5ad838b |
-| power and IR drop | reported; IR drop at most 3% per rail (plan) | 166.24 mW; 1.06 mV (0.06%) | 25 |
-| sign-off command | SIGNOFF PASS | SIGNOFF OPEN: electrical and antenna open | 25 |
-| gate-level bench | every run passes | 24 of 24 items | 25 |
-| row-hit bus busy | at least 90% at every head depth | 98% at depths 2 to 6 | 25, `scripts/sim/rowhit_depths.py` |
-| mixed-direction bus busy | reported | 90.6% | 25, bench `workload` |
-| idle request latency | at most 12 cycles | 11 cycles, every case equal to the specification's tables | 25, bench `idle_latency` |
-| reserved slot shortfall | 0 at the derived maximum (112 slots) | 0, counted over frames numbered from the reset release | 25, bench `random_mix` |
-| mutants caught | 85% general, 70% control | 96.7% (29 of 30) and 95% (19 of 20); survivors 22 and 106 | 25 |
-| coverage | 90% of lines and branches | 99.08% of lines, 98.09% of branches | 25 |
-| SRAM pin distances (own check) | every data and read pin within 120 um of its register | 573 of 574, longest 36.3 um; `din0[0]` of the queue is tied to 0 | 25 |
-| clock trunk on met3 and met4 (own check) | no trunk wire below met3 outside pin access | 1,316 segments below met3 on 274 trunk nets (longest 132.57 um); run 24: 1,982 on 595 | 25 |
-| hand-off views | each read back by its consumer | 61 of 61 read-back checks pass | 25, `make handoff-views` |
+| cells after synthesis | about 50,000 planned (plan, section Size by unit) | 50,248 (nine SRAMs included, `HEAD_DEPTH` 2) | 27, 2b9aeab |
+| utilization over the L | 46% at the start | 47.9% after global placement; 49.39% final | CI `make check-floorplan` on the tree of 1e6d9eb; 28 |
+| slack after placement repair | 0 or better | +0.02 ns (ideal clocks) | 27 (as 24 and 25) |
+| global route after the tree | no overflow | 0, 5.63 million um | 27, 2b9aeab (as 25) |
+| setup at global route | within 0.3 ns of zero (route gate) | 0.00 ns | 27 |
+| detailed route without iteration bound | converges to no violation | 0 after 14 iterations (8 threads), 4.44 million um | 27 (as 25) |
+| antenna rounds after routing | no antenna net left | route stage 716, 126, 40, then 10; ECO rounds 46, 53, 55; ECO antenna rounds 2, then 0; closing cycle 0 | 27; 28, 71a6c44 |
+| setup, sign-off | 0 or better in every mode and corner | +0.0515 ns worst (ss, func); met everywhere | 28, 71a6c44 |
+| hold, sign-off | 0 or better | +0.0495 ns worst (ff); met everywhere | 28 |
+| electrical | no slew or capacitance violation | none at ss, tt or ff in either mode (worst slew 0.7032 ns at ss, an SRAM address pin); run 27: 1 output port at 0.7698 ns at ss | 28; 27 |
+| detailed route, sign-off | no violations, no open net | routing check passed | 28 |
+| DRC and LVS | clean without waivers | both passed (SRAMs are the kit's black boxes) | 28 |
+| antennas | none | none | 28 (and 27) |
+| structure | no multiple drivers, floating inputs or loops | passed | 28 |
+| clocks | port registers within 0.5 ns of the mean at every corner, clock slew at most 150 ps at tt | both passed: port-register skew 0.428 ns at ss (run 25: 0.263); clock slew 138.11 ps at tt, no pin over 150 | 28 |
+| power and IR drop | reported; IR drop at most 3% per rail (plan) | 166.34 mW; 1.06 mV (0.06%) | 28 |
+| sign-off command | SIGNOFF PASS | SIGNOFF PASS with the renewed pending rows and record (run 27 in its clone: electrical open on 1 port) | 28 |
+| gate-level bench | every run passes | 24 of 24 items | 28 |
+| row-hit bus busy | at least 90% at every head depth | 98% at depths 2 to 6 | 28, `scripts/sim/rowhit_depths.py` |
+| mixed-direction bus busy | reported | 90.6% | 28, bench `workload` |
+| idle request latency | at most 12 cycles | 11 cycles, every case equal to the specification's tables | 28, bench `idle_latency` |
+| reserved slot shortfall | 0 at the derived maximum (112 slots) | 0, counted over frames numbered from the reset release | 28, bench `random_mix` |
+| mutants caught | 85% general, 70% control | 96.7% (29 of 30) and 95% (19 of 20); survivors 22 and 106 | 28 |
+| coverage | 90% of lines and branches | 99.08% of lines, 98.09% of branches | 28 |
+| SRAM pin distances (own check) | every data and read pin within 120 um of its register | 573 of 574, longest 36.3 um; `din0[0]` of the queue is tied to 0 | 28 |
+| clock trunk on met3 and met4 (own check) | no trunk wire below met3 outside pin access | 1,321 segments below met3 on 278 trunk nets (longest 132.57 um); run 25: 1,316 on 274 | 28 |
+| hand-off views | each read back by its consumer | 61 of 61 read-back checks pass | 28, `make handoff-views` |
 | outline | 3:2 box, SE quarter notched | die 3,260 x 2,174 um, notch 1,631.6 x 1,087 um | `flow/config.mk` |
 
 ## Status
@@ -84,16 +88,19 @@ Closed:
   macro top faces 1.3 um above a gcell line (CR19), halos, port registers at
   their pins with the buffers between them and the SRAMs removed (CR26), scan
   chains by band, timing-driven placement (CR20);
-- routing: run 25's detailed route converged without an iteration bound, and
-  the sign-off command's routing, DRC, LVS and structure checks passed on the
-  final layout (the antenna check passed in runs 20 to 24 and fails on one
-  net in run 25, see Open); diodes stay out of padding (CR21); reserved met4
-  tracks are obstructed over the die's full height for the detailed router;
+- routing: the detailed route converges without an iteration bound (runs 25
+  and 27), and the sign-off command's routing, DRC, LVS, structure and
+  antenna checks pass on run 28's final layout (run 25 had one antenna net);
+  a net that still breaks a met1 rule with diodes on it gets its long met1
+  guides lifted to met3 in the ECO's antenna rounds (CR34); diodes stay out
+  of padding (CR21); reserved met4 tracks are obstructed over the die's full
+  height for the detailed router;
 - port-register skew (CR3): the sign-off check counts from the mean of all
   registers, which the late gated branches raise; after the tree, small
   gated branches are flattened, late gated port registers get a gate copy on
-  a leaf, and early port registers move behind a buffer. Runs 23 to 25 pass
-  it at every corner (run 25: 0.263 ns at ss);
+  a leaf, and early port registers move behind a buffer. Runs 23 to 28 pass
+  it at every corner (run 25: 0.263 ns at ss; run 28: 0.428 ns, a
+  bank-tracker PHY register that the ECO left later);
 - gated registers (CR31): every clock gate drives its registers directly; a
   branch of more than 16 registers or wider than 100 um is cut into clusters
   of 8 within 80 um, each behind its own gate copy on a clkbuf_8 gate leaf at
@@ -101,41 +108,42 @@ Closed:
   the mean at the tree stage in run 23, are at most 0.64 ns after it, and
   run 25 meets setup (+0.0637 ns) and hold (+0.0509 ns) at sign-off, and the
   clock slew limit at tt (137.33 ps worst, no pin over 150);
-- the ECO after routing (CR23, CR24, CR27, CR28, CR30, CR32): repair at ss
-  and ff on the kit's maximum and minimum RC extraction, the nets still over
-  the slew limit after `repair_design` repaired one by one with a 30% margin,
-  each route in a session of its own, old guides given back to nets that the
-  incremental global route sent round, each database judged with `scan_en`
-  at 0 as sign-off times func, the best round kept, a failing repair session
-  ending the rounds, antenna rounds at the end. On run 25 it took setup at ss
-  from -0.133 to +0.063 ns and slew pins from 918 to 12 on its own
-  extraction;
+- the ECO after routing (CR23, CR24, CR27, CR28, CR30, CR32, CR33): repair
+  at ss and ff on the kit's maximum and minimum RC extraction, the nets
+  within 5% of the slew limit after `repair_design` (output ports included,
+  from the checker's own list) repaired one by one with a 30% margin and cut
+  at 400 um, every net then repaired again on the placement estimate once
+  the new cells are legal (the SPEF has no parasitics for a new net), x1 and
+  x2 buffers kept out of the repairs, each route in a session of its own,
+  old guides given back to nets that the incremental global route sent
+  round, each database judged with `scan_en` at 0 as sign-off times func,
+  the best round kept, a failing repair session ending the rounds, antenna
+  rounds, then up to three closing cycles of repair and antenna rounds while
+  anything is missed. On run 28 it took setup at ss from -0.133 to +0.051 ns
+  and slew pins from 918 to 0 on its own extraction, and the sign-off
+  command finds no slew, capacitance or antenna violation;
 - hand-off views: `make handoff` writes the GDS, our own abstract LEF (the L,
   reserved met4 tracks open, met5 supply pins), Liberty at ss, tt and ff
   (each in a session with only its corner loaded), SPEF at each corner,
   netlists with and without supplies, both SDCs and the PHY view, and reads
   each back with the tool that consumes it (integration notes, section
-  Hand-off views). On run 25's database every view was built and all 61 read-back checks pass. What the read-back does not check (timing
+  Hand-off views). On run 28's database every view was built and all 61 read-back checks pass. What the read-back does not check (timing
   closure, LVS and DRC of the views, antenna data, pin access by the chip's
   router, the PHY view against the real PHY) is listed in the integration
   notes, section Hand-off views.
 
-Open (`signoff/pending` holds run 25's figures for each):
+Open (`signoff/pending` holds run 28's figures for each):
 
-- Electrical: 12 slew pins at ss and 3 each at tt and ff, and one
-  capacitance pin at ss. The worst (2.29 ns at ss) is on a 621 um net that a
-  clkbuf_1 of an ECO repair drives; the ECO's fourth round stopped on a tool
-  error (CR30), so round 3 was kept, and its antenna rounds raised the slew
-  pins from 7 to 12 with no repair after them.
-- Antenna: one net, `u_axi_front.aw_size[0]` (met1 side-area ratio 456.89
-  against 400), left after the ECO's three antenna rounds (6, 2, then 1).
-  Runs 20 to 24 had none.
-- Clock trunk below met3 (own layout-rule check): 1,316 segments below met3 outside pin access on 274 trunk nets, the longest 132.57 um (run 24: 1,982
-  segments on 595 trunk nets). 155 trunk nets also clock registers
-  directly; the clock buffers in front of early port registers, on leaf nets,
-  make such nets, but they have not been counted net by net (CR31);
-  the cause of the remaining segments is not settled (CR25); 47 signal
-  met4 shapes over reserved tracks outside pin access.
+- Clock trunk below met3 (own layout-rule check): 1,321 segments below met3
+  outside pin access on 278 trunk nets in run 28, the longest 132.57 um, and
+  47 signal met4 shapes over reserved tracks outside pin access. The global
+  router gives the platform's clock layers (met3 to met4) only to a clock
+  net with no register or clock-gate clock pin, and 155 trunk nets also
+  clock registers or gates directly: on run 25's route stage they carry
+  1,015 of the 1,308 segments (CR25). Trial 26e lifted every trunk net's
+  long met1 and met2 guides to met3 and met4 before detailed routing: the
+  route converged, the longest segment fell to 34.82 um, and 1,155 stay (926
+  within one gcell); it is not in the flow.
 - SRAM pins (own check): the queue's `din0[0]` is driven by a tie cell, bit 0
   of a queue entry being a constant 0; the check counts it as a pin without
   a register. Synthesis merges the equal port-0 address and select registers
@@ -212,33 +220,29 @@ clock-trunk segments below met3 with 46 met4 shapes over reserved tracks.
 
 ## After Release 1.0
 
-The Results and Status above are run 25's, on the flow of commit 40d83cb
-(the gate clusters of CR31 and the ECO changes of CR32). Commits 21aee0d,
-2b9aeab and 71a6c44 change the ECO stage (CR33, CR34): new nets repaired on
-the placement estimate, closing cycles after the antenna rounds, antenna
-nets that diodes do not mend lifted to met3, output ports in the slew
-repair, x1 and x2 buffers kept out of the repairs. Their trials on run 25's
-route database, and runs 27 and 28, are in
-`runs/run_27_closing_cycles.rst`; until those runs end, no figure above
-comes from the head's ECO stage. A single `make signoff` from an empty build folder on
-this flow has not been run: run 25 started from an empty build folder on
-5ad838b and ran its ECO stage and later steps again on 40d83cb. CI passed on
-the tree of commit 1e6d9eb (`env -i` with an empty `HOME` in a clean clone: test 231 s, place
-1,196 s, early 68 s, check-floorplan 7 s); the later commits change
-documents, run records, `signoff/pending`, `runs/signoff.csv` and the ECO
-stage, which CI does not run.
+The head of `main` carries the flow of commit 71a6c44: the gate clusters of
+CR31, and the ECO stage of CR32 to CR34 (new nets repaired on the placement
+estimate, closing cycles after the antenna rounds, antenna nets that diodes
+do not mend lifted to met3, output ports in the slew repair, x1 and x2
+buffers kept out of the repairs). The Results and Status above are its run
+28. A single `make signoff` from an empty build folder on this flow has not
+been run: run 27 is one on 2b9aeab, whose stages up to the route stage are
+71a6c44's, and run 28 ran the ECO stage and later steps of 71a6c44 on run
+27's build folder (`runs/run_27_closing_cycles.rst`). CI passed on the tree
+of commit 1e6d9eb (`env -i` with an empty `HOME` in a clean clone: test
+231 s, place 1,196 s, early 68 s, check-floorplan 7 s); the later commits
+change documents, run records, `signoff/pending`, `runs/signoff.csv` and the
+ECO stage, which CI does not run, and `make test` passed on this commit.
 
-`signoff run signoff/tomelloso_mc.toml` on run 25's build, with this
-commit's pending rows and record, gives `SIGNOFF OPEN tomelloso_mc (not
-signed off): 28 passed; open: antenna, electrical`, and `--release` gives
-`SIGNOFF FAIL tomelloso_mc (not signed off): 28 passed; failed: antenna,
-electrical`: under `--release`, an open item fails.
+`signoff run signoff/tomelloso_mc.toml` on run 28's build, with this
+commit's pending rows and record, gives `SIGNOFF PASS tomelloso_mc: 30 passed; not applicable: frozen, rebuilt, levels, faults`. Our own
+layout-rule and SRAM-pin checks still fail (`make signoff` runs them after
+the sign-off command and fails with them). The sign-off command's `--release` mode was not
+run on run 28.
 
 Every row still in `signoff/pending`, with its reason:
 
-| row | reason (run 25) |
+| row | reason (run 28) |
 |---|---|
-| `tomelloso_mc:electrical` | 12 pins over the 0.75 ns slew limit at ss and 3 each at tt and ff, 1 capacitance pin at ss; the worst (2.29 ns) on a 621 um net driven by a clkbuf_1 of an ECO repair; the ECO's fourth round stopped on a tool error (RSZ-0074, CR30), round 3 was kept, and the antenna rounds after it raised the slew pins from 7 to 12 |
-| `tomelloso_mc:antenna` | 1 net, `u_axi_front.aw_size[0]`, met1 side-area ratio 456.89 against 400 at `_40849_/A_N`, left after the ECO's three antenna rounds (6, 2, 1); one attempt |
 | `own-sram-pins` | the queue SRAM's `din0[0]` is driven by a tie cell, bit 0 of a queue entry being a constant 0; every other pin is within 36.3 um of its register |
-| `own-rules` | 1,316 clock-trunk segments below met3 on 274 trunk nets (longest 132.57 um; runs 23 and 24: 1,982 on 595) and 47 signal met4 shapes over reserved tracks outside pin access (CR25, CR31) |
+| `own-rules` | 1,321 clock-trunk segments below met3 on 278 trunk nets (longest 132.57 um) and 47 signal met4 shapes over reserved tracks outside pin access; the global router keeps the clock layers only for clock nets without a register or gate clock pin (CR25); three attempts recorded (the layer range, CR31, trial 26e) |
