@@ -229,10 +229,9 @@ buffers kept out of the repairs). The Results and Status above are its run
 been run: run 27 is one on 2b9aeab, whose stages up to the route stage are
 71a6c44's, and run 28 ran the ECO stage and later steps of 71a6c44 on run
 27's build folder (`runs/run_27_closing_cycles.rst`). CI passed on the tree
-of commit 1e6d9eb (`env -i` with an empty `HOME` in a clean clone: test
-231 s, place 1,196 s, early 68 s, check-floorplan 7 s); the later commits
-change documents, run records, `signoff/pending`, `runs/signoff.csv` and the
-ECO stage, which CI does not run, and `make test` passed on this commit.
+of commit 34819c9 (`bash .ci/run` under `env -i` with an empty `HOME` in a
+clean clone: test 220 s, place 1,102 s, early 53 s, check-floorplan 5 s); the
+later commits change this README only.
 
 `signoff run signoff/tomelloso_mc.toml` on run 28's build, with this
 commit's pending rows and record, gives `SIGNOFF PASS tomelloso_mc: 30 passed; not applicable: frozen, rebuilt, levels, faults`. Our own
