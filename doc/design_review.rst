@@ -520,10 +520,17 @@ run records.
        stage's detailed route, with via stacks at their ends: the route
        converged, and 1,155 segments stay below met3 (longest 34.82 um, 926
        of them within one gcell, near pins but over 2 um from them). Not in
-       the flow.
+       the flow. Trial 29b split every trunk net that drove a sink pin at the
+       end of the tree stage, giving those pins to a sibling (a copy of the
+       net's driving buffer on that buffer's input net), and lifted the
+       guides as well: 794 segments at the route stage (longest 34.82 um),
+       571 of them at buffer inputs and none at a register pin, but the
+       port-register skew at ss rose to 0.560 ns (limit 0.5), since the
+       siblings come after the steps that bring port registers to the mean.
+       Not in the flow.
      - Our layout-rule check on run 20's route; the guide count on run 19's
        global route; run 26's probe of run 25's global route and trial 26e
-       (run 27's record).
+       (run 27's record); run 29's probes and trial 29b (run 29's record).
    * - CR26
      - serious
      - Run 20's final layout has 180 SRAM pin-to-flop distances over 120 um

@@ -232,7 +232,7 @@ carries no signal.
 
 The block's own limit is an IR drop of 3% per rail, 48 mV at 1.60 V (plan,
 section Power grid and manufacturability rules), and the sign-off IR check
-passed in run 13 at a workload power of 161.7 mW, in run 20 at 162.0 mW, in run 21 at 161.8 mW, in run 23 at 164.0 mW (1.06 mV of drop), in run 25 at 166.2 mW (1.06 mV) and in run 28 at 166.3 mW (1.06 mV). The share of the chip's
+passed in run 13 at a workload power of 161.7 mW, in run 20 at 162.0 mW, in run 21 at 161.8 mW, in run 23 at 164.0 mW (1.06 mV of drop), in run 25 at 166.2 mW (1.06 mV), and in runs 28 and 29 at 166.3 mW (1.06 mV). The share of the chip's
 drop budget that the block may use is not given, and is open.
 
 Reserved met4 tracks
@@ -479,7 +479,7 @@ about 4 minutes. The read-back failed in three places:
 - The GDS holds a box on layer 14/0 over the notch, the same size as the
   floorplan's placement blockage there.
 
-On run 28's final database the views were built and read back with no
+On run 29's final database (as on run 28's) the views were built and read back with no
 failure: the abstract found no block shape on a reserved track outside the
 SRAMs and their margin (886 tracks open), and all 61 read-back checks passed
 (``read-back: 61 passed, 0 failed``), as on runs 20, 21 and 23 to 25.

@@ -384,3 +384,25 @@ exists. A dash means the stage was not reached.
      - 701,031 (cells)
      - 49.39%
      - run_27_closing_cycles.rst
+   * - 29
+     - clean clone of 0352a55 (the flow of 71a6c44), empty build folder, one ``make`` call
+     - sign-off command: SIGNOFF PASS (30 passed from this checkout); own layout-rule and SRAM-pin checks fail; every figure as in run 28
+     - +0.051 at sign-off (ss, func); 0.00 at global route
+     - 0
+     - +0.049
+     - 0, 5.63 million um
+     - routing, DRC and LVS checks passed; no antenna net
+     - 701,031 (cells)
+     - 49.39%
+     - run_29_clean_head.rst
+   * - 29b
+     - trial: run 27's stages up to detailed placement, then the head with tree nets split so that no trunk net drives a sink pin, and trunk guides lifted (not in the flow)
+     - sign-off command: clocks failed (port-register skew 0.560 ns at ss), and the record on one count; own layout rules 794 trunk segments at the route stage, 804 final (longest 34.82 um)
+     - +0.042 on the ECO's extraction (ss); 0.00 at global route
+     - 0
+     - +0.050
+     - 0, 5.64 million um
+     - ECO route clean; no antenna net
+     - --
+     - --
+     - run_29_clean_head.rst

@@ -12,58 +12,57 @@ with (72,64) SEC-DED on every 64-bit beat toward the PHY. Configuration arrives
 over the chip's register ring. The block is one flat level on sky130hd at
 80 MHz, in an L-shaped outline beside the SDRAM PHY's hard macro.
 
-![Run 28 after detailed routing and the ECO: queue SRAM and write-buffer row under the AXI band, read buffer in the lower arm, PHY notch to the south-east](runs/run_28_routed.png)
+![Run 29 after detailed routing and the ECO: queue SRAM and write-buffer row under the AXI band, read buffer in the lower arm, PHY notch to the south-east](runs/run_29_routed.png)
 
-The picture is run 28's final layout (cells by kind, macros with their data faces in red); `runs/run_28_inner_corner.png` shows the inner corner. Run 27 is `make signoff NUM_CORES=8` in a clean clone of commit 2b9aeab with an empty build folder, in one `make` call with no stage run by hand. Run 28 is a copy of run 27's build folder taken when its route stage had ended, in a clean clone of commit 71a6c44, which changes only the ECO stage: `make signoff NUM_CORES=6` there reported every stage up to the route stage unchanged by its stamps and ran the ECO stage of 71a6c44, the GDS, the sign-off command and our own checks (record: `runs/run_27_closing_cycles.rst`). A single `make signoff` from an empty build folder on 71a6c44's flow has not been run. Run 28's global route had no overflowing gcell, so there is no congestion map; the last one, with overflow, is run 15's.
+The picture is run 29's final layout (cells by kind, macros with their data faces in red); `runs/run_29_inner_corner.png` shows the inner corner. Run 29 is `make signoff NUM_CORES=8` in a clean clone of commit 0352a55, whose flow inputs are those of commit 71a6c44, with an empty build folder, in one `make` call with no stage run by hand (3 hours 7 minutes; record: `runs/run_29_clean_head.rst`). Every figure came out as in run 28, which had run the ECO stage of 71a6c44 on run 27's build folder. Run 29's global route had no overflowing gcell, so there is no congestion map; the last one, with overflow, is run 15's.
 
 ## Results
 
-The figures below are run 28's, on the flow of commit 71a6c44 (run 27's
-stages up to the route stage, which 71a6c44 does not change), unless a row
-says otherwise. The commits after 71a6c44 change documents, records, the
-pending rows and `runs/signoff.csv` only.
+The figures below are run 29's, one `make signoff` from an empty build
+folder on commit 0352a55 (the flow of commit 71a6c44), unless a row says
+otherwise; run 28 gave the same figures. The commits after 0352a55 change
+documents, records and the pending rows only.
 
-With the pending rows and the record renewed from run 28, the sign-off
-command gives `SIGNOFF PASS tomelloso_mc: 30 passed; not applicable: frozen, rebuilt, levels, faults`: every check passes, setup, hold,
+From this checkout, with `build` linked to run 29's build folder, the
+sign-off command gives `SIGNOFF PASS tomelloso_mc: 30 passed; not applicable: frozen, rebuilt, levels, faults`: every check passes, setup, hold,
 electrical, antenna and the clock checks among them, and no sign-off item
-stands in `signoff/pending`. Two of our own checks, which cover requirements that
-the command does not measure, fail: the layout rules (clock trunk below
+stands in `signoff/pending`. Two of our own checks, which cover requirements
+that the command does not measure, fail: the layout rules (clock trunk below
 met3, met4 shapes over reserved tracks) and the SRAM pin distances (one pin,
-tied to a constant). So the block does not meet every requirement, and the
-pass comes from run 28, not from one `make signoff` from an empty build
-folder on the head's flow.
+tied to a constant). So the block does not meet every requirement, and it is
+not signed off as a whole: `make signoff` ends with those two failures.
 Figures that depend on the SRAM timing rest on the macros' typical-only
 Liberty view and are estimates.
 
 | target | requirement | measured | run, commit |
 |---|---|---|---|
-| cells after synthesis | about 50,000 planned (plan, section Size by unit) | 50,248 (nine SRAMs included, `HEAD_DEPTH` 2) | 27, 2b9aeab |
-| utilization over the L | 46% at the start | 47.9% after global placement; 49.39% final | CI `make check-floorplan` on the tree of 1e6d9eb; 28 |
-| slack after placement repair | 0 or better | +0.02 ns (ideal clocks) | 27 (as 24 and 25) |
-| global route after the tree | no overflow | 0, 5.63 million um | 27, 2b9aeab (as 25) |
-| setup at global route | within 0.3 ns of zero (route gate) | 0.00 ns | 27 |
-| detailed route without iteration bound | converges to no violation | 0 after 14 iterations (8 threads), 4.44 million um | 27 (as 25) |
-| antenna rounds after routing | no antenna net left | route stage 716, 126, 40, then 10; ECO rounds 46, 53, 55; ECO antenna rounds 2, then 0; closing cycle 0 | 27; 28, 71a6c44 |
-| setup, sign-off | 0 or better in every mode and corner | +0.0515 ns worst (ss, func); met everywhere | 28, 71a6c44 |
-| hold, sign-off | 0 or better | +0.0495 ns worst (ff); met everywhere | 28 |
-| electrical | no slew or capacitance violation | none at ss, tt or ff in either mode (worst slew 0.7032 ns at ss, an SRAM address pin); run 27: 1 output port at 0.7698 ns at ss | 28; 27 |
-| detailed route, sign-off | no violations, no open net | routing check passed | 28 |
-| DRC and LVS | clean without waivers | both passed (SRAMs are the kit's black boxes) | 28 |
-| antennas | none | none | 28 (and 27) |
-| structure | no multiple drivers, floating inputs or loops | passed | 28 |
-| clocks | port registers within 0.5 ns of the mean at every corner, clock slew at most 150 ps at tt | both passed: port-register skew 0.428 ns at ss (run 25: 0.263); clock slew 138.11 ps at tt, no pin over 150 | 28 |
-| power and IR drop | reported; IR drop at most 3% per rail (plan) | 166.34 mW; 1.06 mV (0.06%) | 28 |
-| sign-off command | SIGNOFF PASS | SIGNOFF PASS with the renewed pending rows and record (run 27 in its clone: electrical open on 1 port) | 28 |
-| gate-level bench | every run passes | 24 of 24 items | 28 |
-| row-hit bus busy | at least 90% at every head depth | 98% at depths 2 to 6 | 28, `scripts/sim/rowhit_depths.py` |
-| mixed-direction bus busy | reported | 90.6% | 28, bench `workload` |
-| idle request latency | at most 12 cycles | 11 cycles, every case equal to the specification's tables | 28, bench `idle_latency` |
-| reserved slot shortfall | 0 at the derived maximum (112 slots) | 0, counted over frames numbered from the reset release | 28, bench `random_mix` |
-| mutants caught | 85% general, 70% control | 96.7% (29 of 30) and 95% (19 of 20); survivors 22 and 106 | 28 |
-| coverage | 90% of lines and branches | 99.08% of lines, 98.09% of branches | 28 |
-| SRAM pin distances (own check) | every data and read pin within 120 um of its register | 573 of 574, longest 36.3 um; `din0[0]` of the queue is tied to 0 | 28 |
-| clock trunk on met3 and met4 (own check) | no trunk wire below met3 outside pin access | 1,321 segments below met3 on 278 trunk nets (longest 132.57 um); run 25: 1,316 on 274 | 28 |
-| hand-off views | each read back by its consumer | 61 of 61 read-back checks pass | 28, `make handoff-views` |
+| cells after synthesis | about 50,000 planned (plan, section Size by unit) | 50,248 (nine SRAMs included, `HEAD_DEPTH` 2) | 29, 0352a55 |
+| utilization over the L | 46% at the start | 47.9% after global placement; 49.39% final | CI `make check-floorplan` on the tree of 1e6d9eb; 29 |
+| slack after placement repair | 0 or better | +0.02 ns (ideal clocks) | 29 (as 24, 25 and 27) |
+| global route after the tree | no overflow | 0, 5.63 million um | 29 (as 25 and 27) |
+| setup at global route | within 0.3 ns of zero (route gate) | 0.00 ns | 29 |
+| detailed route without iteration bound | converges to no violation | 0 after 14 iterations (8 threads), 4.44 million um | 29 (as 25 and 27) |
+| antenna rounds after routing | no antenna net left | route stage 716, 126, 40, then 10; ECO rounds 46, 53, 55; ECO antenna rounds 2, then 0; closing cycle 0 | 29 (as 27 and 28) |
+| setup, sign-off | 0 or better in every mode and corner | +0.0515 ns worst (ss, func); met everywhere | 29 |
+| hold, sign-off | 0 or better | +0.0495 ns worst (ff); met everywhere | 29 |
+| electrical | no slew or capacitance violation | none at ss, tt or ff in either mode (worst slew 0.7032 ns at ss, an SRAM address pin); run 27: 1 output port at 0.7698 ns at ss | 29; 27 |
+| detailed route, sign-off | no violations, no open net | routing check passed | 29 |
+| DRC and LVS | clean without waivers | both passed (SRAMs are the kit's black boxes) | 29 |
+| antennas | none | none | 29 (and 27, 28) |
+| structure | no multiple drivers, floating inputs or loops | passed | 29 |
+| clocks | port registers within 0.5 ns of the mean at every corner, clock slew at most 150 ps at tt | both passed: port-register skew 0.428 ns at ss (run 25: 0.263); clock slew 138.11 ps at tt, no pin over 150 | 29 |
+| power and IR drop | reported; IR drop at most 3% per rail (plan) | 166.34 mW; 1.06 mV (0.06%) | 29 |
+| sign-off command | SIGNOFF PASS | SIGNOFF PASS from this checkout (in run 29's clone: SIGNOFF PASS, 29 passed, lock not applicable there); run 27 in its clone: electrical open on 1 port | 29 |
+| gate-level bench | every run passes | 24 of 24 items | 29 |
+| row-hit bus busy | at least 90% at every head depth | 98% at depths 2 to 6 | 29, `scripts/sim/rowhit_depths.py` |
+| mixed-direction bus busy | reported | 90.6% | 29, bench `workload` |
+| idle request latency | at most 12 cycles | 11 cycles, every case equal to the specification's tables | 29, bench `idle_latency` |
+| reserved slot shortfall | 0 at the derived maximum (112 slots) | 0, counted over frames numbered from the reset release | 29, bench `random_mix` |
+| mutants caught | 85% general, 70% control | 96.7% (29 of 30) and 95% (19 of 20); survivors 22 and 106 | 29 |
+| coverage | 90% of lines and branches | 99.08% of lines, 98.09% of branches | 29 |
+| SRAM pin distances (own check) | every data and read pin within 120 um of its register | 573 of 574, longest 36.3 um; `din0[0]` of the queue is tied to 0 | 29 |
+| clock trunk on met3 and met4 (own check) | no trunk wire below met3 outside pin access | 1,321 segments below met3 on 278 trunk nets (longest 132.57 um); run 25: 1,316 on 274; trial 29b: 794 at the route stage (longest 34.82 um), not in the flow | 29 |
+| hand-off views | each read back by its consumer | 61 of 61 read-back checks pass | 29, `make handoff-views` |
 | outline | 3:2 box, SE quarter notched | die 3,260 x 2,174 um, notch 1,631.6 x 1,087 um | `flow/config.mk` |
 
 ## Status
@@ -88,9 +87,9 @@ Closed:
   macro top faces 1.3 um above a gcell line (CR19), halos, port registers at
   their pins with the buffers between them and the SRAMs removed (CR26), scan
   chains by band, timing-driven placement (CR20);
-- routing: the detailed route converges without an iteration bound (runs 25
-  and 27), and the sign-off command's routing, DRC, LVS, structure and
-  antenna checks pass on run 28's final layout (run 25 had one antenna net);
+- routing: the detailed route converges without an iteration bound (runs 25,
+  27 and 29), and the sign-off command's routing, DRC, LVS, structure and
+  antenna checks pass on run 29's final layout (run 25 had one antenna net);
   a net that still breaks a met1 rule with diodes on it gets its long met1
   guides lifted to met3 in the ECO's antenna rounds (CR34); diodes stay out
   of padding (CR21); reserved met4 tracks are obstructed over the die's full
@@ -98,8 +97,8 @@ Closed:
 - port-register skew (CR3): the sign-off check counts from the mean of all
   registers, which the late gated branches raise; after the tree, small
   gated branches are flattened, late gated port registers get a gate copy on
-  a leaf, and early port registers move behind a buffer. Runs 23 to 28 pass
-  it at every corner (run 25: 0.263 ns at ss; run 28: 0.428 ns, a
+  a leaf, and early port registers move behind a buffer. Runs 23 to 29 pass
+  it at every corner (run 25: 0.263 ns at ss; runs 28 and 29: 0.428 ns, a
   bank-tracker PHY register that the ECO left later);
 - gated registers (CR31): every clock gate drives its registers directly; a
   branch of more than 16 registers or wider than 100 um is cut into clusters
@@ -119,7 +118,7 @@ Closed:
   round, each database judged with `scan_en` at 0 as sign-off times func,
   the best round kept, a failing repair session ending the rounds, antenna
   rounds, then up to three closing cycles of repair and antenna rounds while
-  anything is missed. On run 28 it took setup at ss from -0.133 to +0.051 ns
+  anything is missed. On runs 28 and 29 it took setup at ss from -0.133 to +0.051 ns
   and slew pins from 918 to 0 on its own extraction, and the sign-off
   command finds no slew, capacitance or antenna violation;
 - hand-off views: `make handoff` writes the GDS, our own abstract LEF (the L,
@@ -127,15 +126,15 @@ Closed:
   (each in a session with only its corner loaded), SPEF at each corner,
   netlists with and without supplies, both SDCs and the PHY view, and reads
   each back with the tool that consumes it (integration notes, section
-  Hand-off views). On run 28's database every view was built and all 61 read-back checks pass. What the read-back does not check (timing
+  Hand-off views). On run 29's database every view was built and all 61 read-back checks pass. What the read-back does not check (timing
   closure, LVS and DRC of the views, antenna data, pin access by the chip's
   router, the PHY view against the real PHY) is listed in the integration
   notes, section Hand-off views.
 
-Open (`signoff/pending` holds run 28's figures for each):
+Open (`signoff/pending` holds run 29's figures for each):
 
 - Clock trunk below met3 (own layout-rule check): 1,321 segments below met3
-  outside pin access on 278 trunk nets in run 28, the longest 132.57 um, and
+  outside pin access on 278 trunk nets in run 29, the longest 132.57 um, and
   47 signal met4 shapes over reserved tracks outside pin access. The global
   router gives the platform's clock layers (met3 to met4) only to a clock
   net with no register or clock-gate clock pin, and 155 trunk nets also
@@ -143,10 +142,18 @@ Open (`signoff/pending` holds run 28's figures for each):
   1,015 of the 1,308 segments (CR25). Trial 26e lifted every trunk net's
   long met1 and met2 guides to met3 and met4 before detailed routing: the
   route converged, the longest segment fell to 34.82 um, and 1,155 stay (926
-  within one gcell); it is not in the flow.
+  within one gcell); it is not in the flow. Trial 29b also gave every trunk
+  net's register, gate and macro clock pins to a sibling of the net's
+  driving buffer, so that no trunk net drives a sink pin: 794 segments at
+  the route stage, 571 of them where the router joins a buffer's input pin to
+  the met3 trunk more than 2 um from the pin, none at a register; but the
+  siblings moved port registers, and port-register skew at ss rose to
+  0.560 ns (limit 0.5), so it is not in the flow either
+  (`runs/run_29_clean_head.rst`).
 - SRAM pins (own check): the queue's `din0[0]` is driven by a tie cell, bit 0
   of a queue entry being a constant 0; the check counts it as a pin without
-  a register. Synthesis merges the equal port-0 address and select registers
+  a register. No fix has been tried: a register there would hold a constant,
+  and the pin passes only with an entry format that gives bit 0 a use. Synthesis merges the equal port-0 address and select registers
   of the four macros of a buffer (CR14).
 - The read buffer drops read data for 48 cycles after a core reset, which
   requires a PHY read delay of at most 47 cycles (integration notes).
@@ -225,23 +232,30 @@ CR31, and the ECO stage of CR32 to CR34 (new nets repaired on the placement
 estimate, closing cycles after the antenna rounds, antenna nets that diodes
 do not mend lifted to met3, output ports in the slew repair, x1 and x2
 buffers kept out of the repairs). The Results and Status above are its run
-28. A single `make signoff` from an empty build folder on this flow has not
-been run: run 27 is one on 2b9aeab, whose stages up to the route stage are
-71a6c44's, and run 28 ran the ECO stage and later steps of 71a6c44 on run
-27's build folder (`runs/run_27_closing_cycles.rst`). CI passed on the tree
-of commit 34819c9 (`bash .ci/run` under `env -i` with an empty `HOME` in a
-clean clone: test 220 s, place 1,102 s, early 53 s, check-floorplan 5 s); the
-later commits change this README only.
+29: `make signoff NUM_CORES=8` in a clean clone of 0352a55 with an empty
+build folder, one `make` call, no stage run by hand
+(`runs/run_29_clean_head.rst`). Its figures equal run 28's, which ran the
+ECO stage of 71a6c44 on run 27's build folder
+(`runs/run_27_closing_cycles.rst`). CI passed on the tree of commit 34819c9
+(`bash .ci/run` under `env -i` with an empty `HOME` in a clean clone: test
+220 s, place 1,102 s, early 53 s, check-floorplan 5 s); the later commits
+change documents, records and the pending rows only, and `make test` passes
+on this commit (5 items).
 
-`signoff run signoff/tomelloso_mc.toml` on run 28's build, with this
-commit's pending rows and record, gives `SIGNOFF PASS tomelloso_mc: 30 passed; not applicable: frozen, rebuilt, levels, faults`. Our own
-layout-rule and SRAM-pin checks still fail (`make signoff` runs them after
-the sign-off command and fails with them). The sign-off command's `--release` mode was not
-run on run 28.
+From this checkout on run 29's build, with this commit's pending rows and
+record (renewed from run 28, whose figures run 29 repeats):
+`signoff run signoff/tomelloso_mc.toml` gives `SIGNOFF PASS tomelloso_mc: 30
+passed; not applicable: frozen, rebuilt, levels, faults`, and `signoff run
+signoff/tomelloso_mc.toml --release` gives the same. In run 29's clone the
+command gave `SIGNOFF PASS` with 29 passed, lock not being applicable there.
+Our own layout-rule and SRAM-pin checks still fail, and `make signoff`, which
+runs them after the sign-off command, ends with their failure: the block
+meets every sign-off check but not the clock-trunk layer rule or the SRAM pin
+rule of the requirements, so it is not signed off as a whole.
 
 Every row still in `signoff/pending`, with its reason:
 
-| row | reason (run 28) |
+| row | reason (run 29) |
 |---|---|
-| `own-sram-pins` | the queue SRAM's `din0[0]` is driven by a tie cell, bit 0 of a queue entry being a constant 0; every other pin is within 36.3 um of its register |
-| `own-rules` | 1,321 clock-trunk segments below met3 on 278 trunk nets (longest 132.57 um) and 47 signal met4 shapes over reserved tracks outside pin access; the global router keeps the clock layers only for clock nets without a register or gate clock pin (CR25); three attempts recorded (the layer range, CR31, trial 26e) |
+| `own-sram-pins` | the queue SRAM's `din0[0]` is driven by a tie cell, bit 0 of a queue entry being a constant 0; every other pin is within 36.3 um of its register; no fix tried (it needs an entry format that gives bit 0 a use) |
+| `own-rules` | 1,321 clock-trunk segments below met3 on 278 trunk nets (longest 132.57 um) and 47 signal met4 shapes over reserved tracks outside pin access; the global router keeps the clock layers only for clock nets without a register or gate clock pin (CR25); four attempts recorded (the layer range, CR31, trial 26e, trial 29b: 804 segments, longest 34.82 um, but port-register skew 0.560 ns at ss) |
