@@ -525,9 +525,11 @@ run records.
        net's driving buffer on that buffer's input net), and lifted the
        guides as well: 794 segments at the route stage (longest 34.82 um),
        571 of them at buffer inputs and none at a register pin, but the
-       port-register skew at ss rose to 0.560 ns (limit 0.5), since the
-       siblings come after the steps that bring port registers to the mean.
-       Not in the flow.
+       port-register skew at ss rose to 0.560 ns (limit 0.5): the siblings,
+       made after the steps that bring port registers to the mean, add loads
+       to the nets above them, and a port register on a net that was not
+       split came 0.362 ns later than in run 29 (which nets slowed was not
+       traced). Not in the flow.
      - Our layout-rule check on run 20's route; the guide count on run 19's
        global route; run 26's probe of run 25's global route and trial 26e
        (run 27's record); run 29's probes and trial 29b (run 29's record).

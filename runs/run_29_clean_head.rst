@@ -115,8 +115,13 @@ violation, route clean.
 The sign-off command on trial 29b in its clone: ``clocks`` failed, with
 port-register skew 0.560 ns at ss in func (limit 0.5): 8 of 875 port
 registers over, the latest ``u_axi_front.axi_rdata[102]`` at 4.304 ns against
-a mean of 3.745 ns. The siblings come after the steps that bring port
-registers to the mean, and move some of them. In all: ``SIGNOFF FAIL tomelloso_mc
+a mean of 3.745 ns. That register's clock net was not split: from the
+sign-off command's own sink arrivals at ss, it arrived at 3.942 ns in run 29
+and at 4.304 ns here, the mean of all registers rose from 3.684 to
+3.745 ns, and 339 sinks came more than 0.3 ns later than in run 29 (most of
+them head and write-buffer registers). The siblings add loads to the nets
+above them, and the steps that bring port registers to the mean ran before
+the siblings were made; which nets slowed most was not traced. In all: ``SIGNOFF FAIL tomelloso_mc
 (not signed off): 27 passed; failed: clocks, record``, the record failing
 only on ``excepted_endpoints`` (12,314 against run 28's 12,336, which
 the record holds); setup, hold, electrical, antenna, DRC

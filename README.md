@@ -147,7 +147,9 @@ Open (`signoff/pending` holds run 29's figures for each):
   driving buffer, so that no trunk net drives a sink pin: 794 segments at
   the route stage, 571 of them where the router joins a buffer's input pin to
   the met3 trunk more than 2 um from the pin, none at a register; but the
-  siblings moved port registers, and port-register skew at ss rose to
+  siblings, made after the steps that bring port registers to the mean,
+  add loads to the nets above them, a port register on an unsplit net came
+  0.362 ns later than in run 29 (the slowed nets were not traced), and port-register skew at ss rose to
   0.560 ns (limit 0.5), so it is not in the flow either
   (`runs/run_29_clean_head.rst`).
 - SRAM pins (own check): the queue's `din0[0]` is driven by a tie cell, bit 0
