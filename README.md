@@ -238,11 +238,10 @@ buffers kept out of the repairs). The Results and Status above are its run
 build folder, one `make` call, no stage run by hand
 (`runs/run_29_clean_head.rst`). Its figures equal run 28's, which ran the
 ECO stage of 71a6c44 on run 27's build folder
-(`runs/run_27_closing_cycles.rst`). CI passed on the tree of commit 34819c9
+(`runs/run_27_closing_cycles.rst`). CI passed on the tree of commit 88746e8
 (`bash .ci/run` under `env -i` with an empty `HOME` in a clean clone: test
-220 s, place 1,102 s, early 53 s, check-floorplan 5 s); the later commits
-change documents, records and the pending rows only, and `make test` passes
-on this commit (5 items).
+198 s, place 1,208 s, early 75 s, check-floorplan 10 s; 4 passed); the later
+commits change documents and this README only.
 
 From this checkout on run 29's build, with this commit's pending rows and
 record (renewed from run 28, whose figures run 29 repeats):
