@@ -93,14 +93,19 @@ module tmc_axi_front (
              addr_low == 6'd0 && addr_high == 3'd0);
   endfunction
 
-  // The line address addr[28:6] holds row, bank and column line.
+  // The line address addr[28:6] holds row, bank and column line. Bit 0 is the
+  // entry's parity bit: the 32 bits of an entry have an even number of ones.
+  // Only the queue SRAM stores it; the refill checks it.
   function automatic logic [31:0] make_entry(input logic write, input logic bad,
                                              input logic [5:0] line, input logic [22:0] line_addr,
                                              input logic [7:0] len);
+    logic [30:0] fields;
     if (bad) begin
-      return {write, 1'b1, 21'd0, len, 1'b0};
+      fields = {write, 1'b1, 21'd0, len};
+    end else begin
+      fields = {write, 1'b0, line, line_addr[8:7], line_addr[22:9], line_addr[6:0]};
     end
-    return {write, 1'b0, line, line_addr[8:7], line_addr[22:9], line_addr[6:0], 1'b0};
+    return {fields, ^fields};
   endfunction
 
   function automatic logic [2:0] lowest_of_eight(input logic [7:0] bits);

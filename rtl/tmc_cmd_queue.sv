@@ -13,7 +13,8 @@ module tmc_cmd_queue #(
   input  logic [15:0] pop,                // entry leaves a head (grant or error)
   output logic [15:0] head_push_bypass,   // enq_entry goes straight into the head
   output logic [15:0] head_push_refill,   // refill_entry goes into the head
-  output logic [31:0] refill_entry
+  output logic [31:0] refill_entry,
+  output logic        parity_error        // a refilled entry failed its parity check
 );
 
   localparam int CAPACITY = 32;
@@ -186,6 +187,18 @@ module tmc_cmd_queue #(
     .rd_addr (read_addr),
     .rd_data (refill_entry)
   );
+
+  // PARITY CHECK
+  // Bit 0 of an entry makes the number of ones in the 32 bits even. The word
+  // read from the SRAM is checked in the cycle that it enters the head, and
+  // the head takes it as read; the error is only counted.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      parity_error <= 1'b0;
+    end else begin
+      parity_error <= land_valid && ^refill_entry;
+    end
+  end
 
   // CHECKS
   // Enabled a cycle after reset and only while reset is released. A simulation

@@ -36,6 +36,7 @@ module tmc_config (
   input  logic         init_done,
   input  logic [1:0]   ecc_corrected_inc,
   input  logic [1:0]   ecc_uncorrectable_inc,
+  input  logic         queue_parity_inc,
   input  logic [143:0] credit_left_value,
   input  logic [319:0] bucket_level
 );
@@ -311,6 +312,37 @@ module tmc_config (
     end
   end
 
+  // QUEUE PARITY ERROR COUNTER
+  logic        parity_q;
+  logic        parity_clear;
+  logic        parity_clk;
+  logic [15:0] parity_count;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      parity_q <= 1'b0;
+    end else begin
+      parity_q <= queue_parity_inc;
+    end
+  end
+
+  assign parity_clear = write_strobe && addr_q == 10'h133;
+
+  tmc_clock_gate u_parity_gate (
+    .clk         (clk),
+    .enable      (parity_clear || parity_q || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (parity_clk)
+  );
+
+  always_ff @(posedge parity_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      parity_count <= 16'd0;
+    end else begin
+      parity_count <= count_next(parity_clear ? 16'd0 : parity_count, {1'b0, parity_q});
+    end
+  end
+
   function automatic logic [15:0] count_next(input logic [15:0] count, input logic [1:0] increment);
     logic [16:0] sum;
     sum = {1'b0, count} + 17'(increment[0]) + 17'(increment[1]);
@@ -346,6 +378,7 @@ module tmc_config (
             4'h0: read_value = {31'd0, init_done};
             4'h1: read_value = {16'd0, corrected_count};
             4'h2: read_value = {16'd0, uncorrectable_count};
+            4'h3: read_value = {16'd0, parity_count};
             default: read_value = 32'd0;
           endcase
         end

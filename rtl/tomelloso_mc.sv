@@ -111,6 +111,7 @@ module tomelloso_mc #(
   logic [4:0]   table_rd_data;
   logic [1:0]   ecc_corrected_inc;
   logic [1:0]   ecc_uncorrectable_inc;
+  logic         queue_parity_inc;
   logic [143:0] credit_left_value;
   logic [15:0]  owed_mask;
   logic [15:0]  credit_mask;
@@ -164,6 +165,7 @@ module tomelloso_mc #(
     .init_done             (init_done),
     .ecc_corrected_inc     (ecc_corrected_inc),
     .ecc_uncorrectable_inc (ecc_uncorrectable_inc),
+    .queue_parity_inc      (queue_parity_inc),
     .credit_left_value     (credit_left_value),
     .bucket_level          (bucket_level)
   );
@@ -317,7 +319,8 @@ module tomelloso_mc #(
     .pop              (pop),
     .head_push_bypass (head_push_bypass),
     .head_push_refill (head_push_refill),
-    .refill_entry     (refill_entry)
+    .refill_entry     (refill_entry),
+    .parity_error     (queue_parity_inc)
   );
 
   for (genvar c = 0; c < 16; c++) begin : g_head
