@@ -399,7 +399,9 @@ module tmc_bank_tracker (
 
   assign column_on_pins = ~phy_cs_n & phy_ras_n & ~phy_cas_n;
   assign run            = state == S_RUN;
-  assign refresh_due    = interval == cfg_trefi - 16'd1;
+  // A tREFI written below the cycles already counted ends the interval at once,
+  // so that lowering tREFI never lets the counter run on to its wrap.
+  assign refresh_due    = interval >= cfg_trefi - 16'd1;
   assign refresh_start  = run & phase0 & (pending != 4'd0) &
                           (~reserved_cur | (pending >= 4'd4));
 
