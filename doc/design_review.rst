@@ -693,3 +693,34 @@ run records.
      - Run 26's probes on run 25's databases (the net routed clean, no
        antenna net left); the sign-off check ``antenna`` passes on runs 27
        and 28 (0 nets).
+   * - CR35
+     - moderate
+     - Bit 0 of a queue entry was a constant 0 in the entry format, so a tie
+       cell drove the queue SRAM's ``din0[0]``; the SRAM pin check failed on
+       that one pin in every run from 23 to 29 (1 of 574 distances). A bit
+       flip in a stored entry also went unseen: the queue SRAM had no check.
+     - Bit 0 is the entry's even-parity bit, made with the entry and written
+       from the SRAM's write register like the other 31 bits. The refill
+       checks the word as it enters the head and counts odd-parity words at
+       0x133 (R, W clears, saturating); the head takes the word as read.
+       This is an RTL change after the freeze, made for the SRAM pin check
+       (see Interface specification, Queue entries, and Registers).
+     - The queue parity bench (``tmc_parity_tb +test=queue_parity
+       +inject=3``, which counts for coverage and mutants): 10 parity bits
+       inverted in the SRAM model, 10 counted, 0 after a write and after a
+       second batch; every main bench run reads 0 at its end; the SRAM pin
+       check in run 30.
+   * - CR36
+     - serious
+     - The refresh interval ended only when its count equalled tREFI - 1. A
+       tREFI written below the count already reached let the count run on to
+       its 16-bit wrap, with no refresh request for up to 65,536 cycles
+       (more than 100 intervals at the default). ``+test=ring_reset``, whose
+       register sweep lowers tREFI from 624 to 400, met it once the sweep
+       had one more ring read: the SDRAM model flagged 'only 4 refreshes
+       after 11 tREFI periods since the reset'.
+     - The interval ends when its count is tREFI - 1 or more, so a lowered
+       tREFI ends the interval in progress at once (see Interface
+       specification, Refresh).
+     - ``+test=ring_reset`` (fails on the old comparison, passes on the
+       fixed one); the SDRAM model's refresh count check in every run.

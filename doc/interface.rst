@@ -406,6 +406,39 @@ the block never makes one.
        cycle T. It can be read from T+2, the cycle in which the line's last
        beat raises the landed flag that lets R read the line.
 
+Queue entries
+-------------
+
+A queue entry is one 32-bit word:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Bits
+     - Field
+   * - 31
+     - Direction, 1 for a write.
+   * - 30
+     - Error flag, 1 for an error entry (see Malformed requests).
+   * - 29:24
+     - Write-buffer line (writes only, 0 for a read). 0 in an error entry.
+   * - 23:22
+     - Bank. 0 in an error entry.
+   * - 21:8
+     - Row. In an error entry, bits 21:9 are 0 and bits 8:1 hold the AXI length.
+   * - 7:1
+     - Column line.
+   * - 0
+     - Parity: the number of ones in the 32 bits is even.
+
+The refill checks the parity of each word that it reads from the queue SRAM, in
+the cycle in which the word enters its client's head. A word with odd parity
+is counted at 0x133 and taken into the head as read: the check detects an odd
+number of flipped bits in a stored entry and corrects none. Entries that
+bypass the SRAM are not checked. The counter saturates at 16'hFFFF, and any
+write clears it.
+
 Malformed requests
 ------------------
 
@@ -639,7 +672,10 @@ Refresh
 -------
 
 A request counter steps every tREFI cycles from the release of ``rst_n`` and
-saturates at 8 pending requests. A refresh starts at the beginning of a slot
+saturates at 8 pending requests. A write of tREFI applies to the interval in
+progress: an interval that has already run tREFI - 1 cycles or more when the
+new value arrives ends in that cycle, with its request, and the next interval
+has the new length. A refresh starts at the beginning of a slot
 when requests are pending and the slot is unreserved, or at the beginning of
 any slot when 4 or more are pending. It waits until every bank may be
 precharged (tRAS, tWR, tRTP, and the column command of the slot's phase 0),
@@ -1234,6 +1270,12 @@ listed read 0. Writable fields all lie in bits 15:0.
      - 0
      - R, W clears
      - Beats with an uncorrectable error, saturating.
+   * - 0x133
+     - queue parity count
+     - 15:0
+     - 0
+     - R, W clears
+     - Queue entries read from the queue SRAM with a parity error, saturating.
    * - 0x140-0x14F
      - credit left of client c
      - 8:0
@@ -1369,7 +1411,7 @@ Where requests meet
      - The debit of one line is applied exactly once. The level stays within 0
        and burst x 4096. The new value is used from the cycle after the write
        lands.
-   * - ECC counter write-clear during an increment.
+   * - ECC or queue parity counter write-clear during an increment.
      - The errors that reach the counter in the clear's own cycle are kept, so
        the count after the clear starts with them. No error is dropped.
    * - SDRAM timing register written during traffic.

@@ -537,7 +537,7 @@ flow does. On the RTL of run 13 the flat mode gives 49,932 cells against the
 flow's 49,695, with the same 8,374 flops and 316 clock gates, so it stands in
 for the flow's count within 0.5%.
 
-The table is from the present RTL at ``HEAD_DEPTH`` 2. Its cells are standard
+The table is from the present RTL (commit 8f20b75) at ``HEAD_DEPTH`` 2. Its cells are standard
 cells, with the clock gates and the tie cells included. The nine SRAMs are
 counted apart, and each SRAM wrapper counts in the unit that holds it.
 
@@ -552,13 +552,13 @@ counted apart, and each SRAM wrapper counts in the unit that holds it.
      - SRAMs
    * - ``tmc_axi_front``
      - 3,000
-     - 9,659
+     - 9,783
      - 2,454
      -
    * - ``tmc_cmd_queue``
      - 1,500
-     - 2,465
-     - 542
+     - 2,496
+     - 543
      - 1
    * - ``tmc_client_head`` x 16
      - 7,000 at depth 4
@@ -567,22 +567,22 @@ counted apart, and each SRAM wrapper counts in the unit that holds it.
      -
    * - ``tmc_regulator``
      - 3,500
-     - 3,880
+     - 3,958
      - 320
      -
    * - ``tmc_frame_table``
      - 3,000
-     - 6,395
+     - 6,420
      - 1,561
      -
    * - ``tmc_arbiter``
      - 1,000
-     - 7,415
+     - 7,419
      - 492
      -
    * - ``tmc_bank_tracker``
      - 3,500
-     - 8,182
+     - 8,118
      - 376
      -
    * - ``tmc_write_buffer``
@@ -597,8 +597,8 @@ counted apart, and each SRAM wrapper counts in the unit that holds it.
      - 4
    * - ``tmc_config``
      - 1,500
-     - 2,105
-     - 460
+     - 2,239
+     - 477
      -
    * - ``tmc_ring_node``
      - 600
@@ -612,12 +612,13 @@ counted apart, and each SRAM wrapper counts in the unit that holds it.
      -
    * - total
      - about 29,000
-     - 49,064
-     - 8,616
+     - 49,396
+     - 8,634
      - 9
 
-With the SRAMs the hierarchical total is 49,073 cells. The flat count of the
-same RTL, which is how the flow counts, is 50,122 cells with 8,560 flops.
+With the SRAMs the hierarchical total is 49,405 cells. The flat count of the
+same RTL, which is how the flow counts, is 50,693 cells with 8,580 flops,
+and the flow's own synthesis (run 30) gives 50,595.
 
 Four units hold the excess:
 
@@ -643,8 +644,9 @@ Four units hold the excess:
 The queue and the configuration unit are 40 to 65% over their lines, the
 regulator and the read buffer are close to theirs, and the write buffer is
 under its line. A head is 304 cells at depth 2, against about 225 in the
-plan. The unit script gives 49,073, 51,652 and 52,687 cells at depths 2, 3
-and 4 (``--set HEAD_DEPTH=3``), so a depth step costs 1,000 to 2,600 cells,
+plan. On the RTL before the queue entry parity (commit 43c19e0) the unit
+script gave 49,073, 51,652 and 52,687 cells at depths 2, 3 and 4
+(``--set HEAD_DEPTH=3``); depths 3 and 4 were not run again. So a depth step costs 1,000 to 2,600 cells,
 about 1,800 on average. The SRAM wrappers now register the write port
 (select, address and data), 41 flops per 256x32 macro and 42 for the 512x32,
 370 in all. The read buffer no longer has its 128-bit decode register.

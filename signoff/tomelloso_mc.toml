@@ -164,3 +164,11 @@ reason = "the scan chains are stitched after global placement; the RTL ties the 
 [[timing.macro_pin]]
 name = ["*.u_macro/addr0", "*.u_macro/addr1", "*.u_macro/wmask0"]
 reason = "the SRAM view limits these pins to a 0.04 ns transition that no cell meets at the slow corner; the SDC's 0.75 ns limit holds for them"
+
+# QUEUE PARITY BENCH
+# The main bench reaches the design through its ports only, which cannot corrupt a
+# stored queue word; this bench inverts stored parity bits in the SRAM model.
+[[extra_bench]]
+top = "tmc_parity_tb"
+files = ["tb/tmc_tb_pkg.sv", "tb/tmc_sdram_model.sv", "tb/tmc_ref_model.sv", "tb/tmc_tb.sv", "tb/tmc_parity_tb.sv"]
+plusargs = ["+test=queue_parity +inject=3"]

@@ -873,6 +873,7 @@ module tmc_tb;
   task automatic finish_run();
     drain();
     ref_model.final_check();
+    check_queue_parity();
     judge_owner_slots();
     $display("reads %0d, writes %0d, error reads %0d, error writes %0d, columns %0d, refreshes %0d, lines cut by reset %0d",
              ref_model.reads_done, ref_model.writes_done, ref_model.error_reads_done, ref_model.error_writes_done,
@@ -1384,6 +1385,8 @@ module tmc_tb;
         reg_check(REG_ECC_UNCORRECTABLE, 32'(ref_model.ecc_uncorrectable));
         reg_write(REG_ECC_UNCORRECTABLE, 32'h0);
         reg_check(REG_ECC_UNCORRECTABLE, 32'h0);
+        reg_write(REG_QUEUE_PARITY, 32'hFFFF);
+        reg_check(REG_QUEUE_PARITY, 32'h0);
         ref_model.clear_ecc_counts();
       end
     end
@@ -1566,6 +1569,51 @@ module tmc_tb;
       end
       wait_response_all(4000);
     end
+  endtask
+
+  // QUEUE PARITY
+  // Every queue entry carries an even-parity bit, checked when the refill lands the
+  // word read from the queue SRAM. The ports cannot corrupt a stored word, so this
+  // bench expects a count of 0; the queue parity bench (tmc_parity_tb) inverts the
+  // parity bit of stored words through the SRAM model and adds each to
+  // queue_parity_flips. Runs that reset the core mid-run clear the count with it and
+  // are given no flips.
+  int queue_parity_flips = 0;
+  bit queue_parity_inject = 1'b0;
+
+  task automatic check_queue_parity();
+    logic [31:0] value;
+    reg_read(REG_QUEUE_PARITY, value);
+    if (value != 32'(queue_parity_flips)) begin
+      $error("[cycle %0d] queue parity count reads %0d, expected %0d", cycle, value, queue_parity_flips);
+    end
+    $display("queue parity: %0d entries counted, %0d parity bits inverted in the SRAM", value, queue_parity_flips);
+  endtask
+
+  // One client queues more reads than its head holds, so that most go through the
+  // queue SRAM; with queue_parity_inject set, tmc_parity_tb inverts bit 0 of some of
+  // the words written. The count must equal the inversions, a write clears it, and a
+  // second batch without inversions leaves it at 0.
+  task automatic run_queue_parity();
+    int flips;
+    rready_pct = 100;
+    bready_pct = 100;
+    reg_check(REG_QUEUE_PARITY, 32'h0);
+    queue_parity_inject = 1'b1;
+    for (int k = 0; k < QUEUE_ENTRIES; k++) add(1'b0, 5, address_of(k % 4, 200 + k / 4, 3 * k));
+    for (int k = 0; k < 12; k++) add(1'b1, 11, address_of(k % 4, 260, 5 * k));
+    wait_response_all();
+    queue_parity_inject = 1'b0;
+    flips = queue_parity_flips;
+    if ($test$plusargs("inject") && flips == 0) $error("queue parity: no parity bit was inverted");
+    check_queue_parity();
+    reg_write(REG_QUEUE_PARITY, 32'h0);
+    queue_parity_flips = 0;
+    check_queue_parity();
+    for (int k = 0; k < QUEUE_ENTRIES; k++) add(1'b0, 6, address_of(k % 4, 220 + k / 4, 3 * k));
+    wait_response_all();
+    check_queue_parity();
+    $display("queue parity: %0d inversions counted before the clear", flips);
   endtask
 
   // RUN: SLOW CLIENTS
@@ -2086,6 +2134,7 @@ module tmc_tb;
     reg_check(REG_STATUS, 32'h1);
     reg_check(REG_ECC_CORRECTED, 32'h0);
     reg_check(REG_ECC_UNCORRECTABLE, 32'h0);
+    reg_check(REG_QUEUE_PARITY, 32'h0);
     // unmapped and read-only addresses
     reg_check(10'h12F, 32'h0);
     reg_check(10'h200, 32'h0);
@@ -2108,6 +2157,11 @@ module tmc_tb;
     reg_check(REG_BURST + 10'd9, 32'h06);
     reg_write(REG_RATE + 10'd9, DEFAULT_RATE);
     reg_write(REG_BURST + 10'd9, DEFAULT_BURST);
+    // a tREFI written below the cycles that the refresh interval has already counted ends
+    // that interval at once: the interval first runs past 1,000 cycles under the largest
+    // tREFI, then the writes below set 400
+    reg_write(REG_TREFI, 32'h0000_FFFF);
+    wait_cycles(1000);
     // slower SDRAM timing, kept for the traffic that follows; tRC is above tRAS + tRP, so it
     // decides every row change in a bank
     reg_write(REG_TRCD, 32'hFFFF_FFF3);
@@ -2943,6 +2997,7 @@ module tmc_tb;
       "core_reset": run_core_reset();
       "ring_reset": run_ring_reset();
       "both_resets": run_both_resets();
+      "queue_parity": run_queue_parity();
       default: $error("unknown run %s", test_name);
     endcase
     finish_run();

@@ -53,6 +53,7 @@ package tmc_tb_pkg;
   localparam logic [9:0] REG_STATUS = 10'h130;
   localparam logic [9:0] REG_ECC_CORRECTED = 10'h131;
   localparam logic [9:0] REG_ECC_UNCORRECTABLE = 10'h132;
+  localparam logic [9:0] REG_QUEUE_PARITY = 10'h133;
   localparam logic [9:0] REG_CREDIT = 10'h140;
   localparam logic [9:0] REG_LEVEL = 10'h150;
 
