@@ -216,8 +216,57 @@ proc net_pins {net} {
 # within 83 um of its driver to 55 guides on a loop of about 500 um, from 21 fF to 108 fF, and
 # setup at ss fell from -0.348 to -1.550 ns (-6.103 ns after the second round). A rerouted net
 # whose pins all lie in its old guides gets those guides back whenever the new ones are longer,
-# so that the detailed router lays it where it lay before; the others keep the new guides, and
-# those more than twice as long as the old ones (plus four gcells) are listed in the report.
+# so that the detailed router lays it where it lay before. A net with a pin outside its old
+# guides whose new guides are more than twice as long as the old ones (plus four gcells) gets,
+# in place of its met1 to met4 guides, one box around its pins grown by a gcell and put on
+# the gcell grid, on each of met1 to met4, with vias allowed between them; its li1 guides and
+# the guides that join a pin stay. On run 30's first ECO
+# round 23 nets were left so, and the worst path at ss after the third round (-3.489 ns) ran
+# through two of them: a nor4_4 output with 1,476.6 um of guides against 89.7 um before the
+# round (0.212 pF, 4.3 ns of slew) and a nand4_4 output with 1,752.6 um against 96.6 um.
+# The others keep the new guides.
+proc bound_guides {net gcell} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set die [$block getDieArea]
+  set boxes {}
+  foreach iterm [$net getITerms] {
+    lappend boxes [[$iterm getInst] getBBox]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend boxes [$bterm getBBox]
+  }
+  set x0 [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]
+  set y0 [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
+  set x1 [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]
+  set y1 [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
+  # grown by a gcell and put on the gcell grid
+  set grid [$block getGCellGrid]
+  set gx [lindex [$grid getGridX] 0]
+  set gy [lindex [$grid getGridY] 0]
+  set x0 [expr {max($gx + (($x0 - $gx) / $gcell - 1) * $gcell, [$die xMin])}]
+  set y0 [expr {max($gy + (($y0 - $gy) / $gcell - 1) * $gcell, [$die yMin])}]
+  set x1 [expr {min($gx + (($x1 - $gx) / $gcell + 2) * $gcell, [$die xMax])}]
+  set y1 [expr {min($gy + (($y1 - $gy) / $gcell + 2) * $gcell, [$die yMax])}]
+  foreach guide [$net getGuides] {
+    if {[[$guide getLayer] getName] ne "li1" && ![$guide isConnectedToTerm]} {
+      odb::dbGuide_destroy $guide
+    }
+  }
+  set layers [lmap name {met1 met2 met3 met4} {$tech findLayer $name}]
+  foreach layer $layers upper [lrange $layers 1 end] {
+    set rect [odb::Rect]
+    $rect init $x0 $y0 $x1 $y1
+    odb::dbGuide_create $net $layer $layer $rect 0
+    if {$upper ne ""} {
+      set rect [odb::Rect]
+      $rect init $x0 $y0 $x1 $y1
+      odb::dbGuide_create $net $layer $upper $rect 0
+    }
+  }
+  return [expr {max($x1 - $x0, $y1 - $y0)}]
+}
+
 proc guide_list {net} {
   set guides {}
   foreach guide [$net getGuides] {
@@ -279,8 +328,9 @@ proc guard_detours {old_guides} {
     }
     if {!$inside} {
       if {$new_length > 2 * $old_length + 4 * $gcell} {
-        lappend left [format "%s %.1f um against %.1f um" $name \
-          [expr {$new_length / double($unit)}] [expr {$old_length / double($unit)}]]
+        set span [bound_guides $net $gcell]
+        lappend left [format "%s %.1f um against %.1f um, bounded by a box of %.1f um" $name \
+          [expr {$new_length / double($unit)}] [expr {$old_length / double($unit)}] [expr {$span / double($unit)}]]
       }
       continue
     }
@@ -297,9 +347,9 @@ proc guard_detours {old_guides} {
     }
     incr restored
   }
-  report_line "detour guard: $longer rerouted nets with longer guides, $restored given their old guides back, [llength $left] left over twice as long"
+  report_line "detour guard: $longer rerouted nets with longer guides, $restored given their old guides back, [llength $left] over twice as long given a box"
   foreach line $left {
-    report_line "  detour left: $line"
+    report_line "  detour bounded: $line"
   }
 }
 
