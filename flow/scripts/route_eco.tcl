@@ -253,15 +253,34 @@ proc bound_guides {net gcell} {
       odb::dbGuide_destroy $guide
     }
   }
+  # In the global router's own form, which repair_antennas reads back: a wire guide is one
+  # gcell wide along its layer's direction (met1 and met3 in rows, met2 and met4 in columns),
+  # and a via guide is one gcell. One box guide per layer was read back wrongly there, and the
+  # antenna round's detailed route stopped on it (DRT-0218, guide not connected to design).
   set layers [lmap name {met1 met2 met3 met4} {$tech findLayer $name}]
   foreach layer $layers upper [lrange $layers 1 end] {
-    set rect [odb::Rect]
-    $rect init $x0 $y0 $x1 $y1
-    odb::dbGuide_create $net $layer $layer $rect 0
-    if {$upper ne ""} {
-      set rect [odb::Rect]
-      $rect init $x0 $y0 $x1 $y1
-      odb::dbGuide_create $net $layer $upper $rect 0
+    if {[$layer getDirection] eq "HORIZONTAL"} {
+      for {set y $y0} {$y < $y1} {incr y $gcell} {
+        set rect [odb::Rect]
+        $rect init $x0 $y $x1 [expr {min($y + $gcell, $y1)}]
+        odb::dbGuide_create $net $layer $layer $rect 0
+      }
+    } else {
+      for {set x $x0} {$x < $x1} {incr x $gcell} {
+        set rect [odb::Rect]
+        $rect init $x $y0 [expr {min($x + $gcell, $x1)}] $y1
+        odb::dbGuide_create $net $layer $layer $rect 0
+      }
+    }
+    if {$upper eq ""} {
+      continue
+    }
+    for {set x $x0} {$x < $x1} {incr x $gcell} {
+      for {set y $y0} {$y < $y1} {incr y $gcell} {
+        set rect [odb::Rect]
+        $rect init $x $y [expr {min($x + $gcell, $x1)}] [expr {min($y + $gcell, $y1)}]
+        odb::dbGuide_create $net $layer $upper $rect 0
+      }
     }
   }
   return [expr {max($x1 - $x0, $y1 - $y0)}]
