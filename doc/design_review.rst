@@ -219,7 +219,8 @@ the requirements after it ended. CR1 to CR8 are the findings, each worked as
 a case like the ones above. CR9 to CR17 come from one review of the changed
 floorplan by a reviewer who had not written it and was given only the
 requirements, the plan and the floorplan scripts; it stopped at five serious
-faults. CR18 to CR34 come from runs 15c to 27. Run numbers refer to the
+faults. CR18 to CR34 come from runs 15c to 27, and CR35 to CR37 from the bench
+and runs 30 and 31. Run numbers refer to the
 run records.
 
 .. list-table::
@@ -529,10 +530,20 @@ run records.
        made after the steps that bring port registers to the mean, add loads
        to the nets above them, and a port register on a net that was not
        split came 0.362 ns later than in run 29 (which nets slowed was not
-       traced). Not in the flow.
+       traced). Not in the flow. Trial 30b, in a clean run of its own
+       commit, made the split before the port-register steps and again after
+       them, fed the port delay buffers from a sibling of their net's driver
+       where the net keeps other sink pins, and lifted the guides: the tree
+       stage ended at +0.04 ns and global route at -0.06 ns at ss, the
+       detailed route converged, but the first antenna round's detailed route
+       held at 3 met1 shorts for 52 iterations and was stopped, so it gives
+       no layout figure. Not in the flow. On the present RTL (run 30) the
+       route stage has 1,675 segments below met3 on 315 trunk nets (longest
+       512.35 um).
      - Our layout-rule check on run 20's route; the guide count on run 19's
        global route; run 26's probe of run 25's global route and trial 26e
-       (run 27's record); run 29's probes and trial 29b (run 29's record).
+       (run 27's record); run 29's probes and trial 29b (run 29's record);
+       run 30 and trial 30b (run 30's record).
    * - CR26
      - serious
      - Run 20's final layout has 180 SRAM pin-to-flop distances over 120 um
@@ -724,3 +735,24 @@ run records.
        specification, Refresh).
      - ``+test=ring_reset`` (fails on the old comparison, passes on the
        fixed one); the SDRAM model's refresh count check in every run.
+   * - CR37
+     - serious
+     - The ECO's detour guard gives a rerouted net its old guides back only
+       when all its pins lie inside them. On run 30's first ECO round 23
+       nets whose new guides were over twice as long kept them, and the
+       worst path at ss after round 3 (-3.489 ns) ran through two: a nor4_4
+       output with 1,476.6 um of guides against 89.7 um (0.212 pF, 4.31 ns
+       of slew) and a nand4_4 output with 1,752.6 um against 96.6 um. The
+       rounds went -0.434, -3.859, -1.879, -3.489 ns and the run was
+       stopped.
+     - Such a net gets one box around its pins, grown by a gcell and put on
+       the gcell grid, on met1 to met4 with vias between them, in place of
+       its detour; its li1 guides and the guides that join a pin stay. The
+       box is written in the global router's form (one-gcell strips along
+       each layer's direction, one-gcell via guides), because
+       ``repair_antennas`` reads guides back into the router: as one box
+       per layer it stopped the antenna round's detailed route with
+       DRT-0218 on 18 boxed nets (run 31).
+     - Run 31 (the box: rounds at -0.960, -0.006, -0.035, -0.006 and
+       -0.035 ns at ss, then DRT-0218); run 32 (the router's form) (run
+       30's record).

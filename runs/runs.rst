@@ -406,3 +406,47 @@ exists. A dash means the stage was not reached.
      - --
      - --
      - run_29_clean_head.rst
+   * - 30
+     - clean clone of 8f20b75 (queue entry parity, refresh interval fix), empty build folder, one ``make`` call
+     - ECO stage: rounds at -3.859, -1.879 and -3.489 ns at ss on detoured nets; stopped in round 4 as not converging
+     - -0.434 before the ECO (ss); -0.20 at global route
+     - -1.543 before the ECO
+     - +0.107 before the ECO (ss)
+     - 0, 5.84 million um
+     - route stage converged; antenna rounds 805, 124, 30, 10
+     - --
+     - --
+     - run_30_parity_and_eco_guard.rst
+   * - 31
+     - run 30's build folder up to the route stage, ECO of 2e5baee (detoured nets boxed)
+     - ECO stage: rounds at -0.960, -0.006, -0.035, -0.006, -0.035 ns at ss, round 4 kept; the antenna round stopped with DRT-0218 on 18 boxed nets
+     - -0.006 (ECO round 4, ss)
+     - -0.006
+     - +0.052 (ff)
+     - 0, 5.84 million um
+     - ECO rounds routed clean; antenna round stopped
+     - --
+     - --
+     - run_30_parity_and_eco_guard.rst
+   * - 30b
+     - trial: clean clone of 8f20b75 with 90f7899 (trunk splits before and after the port-register steps, sibling-fed delay buffers, guide lift), 6 threads (not in the flow)
+     - route stage: the first antenna round's detailed route held at 3 met1 shorts for 52 iterations; stopped
+     - +0.04 after the tree; -0.06 at global route
+     - --
+     - --
+     - 0, 5.84 million um
+     - main detailed route converged (0 after 17 iterations)
+     - --
+     - --
+     - run_30_parity_and_eco_guard.rst
+   * - 32
+     - run 30's build folder up to the route stage, ECO of 8b1b4fb (box in the global router's form)
+     - ECO stage: round 2 kept (-0.006 ns at ss, 17 slew pins); antenna rounds 11, 2, 0 with no route violation; running when this row was written
+     - -0.005 after the antenna rounds (ss)
+     - -0.005
+     - +0.050 (ff)
+     - 0, 5.84 million um
+     - ECO rounds and antenna rounds routed clean
+     - --
+     - --
+     - run_30_parity_and_eco_guard.rst

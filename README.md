@@ -14,35 +14,37 @@ over the chip's register ring. The block is one flat level on sky130hd at
 
 ![Run 29 after detailed routing and the ECO: queue SRAM and write-buffer row under the AXI band, read buffer in the lower arm, PHY notch to the south-east](runs/run_29_routed.png)
 
-The picture is run 29's final layout (cells by kind, macros with their data faces in red); `runs/run_29_inner_corner.png` shows the inner corner. Run 29 is `make signoff NUM_CORES=8` in a clean clone of commit 0352a55, whose flow inputs are those of commit 71a6c44, with an empty build folder, in one `make` call with no stage run by hand (3 hours 7 minutes; record: `runs/run_29_clean_head.rst`). Every figure came out as in run 28, which had run the ECO stage of 71a6c44 on run 27's build folder. Run 29's global route had no overflowing gcell, so there is no congestion map; the last one, with overflow, is run 15's.
+The picture is run 29's final layout (cells by kind, macros with their data faces in red), on the RTL before the queue entry parity; `runs/run_29_inner_corner.png` shows the inner corner. Run 29 is `make signoff NUM_CORES=8` in a clean clone of commit 0352a55, whose flow inputs are those of commit 71a6c44, with an empty build folder, in one `make` call with no stage run by hand (3 hours 7 minutes; record: `runs/run_29_clean_head.rst`). Its global route had no overflowing gcell, so there is no congestion map; the last one, with overflow, is run 15's.
 
 ## Results
 
-The figures below are run 29's, one `make signoff` from an empty build
-folder on commit 0352a55 (the flow of commit 71a6c44), unless a row says
-otherwise; run 28 gave the same figures. The commits after 0352a55 change
-documents, records and the pending rows only.
+The head of `main` changes the RTL after run 29: bit 0 of a queue entry is
+its parity bit, counted at 0x133 when wrong (CR35), so that the queue SRAM's
+`din0[0]` has a register; and the refresh interval ends at tREFI - 1 or
+more, which mends a refresh stall when tREFI is lowered (CR36). It also
+changes the ECO's detour guard (CR37). Run 30 is `make signoff NUM_CORES=8`
+in a clean clone of 8f20b75 (the new RTL); its ECO stage diverged on detoured
+nets and was stopped. Runs 31 and 32 ran the ECO stage of 2e5baee and then
+8b1b4fb (the head's flow) on run 30's route stage
+(`runs/run_30_parity_and_eco_guard.rst`). Run 32 was still in its ECO stage when this README was written, so no
+run of the head's flow has reached the sign-off command yet, and the block is
+not signed off.
 
-From this checkout, with `build` linked to run 29's build folder, the
-sign-off command gives `SIGNOFF PASS tomelloso_mc: 30 passed; not applicable: frozen, rebuilt, levels, faults`: every check passes, setup, hold,
-electrical, antenna and the clock checks among them, and no sign-off item
-stands in `signoff/pending`. Two of our own checks, which cover requirements
-that the command does not measure, fail: the layout rules (clock trunk below
-met3, met4 shapes over reserved tracks) and the SRAM pin distances (one pin,
-tied to a constant). So the block does not meet every requirement, and it is
-not signed off as a whole: `make signoff` ends with those two failures.
+The rows below name their run. Rows of run 29 are on the RTL and flow
+before these changes (commit 0352a55, flow of 71a6c44), where run 29 gave
+`SIGNOFF PASS` from this checkout with two of our own checks failing.
 Figures that depend on the SRAM timing rest on the macros' typical-only
 Liberty view and are estimates.
 
 | target | requirement | measured | run, commit |
 |---|---|---|---|
-| cells after synthesis | about 50,000 planned (plan, section Size by unit) | 50,248 (nine SRAMs included, `HEAD_DEPTH` 2) | 29, 0352a55 |
+| cells after synthesis | about 50,000 planned (plan, section Size by unit) | 50,595 (nine SRAMs included, `HEAD_DEPTH` 2); run 29: 50,248 | 30, 8f20b75 |
 | utilization over the L | 46% at the start | 47.9% after global placement; 49.39% final | CI `make check-floorplan` on the tree of 1e6d9eb; 29 |
-| slack after placement repair | 0 or better | +0.02 ns (ideal clocks) | 29 (as 24, 25 and 27) |
-| global route after the tree | no overflow | 0, 5.63 million um | 29 (as 25 and 27) |
-| setup at global route | within 0.3 ns of zero (route gate) | 0.00 ns | 29 |
-| detailed route without iteration bound | converges to no violation | 0 after 14 iterations (8 threads), 4.44 million um | 29 (as 25 and 27) |
-| antenna rounds after routing | no antenna net left | route stage 716, 126, 40, then 10; ECO rounds 46, 53, 55; ECO antenna rounds 2, then 0; closing cycle 0 | 29 (as 27 and 28) |
+| slack after placement repair | 0 or better | +0.01 ns (ideal clocks); run 29: +0.02 | 30 |
+| global route after the tree | no overflow | 0, 5.84 million um (run 29: 0, 5.63 million) | 30 |
+| setup at global route | within 0.3 ns of zero (route gate) | -0.20 ns (run 29: 0.00) | 30 |
+| detailed route without iteration bound | converges to no violation | 0 after 24 iterations (8 threads), 4.61 million um after the route stage's antenna rounds; run 29: 0 after 14 | 30 |
+| antenna rounds after routing | no antenna net left | route stage 805, 124, 30, then 10 (run 30); run 29: route stage 716, 126, 40, 10, ECO antenna rounds 2, then 0 | 30; 29 |
 | setup, sign-off | 0 or better in every mode and corner | +0.0515 ns worst (ss, func); met everywhere | 29 |
 | hold, sign-off | 0 or better | +0.0495 ns worst (ff); met everywhere | 29 |
 | electrical | no slew or capacitance violation | none at ss, tt or ff in either mode (worst slew 0.7032 ns at ss, an SRAM address pin); run 27: 1 output port at 0.7698 ns at ss | 29; 27 |
@@ -54,14 +56,14 @@ Liberty view and are estimates.
 | power and IR drop | reported; IR drop at most 3% per rail (plan) | 166.34 mW; 1.06 mV (0.06%) | 29 |
 | sign-off command | SIGNOFF PASS | SIGNOFF PASS from this checkout (in run 29's clone: SIGNOFF PASS, 29 passed, lock not applicable there); run 27 in its clone: electrical open on 1 port | 29 |
 | gate-level bench | every run passes | 24 of 24 items | 29 |
-| row-hit bus busy | at least 90% at every head depth | 98% at depths 2 to 6 | 29, `scripts/sim/rowhit_depths.py` |
-| mixed-direction bus busy | reported | 90.6% | 29, bench `workload` |
-| idle request latency | at most 12 cycles | 11 cycles, every case equal to the specification's tables | 29, bench `idle_latency` |
-| reserved slot shortfall | 0 at the derived maximum (112 slots) | 0, counted over frames numbered from the reset release | 29, bench `random_mix` |
-| mutants caught | 85% general, 70% control | 96.7% (29 of 30) and 95% (19 of 20); survivors 22 and 106 | 29 |
-| coverage | 90% of lines and branches | 99.08% of lines, 98.09% of branches | 29 |
-| SRAM pin distances (own check) | every data and read pin within 120 um of its register | 573 of 574, longest 36.3 um; `din0[0]` of the queue is tied to 0 | 29 |
-| clock trunk on met3 and met4 (own check) | no trunk wire below met3 outside pin access | 1,321 segments below met3 on 278 trunk nets (longest 132.57 um); run 25: 1,316 on 274; trial 29b: 794 at the route stage (longest 34.82 um), not in the flow | 29 |
+| row-hit bus busy | at least 90% at every head depth | 98% at depths 2 to 6 | RTL of 8d37748, `make own-rowhit` |
+| mixed-direction bus busy | reported | 90.6% | `make test` on 8d37748, bench `workload` |
+| idle request latency | at most 12 cycles | 11 cycles, every case equal to the specification's tables | `make test` on 8d37748, bench `idle_latency` |
+| reserved slot shortfall | 0 at the derived maximum (112 slots) | 0, counted over frames numbered from the reset release | `make test` on 8d37748, bench `random_mix` |
+| mutants caught | 85% general, 70% control | 96.7% (29 of 30) and 95% (19 of 20) by the main bench; the queue parity bench also catches 106 (20 of 20); survivor 22 | `make test` on 8d37748 |
+| coverage | 90% of lines and branches | 99.1% of lines, 98.1% of branches by the main bench | `make test` on 8d37748 |
+| SRAM pin distances (own check) | every data and read pin within 120 um of its register | 576 of 576, longest 36.8 um, `din0[0]` of the queue from its write register, on run 30's route-stage database; run 29: 573 of 574 with `din0[0]` tied | 30 (route stage), 8f20b75 |
+| clock trunk on met3 and met4 (own check) | no trunk wire below met3 outside pin access | 1,675 segments below met3 on 315 trunk nets (longest 512.35 um) and 60 signal met4 shapes over reserved tracks on run 30's route-stage database; run 29's final layout: 1,321 on 278 (longest 132.57 um); trial 29b: 794 at the route stage, trial 30b: no layout (both not in the flow) | 30 (route stage); 29 |
 | hand-off views | each read back by its consumer | 61 of 61 read-back checks pass | 29, `make handoff-views` |
 | outline | 3:2 box, SE quarter notched | die 3,260 x 2,174 um, notch 1,631.6 x 1,087 um | `flow/config.mk` |
 
@@ -71,8 +73,16 @@ Closed:
 
 - the specification (`doc/`), the two Murphi models (`make model`), the RTL
   and the self-checking bench; every bench run passes, and coverage and
-  mutants pass in `make test`. Two surviving mutants are shown equivalent at
-  the ports (design review, section Closure findings);
+  mutants pass in `make test`. Survivor 22 is shown equivalent at the ports
+  (design review, section Closure findings); 106, also shown so, is caught
+  by the queue parity bench;
+- queue entry parity (CR35): bit 0 of an entry is its even-parity bit,
+  checked as the refill lands the word and counted at 0x133; the queue
+  parity bench inverts stored parity bits in the SRAM model and sees them
+  counted, and fails on a copy whose check is cut;
+- refresh interval (CR36): a tREFI written below the count already reached
+  ends the interval at once; the `ring_reset` bench run lowers tREFI after a
+  long interval and fails on the old comparison;
 - RTL changes for closure: SRAM port-0 inputs from registers of their own at
   the pins, bucket levels reset to 0, assertions checked only with reset
   released, the slot owner taking a closed bank without credit;
@@ -131,32 +141,35 @@ Closed:
   router, the PHY view against the real PHY) is listed in the integration
   notes, section Hand-off views.
 
-Open (`signoff/pending` holds run 29's figures for each):
+Open (`signoff/pending` holds a row for each, with its figures):
 
-- Clock trunk below met3 (own layout-rule check): 1,321 segments below met3
-  outside pin access on 278 trunk nets in run 29, the longest 132.57 um, and
-  47 signal met4 shapes over reserved tracks outside pin access. The global
-  router gives the platform's clock layers (met3 to met4) only to a clock
-  net with no register or clock-gate clock pin, and 155 trunk nets also
-  clock registers or gates directly: on run 25's route stage they carry
-  1,015 of the 1,308 segments (CR25). Trial 26e lifted every trunk net's
-  long met1 and met2 guides to met3 and met4 before detailed routing: the
-  route converged, the longest segment fell to 34.82 um, and 1,155 stay (926
-  within one gcell); it is not in the flow. Trial 29b also gave every trunk
-  net's register, gate and macro clock pins to a sibling of the net's
-  driving buffer, so that no trunk net drives a sink pin: 794 segments at
-  the route stage, 571 of them where the router joins a buffer's input pin to
-  the met3 trunk more than 2 um from the pin, none at a register; but the
-  siblings, made after the steps that bring port registers to the mean,
-  add loads to the nets above them, a port register on an unsplit net came
-  0.362 ns later than in run 29 (the slowed nets were not traced), and port-register skew at ss rose to
-  0.560 ns (limit 0.5), so it is not in the flow either
-  (`runs/run_29_clean_head.rst`).
-- SRAM pins (own check): the queue's `din0[0]` is driven by a tie cell, bit 0
-  of a queue entry being a constant 0; the check counts it as a pin without
-  a register. No fix has been tried: a register there would hold a constant,
-  and the pin passes only with an entry format that gives bit 0 a use. Synthesis merges the equal port-0 address and select registers
-  of the four macros of a buffer (CR14).
+- No run of the head's flow has reached the sign-off command yet. Run 30
+  (new RTL) stopped in its ECO stage, whose rounds diverged on nets that the
+  incremental global route sent far round (CR37); run 31, with those nets
+  given a box, stopped in its antenna round on a guide form that
+  `repair_antennas` reads back wrongly (DRT-0218); run 32 (the head's flow)
+  was still running when this README was written.
+- Clock trunk below met3 (own layout-rule check): on run 30's route stage
+  1,675 segments below met3 outside pin access on 315 trunk nets (longest
+  512.35 um) and 60 signal met4 shapes over reserved tracks; run 29's final
+  layout had 1,321 on 278 (longest 132.57 um). The global router gives the
+  platform's clock layers (met3 to met4) only to a clock net with no
+  register or clock-gate clock pin (CR25). Five attempts are recorded: the
+  layer range, gates at their registers (CR31), trial 26e (guides lifted:
+  1,155 at the route stage, longest 34.82 um), trial 29b (trunk nets split
+  after the tree steps: 794, but port-register skew 0.560 ns at ss) and
+  trial 30b (split before and after the port-register steps, sibling-fed
+  delay buffers, lift: its first antenna round's detailed route held at 3
+  met1 shorts for 52 iterations and was stopped, so it has no layout figure).
+  None is in the flow (`runs/run_29_clean_head.rst`,
+  `runs/run_30_parity_and_eco_guard.rst`).
+- SRAM pins (own check): passes on run 30's route-stage database (576 of
+  576, longest 36.8 um); the head's final layout has not been measured.
+  Synthesis merges the equal port-0 address and select registers of the
+  four macros of a buffer (CR14).
+- The ECO: the slew repair does not mend a net loaded by its own antenna
+  diodes (run 31, round 4: 11 pins at 0.771 ns at ss), and repair_timing
+  left -0.006 ns at ss over the rounds of runs 31 and 32.
 - The read buffer drops read data for 48 cycles after a core reset, which
   requires a PHY read delay of at most 47 cycles (integration notes).
 
@@ -229,34 +242,26 @@ clock-trunk segments below met3 with 46 met4 shapes over reserved tracks.
 
 ## After Release 1.0
 
-The head of `main` carries the flow of commit 71a6c44: the gate clusters of
-CR31, and the ECO stage of CR32 to CR34 (new nets repaired on the placement
-estimate, closing cycles after the antenna rounds, antenna nets that diodes
-do not mend lifted to met3, output ports in the slew repair, x1 and x2
-buffers kept out of the repairs). The Results and Status above are its run
-29: `make signoff NUM_CORES=8` in a clean clone of 0352a55 with an empty
-build folder, one `make` call, no stage run by hand
-(`runs/run_29_clean_head.rst`). Its figures equal run 28's, which ran the
-ECO stage of 71a6c44 on run 27's build folder
-(`runs/run_27_closing_cycles.rst`). CI passed on the tree of commit 88746e8
-(`bash .ci/run` under `env -i` with an empty `HOME` in a clean clone: test
-198 s, place 1,208 s, early 75 s, check-floorplan 10 s; 4 passed); the later
-commits change documents and this README only.
+Run 29 (`runs/run_29_clean_head.rst`) was `make signoff NUM_CORES=8` in a
+clean clone of 0352a55 (the flow of 71a6c44: the gate clusters of CR31 and
+the ECO stage of CR32 to CR34), with an empty build folder, one `make` call
+and no stage run by hand. On its build, with the pending rows and record of
+that time, `signoff run signoff/tomelloso_mc.toml` gave `SIGNOFF PASS
+tomelloso_mc: 30 passed; not applicable: frozen, rebuilt, levels, faults`
+(and the same with `--release`), while our own layout-rule and SRAM-pin
+checks failed, so the block was not signed off as a whole.
 
-From this checkout on run 29's build, with this commit's pending rows and
-record (renewed from run 28, whose figures run 29 repeats):
-`signoff run signoff/tomelloso_mc.toml` gives `SIGNOFF PASS tomelloso_mc: 30
-passed; not applicable: frozen, rebuilt, levels, faults`, and `signoff run
-signoff/tomelloso_mc.toml --release` gives the same. In run 29's clone the
-command gave `SIGNOFF PASS` with 29 passed, lock not being applicable there.
-Our own layout-rule and SRAM-pin checks still fail, and `make signoff`, which
-runs them after the sign-off command, ends with their failure: the block
-meets every sign-off check but not the clock-trunk layer rule or the SRAM pin
-rule of the requirements, so it is not signed off as a whole.
+The head of `main` carries the RTL of 8f20b75 (CR35, CR36) and the ECO of
+8b1b4fb (CR37). Its runs 30 to 32 are in `runs/run_30_parity_and_eco_guard.rst`;
+none has reached the sign-off command. CI passed on the tree of commit
+2e5baee (`bash .ci/run` under `env -i` with an empty `HOME` in a clean
+clone: test 251 s, place 1,278 s, early 61 s, check-floorplan 7 s; 4
+passed); the commits after it change the ECO stage, which CI does not run,
+and documents.
 
-Every row still in `signoff/pending`, with its reason:
+Every row in `signoff/pending`, with its reason:
 
-| row | reason (run 29) |
+| row | reason |
 |---|---|
-| `own-sram-pins` | the queue SRAM's `din0[0]` is driven by a tie cell, bit 0 of a queue entry being a constant 0; every other pin is within 36.3 um of its register; no fix tried (it needs an entry format that gives bit 0 a use) |
-| `own-rules` | 1,321 clock-trunk segments below met3 on 278 trunk nets (longest 132.57 um) and 47 signal met4 shapes over reserved tracks outside pin access; the global router keeps the clock layers only for clock nets without a register or gate clock pin (CR25); four attempts recorded (the layer range, CR31, trial 26e, trial 29b: 804 segments, longest 34.82 um, but port-register skew 0.560 ns at ss) |
+| `own-sram-pins` | not yet measured on a final layout of the head's flow; on run 30's route-stage database the check passes (576 of 576, longest 36.8 um), `din0[0]` of the queue now driven by its write register (CR35) |
+| `own-rules` | 1,675 clock-trunk segments below met3 on 315 trunk nets (longest 512.35 um) and 60 signal met4 shapes over reserved tracks outside pin access on run 30's route stage; the global router keeps the clock layers only for clock nets without a register or gate clock pin (CR25); five attempts recorded (the layer range, CR31, trial 26e, trial 29b, trial 30b) |
