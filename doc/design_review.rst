@@ -754,5 +754,8 @@ run records.
        per layer it stopped the antenna round's detailed route with
        DRT-0218 on 18 boxed nets (run 31).
      - Run 31 (the box: rounds at -0.960, -0.006, -0.035, -0.006 and
-       -0.035 ns at ss, then DRT-0218); run 32 (the router's form) (run
-       30's record).
+       -0.035 ns at ss, then DRT-0218); run 32 (the router's form: antenna
+       rounds 11, 2, 0 and an output at -0.005 ns at ss on the stage's
+       extraction, -0.006262 ns at sign-off). Still open: a boxed net can
+       come out long (run 32's round 3 at -2.405 ns through one; its slew
+       miss at sign-off, 1.334 ns, is on another) (run 30's record).

@@ -479,7 +479,7 @@ about 4 minutes. The read-back failed in three places:
 - The GDS holds a box on layer 14/0 over the notch, the same size as the
   floorplan's placement blockage there.
 
-On run 29's final database (as on run 28's) the views were built and read back with no
-failure: the abstract found no block shape on a reserved track outside the
+On run 32's final database (the present RTL and flow; as on runs 28 and 29) the views
+were built and read back with no failure: the abstract found no block shape on a reserved track outside the
 SRAMs and their margin (886 tracks open), and all 61 read-back checks passed
 (``read-back: 61 passed, 0 failed``), as on runs 20, 21 and 23 to 25.

@@ -117,8 +117,55 @@ loaded inside its box was not traced); rounds 4 and 5 at -2.433 and -2.247
 ns. The stage kept round 2. Its antenna rounds left 11, 2, then 0 antenna
 nets with no route violation, so the router's form passes where run 31's
 box stopped; after them setup at ss was -0.005 ns with 17 slew pins. The
-first closing cycle took setup to -0.676 ns. The stage was still running
-when this record was written.
+first closing cycle took setup to -0.676 ns, the second brought it back to
+-0.005 ns with 4 slew pins, the third to -0.069 ns; the stage's output is
+the database after the second closing cycle (8 repair rounds, 5 antenna
+rounds, 3 closing cycles; no antenna net, no route violation). The ECO
+stage ran from 19:44 to 21:20.
+
+The sign-off command in run 32's clone: ``SIGNOFF FAIL tomelloso_mc (not
+signed off): 25 passed; failed: slack, clocks, electrical, record; not
+applicable: lock, frozen, rebuilt, levels, faults``.
+
+* slack: setup -0.006262 ns at ss in func,
+  ``u_config.g_client[9].rate[0]`` to ``u_regulator.g_bucket[9].level[13]``,
+  1 of 18,290 endpoints; hold +0.0095 ns worst.
+* electrical: 4 pins over the 0.75 ns slew limit at ss in both modes, worst
+  ``wire36072/A`` and ``_51590_/Y`` at 1.334 ns on ``_15353_``, an
+  a222oi_1 driving a buf_4 9 um away; round 1 had boxed this net (a
+  41.4 um box). Why the net is so loaded was not traced.
+* clocks: port-register skew 0.544 ns at ss in func, the latest
+  ``u_frame_table.g_slot[148].value[1]`` at 4.23 ns against a mean of
+  3.686 ns, 3 of 875 over; that register starts a scan chain (its scan input
+  is a scan_in port's net), and it and the other late ones hang on gate
+  copies that the tree stage left 0.56 to 0.58 ns late on placement
+  parasitics (run 30's tree stage; in run 29 the late gated port registers
+  were configuration rate registers, which the gate copies brought to
+  within 0.2 ns). Clock slew 143.82 ps at tt.
+* record: on run 29's figures (excepted endpoints 12,262 against 12,336,
+  wire 4.62 million um against 4.44 million).
+* DRC (1,345 s), LVS, routing, antenna, structure, gate-level bench (24 of
+  24), equivalence, power (167.09 mW) and IR drop (1.063 mV) passed; 65,975
+  placed cells, cell area 705,692 um2.
+
+Our own checks in ``make signoff`` on run 32's final layout: the SRAM pin
+check passes (576 of 576, longest 36.8 um); the layout rules fail with
+1,683 trunk segments below met3 outside pin access on 323 trunk nets
+(longest 171.84 um) and 60 signal met4 shapes over reserved tracks;
+utilization 49.48%; the scan shift (9 chains, 8,580 flops), reset and
+row-hit (98% at head depths 2 to 6) checks pass. ``make signoff`` therefore
+ended with an error. ``make handoff-views`` on run 32's final database: 61
+read-back checks passed, 0 failed.
+
+``runs/signoff.csv`` was written again from run 32's build with ``signoff
+run signoff/tomelloso_mc.toml --record --only
+bench,size,placement,routing,power,slack,exceptions,constrained,record``.
+From this checkout, with ``build`` linked to run 32's build folder and the
+pending rows for slack, electrical, clocks and the layout rules,
+``signoff run signoff/tomelloso_mc.toml --out build/signoff/final -j 8``
+gave ``SIGNOFF OPEN tomelloso_mc (not signed off): 27 passed; open: slack,
+clocks, electrical; not applicable: frozen, rebuilt, levels, faults`` (DRC
+1,711 s; record 22 of 22).
 
 Trial 30b
 ---------
@@ -162,7 +209,15 @@ What is left
   (new RTL) gives more trunk segments below met3 at the route stage (1,675,
   longest 512.35 um) than run 29's; the splits of trial 30b were not
   measured on a layout.
-* The ECO: whether the box in the router's form lets the antenna rounds
-  through (run 32); the slew repair does not mend a net loaded by its own
-  antenna diodes (run 31, round 4), and repair_timing leaves -0.006 ns at
-  ss over rounds 2 to 5.
+* The ECO: boxed nets can still come out long (run 32's round 3 at
+  -2.405 ns through ``_21890_``, and the electrical miss on ``_15353_``);
+  the slew repair does not mend a net loaded by its own antenna diodes (run
+  31, round 4); repair_timing leaves -0.006 ns at ss. Next: read the routed
+  wire of a boxed net against its box, and give the repair of a diode-loaded
+  net a stronger driver.
+* Port-register skew: the late gated port registers of run 30's tree (frame-table
+  slot registers, one at a scan chain start) need a gate copy nearer the
+  mean than the nearest leaf net gives, or scan chains that neither start nor end on
+  gated registers.
+* The head's RTL and flow in one ``make signoff`` from an empty build folder
+  (run 32 reused run 30's stages up to the route stage).

@@ -441,12 +441,12 @@ exists. A dash means the stage was not reached.
      - run_30_parity_and_eco_guard.rst
    * - 32
      - run 30's build folder up to the route stage, ECO of 8b1b4fb (box in the global router's form)
-     - ECO stage: round 2 kept (-0.006 ns at ss, 17 slew pins); antenna rounds 11, 2, 0 with no route violation; running when this row was written
-     - -0.005 after the antenna rounds (ss)
-     - -0.005
-     - +0.050 (ff)
+     - sign-off command in its clone: SIGNOFF FAIL (25 passed; slack, clocks, electrical, and record on run 29's figures); own SRAM-pin check passes, layout rules fail (1,683 trunk segments below met3)
+     - -0.006 at sign-off (ss, func)
+     - -0.006
+     - +0.0095
      - 0, 5.84 million um
-     - ECO rounds and antenna rounds routed clean
-     - --
-     - --
+     - routing, DRC and LVS checks passed; no antenna net
+     - 705,692 (cells)
+     - 49.48%
      - run_30_parity_and_eco_guard.rst

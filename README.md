@@ -12,9 +12,9 @@ with (72,64) SEC-DED on every 64-bit beat toward the PHY. Configuration arrives
 over the chip's register ring. The block is one flat level on sky130hd at
 80 MHz, in an L-shaped outline beside the SDRAM PHY's hard macro.
 
-![Run 29 after detailed routing and the ECO: queue SRAM and write-buffer row under the AXI band, read buffer in the lower arm, PHY notch to the south-east](runs/run_29_routed.png)
+![Run 32 after detailed routing and the ECO: queue SRAM and write-buffer row under the AXI band, read buffer in the lower arm, PHY notch to the south-east](runs/run_32_routed.png)
 
-The picture is run 29's final layout (cells by kind, macros with their data faces in red), on the RTL before the queue entry parity; `runs/run_29_inner_corner.png` shows the inner corner. Run 29 is `make signoff NUM_CORES=8` in a clean clone of commit 0352a55, whose flow inputs are those of commit 71a6c44, with an empty build folder, in one `make` call with no stage run by hand (3 hours 7 minutes; record: `runs/run_29_clean_head.rst`). Its global route had no overflowing gcell, so there is no congestion map; the last one, with overflow, is run 15's.
+The picture is run 32's final layout (cells by kind, macros with their data faces in red); `runs/run_32_inner_corner.png` shows the inner corner. Run 32 is run 30's build folder up to the route stage (run 30: `make signoff NUM_CORES=8` in a clean clone of 8f20b75, whose RTL is the head's, with an empty build folder) with the ECO stage and the later steps of 8b1b4fb, the head's flow (record: `runs/run_30_parity_and_eco_guard.rst`). Its global route had no overflowing gcell, so there is no congestion map; the last one, with overflow, is run 15's. Run 29's pictures, on the RTL before the queue entry parity, stay in `runs/`.
 
 ## Results
 
@@ -26,9 +26,16 @@ changes the ECO's detour guard (CR37). Run 30 is `make signoff NUM_CORES=8`
 in a clean clone of 8f20b75 (the new RTL); its ECO stage diverged on detoured
 nets and was stopped. Runs 31 and 32 ran the ECO stage of 2e5baee and then
 8b1b4fb (the head's flow) on run 30's route stage
-(`runs/run_30_parity_and_eco_guard.rst`). Run 32 was still in its ECO stage when this README was written, so no
-run of the head's flow has reached the sign-off command yet, and the block is
-not signed off.
+(`runs/run_30_parity_and_eco_guard.rst`). In run 32's clone the sign-off command
+gave `SIGNOFF FAIL tomelloso_mc (not signed off): 25 passed; failed: slack,
+clocks, electrical, record` (lock not applicable there; the record failed on
+run 29's figures, since renewed from run 32): setup -0.006 ns at ss on one
+endpoint, 4 slew pins over the limit at ss, and port-register skew 0.544 ns
+at ss. From this checkout on run 32's build, with the renewed record and a
+pending row for each of them, the command gives `SIGNOFF OPEN tomelloso_mc
+(not signed off): 27 passed; open: slack, clocks, electrical`. Our own SRAM
+pin check now passes; the layout-rule check fails. The block is not signed
+off.
 
 The rows below name their run. Rows of run 29 are on the RTL and flow
 before these changes (commit 0352a55, flow of 71a6c44), where run 29 gave
@@ -39,32 +46,32 @@ Liberty view and are estimates.
 | target | requirement | measured | run, commit |
 |---|---|---|---|
 | cells after synthesis | about 50,000 planned (plan, section Size by unit) | 50,595 (nine SRAMs included, `HEAD_DEPTH` 2); run 29: 50,248 | 30, 8f20b75 |
-| utilization over the L | 46% at the start | 47.9% after global placement; 49.39% final | CI `make check-floorplan` on the tree of 1e6d9eb; 29 |
+| utilization over the L | 46% at the start | 49.48% final (run 29: 49.39%) | 32 |
 | slack after placement repair | 0 or better | +0.01 ns (ideal clocks); run 29: +0.02 | 30 |
 | global route after the tree | no overflow | 0, 5.84 million um (run 29: 0, 5.63 million) | 30 |
 | setup at global route | within 0.3 ns of zero (route gate) | -0.20 ns (run 29: 0.00) | 30 |
 | detailed route without iteration bound | converges to no violation | 0 after 24 iterations (8 threads), 4.61 million um after the route stage's antenna rounds; run 29: 0 after 14 | 30 |
-| antenna rounds after routing | no antenna net left | route stage 805, 124, 30, then 10 (run 30); run 29: route stage 716, 126, 40, 10, ECO antenna rounds 2, then 0 | 30; 29 |
-| setup, sign-off | 0 or better in every mode and corner | +0.0515 ns worst (ss, func); met everywhere | 29 |
-| hold, sign-off | 0 or better | +0.0495 ns worst (ff); met everywhere | 29 |
-| electrical | no slew or capacitance violation | none at ss, tt or ff in either mode (worst slew 0.7032 ns at ss, an SRAM address pin); run 27: 1 output port at 0.7698 ns at ss | 29; 27 |
-| detailed route, sign-off | no violations, no open net | routing check passed | 29 |
-| DRC and LVS | clean without waivers | both passed (SRAMs are the kit's black boxes) | 29 |
-| antennas | none | none | 29 (and 27, 28) |
-| structure | no multiple drivers, floating inputs or loops | passed | 29 |
-| clocks | port registers within 0.5 ns of the mean at every corner, clock slew at most 150 ps at tt | both passed: port-register skew 0.428 ns at ss (run 25: 0.263); clock slew 138.11 ps at tt, no pin over 150 | 29 |
-| power and IR drop | reported; IR drop at most 3% per rail (plan) | 166.34 mW; 1.06 mV (0.06%) | 29 |
-| sign-off command | SIGNOFF PASS | SIGNOFF PASS from this checkout (in run 29's clone: SIGNOFF PASS, 29 passed, lock not applicable there); run 27 in its clone: electrical open on 1 port | 29 |
-| gate-level bench | every run passes | 24 of 24 items | 29 |
+| antenna rounds after routing | no antenna net left | route stage 805, 124, 30, then 10 (run 30); ECO antenna rounds 11, 2, then 0, closing cycles 0, 2 then 0 (run 32) | 30; 32 |
+| setup, sign-off | 0 or better in every mode and corner | -0.006262 ns at ss in func on 1 of 18,290 endpoints (a configuration rate register into a bucket level); met at tt and ff; run 29: +0.0515 | 32 |
+| hold, sign-off | 0 or better | +0.0095 ns worst; met everywhere; run 29: +0.0495 | 32 |
+| electrical | no slew or capacitance violation | 4 slew pins over at ss in both modes, worst 1.334 ns on one net that the ECO boxed (CR37); none at tt or ff, no capacitance violation; run 29: none | 32 |
+| detailed route, sign-off | no violations, no open net | routing check passed | 32 |
+| DRC and LVS | clean without waivers | both passed (SRAMs are the kit's black boxes) | 32 |
+| antennas | none | none | 32 |
+| structure | no multiple drivers, floating inputs or loops | passed | 32 |
+| clocks | port registers within 0.5 ns of the mean at every corner, clock slew at most 150 ps at tt | port-register skew 0.544 ns at ss (3 of 875 over, frame-table slot registers behind gate copies); clock slew 143.82 ps at tt, no pin over 150; run 29: 0.428 ns and 138.11 ps | 32 |
+| power and IR drop | reported; IR drop at most 3% per rail (plan) | 167.09 mW; 1.06 mV (0.06%) | 32 |
+| sign-off command | SIGNOFF PASS | in run 32's clone: SIGNOFF FAIL, 25 passed, failed slack, clocks, electrical and record (record on run 29's figures); from this checkout on run 32's build, with the rows in `signoff/pending` and the renewed record: SIGNOFF OPEN, 27 passed, open slack, clocks and electrical; run 29: SIGNOFF PASS | 32 |
+| gate-level bench | every run passes | 24 of 24 items | 32 |
 | row-hit bus busy | at least 90% at every head depth | 98% at depths 2 to 6 | RTL of 8d37748, `make own-rowhit` |
 | mixed-direction bus busy | reported | 90.6% | `make test` on 8d37748, bench `workload` |
 | idle request latency | at most 12 cycles | 11 cycles, every case equal to the specification's tables | `make test` on 8d37748, bench `idle_latency` |
 | reserved slot shortfall | 0 at the derived maximum (112 slots) | 0, counted over frames numbered from the reset release | `make test` on 8d37748, bench `random_mix` |
 | mutants caught | 85% general, 70% control | 96.7% (29 of 30) and 95% (19 of 20) by the main bench; the queue parity bench also catches 106 (20 of 20); survivor 22 | `make test` on 8d37748 |
 | coverage | 90% of lines and branches | 99.1% of lines, 98.1% of branches by the main bench | `make test` on 8d37748 |
-| SRAM pin distances (own check) | every data and read pin within 120 um of its register | 576 of 576, longest 36.8 um, `din0[0]` of the queue from its write register, on run 30's route-stage database; run 29: 573 of 574 with `din0[0]` tied | 30 (route stage), 8f20b75 |
-| clock trunk on met3 and met4 (own check) | no trunk wire below met3 outside pin access | 1,675 segments below met3 on 315 trunk nets (longest 512.35 um) and 60 signal met4 shapes over reserved tracks on run 30's route-stage database; run 29's final layout: 1,321 on 278 (longest 132.57 um); trial 29b: 794 at the route stage, trial 30b: no layout (both not in the flow) | 30 (route stage); 29 |
-| hand-off views | each read back by its consumer | 61 of 61 read-back checks pass | 29, `make handoff-views` |
+| SRAM pin distances (own check) | every data and read pin within 120 um of its register | 576 of 576, longest 36.8 um, `din0[0]` of the queue from its write register; run 29: 573 of 574 with `din0[0]` tied | 32 |
+| clock trunk on met3 and met4 (own check) | no trunk wire below met3 outside pin access | 1,683 segments below met3 on 323 trunk nets (longest 171.84 um) and 60 signal met4 shapes over reserved tracks; run 29: 1,321 on 278 (longest 132.57 um); trial 29b: 794 at the route stage, trial 30b: no layout (both not in the flow) | 32 |
+| hand-off views | each read back by its consumer | 61 of 61 read-back checks pass | 32, `make handoff-views` |
 | outline | 3:2 box, SE quarter notched | die 3,260 x 2,174 um, notch 1,631.6 x 1,087 um | `flow/config.mk` |
 
 ## Status
@@ -80,6 +87,11 @@ Closed:
   checked as the refill lands the word and counted at 0x133; the queue
   parity bench inverts stored parity bits in the SRAM model and sees them
   counted, and fails on a copy whose check is cut;
+- SRAM pins (own check): every SRAM data and read pin is within 120 um of
+  its register on run 32's final layout (576 of 576, longest 36.8 um), the
+  queue's `din0[0]` now from its write register (CR35). Synthesis merges the
+  equal port-0 address and select registers of the four macros of a buffer
+  (CR14);
 - refresh interval (CR36): a tREFI written below the count already reached
   ends the interval at once; the `ring_reset` bench run lowers tREFI after a
   long interval and fails on the old comparison;
@@ -98,8 +110,9 @@ Closed:
   their pins with the buffers between them and the SRAMs removed (CR26), scan
   chains by band, timing-driven placement (CR20);
 - routing: the detailed route converges without an iteration bound (runs 25,
-  27 and 29), and the sign-off command's routing, DRC, LVS, structure and
-  antenna checks pass on run 29's final layout (run 25 had one antenna net);
+  27, 29 and 30), and the sign-off command's routing, DRC, LVS, structure and
+  antenna checks pass on the final layouts of runs 29 and 32 (run 25 had one
+  antenna net);
   a net that still breaks a met1 rule with diodes on it gets its long met1
   guides lifted to met3 in the ECO's antenna rounds (CR34); diodes stay out
   of padding (CR21); reserved met4 tracks are obstructed over the die's full
@@ -109,7 +122,8 @@ Closed:
   gated branches are flattened, late gated port registers get a gate copy on
   a leaf, and early port registers move behind a buffer. Runs 23 to 29 pass
   it at every corner (run 25: 0.263 ns at ss; runs 28 and 29: 0.428 ns, a
-  bank-tracker PHY register that the ECO left later);
+  bank-tracker PHY register that the ECO left later); run 32 does not
+  (0.544 ns at ss, see Open);
 - gated registers (CR31): every clock gate drives its registers directly; a
   branch of more than 16 registers or wider than 100 um is cut into clusters
   of 8 within 80 um, each behind its own gate copy on a clkbuf_8 gate leaf at
@@ -125,7 +139,7 @@ Closed:
   the new cells are legal (the SPEF has no parasitics for a new net), x1 and
   x2 buffers kept out of the repairs, each route in a session of its own,
   old guides given back to nets that the incremental global route sent
-  round, each database judged with `scan_en` at 0 as sign-off times func,
+  round and a box around the pins of such a net whose pins moved (CR37), each database judged with `scan_en` at 0 as sign-off times func,
   the best round kept, a failing repair session ending the rounds, antenna
   rounds, then up to three closing cycles of repair and antenna rounds while
   anything is missed. On runs 28 and 29 it took setup at ss from -0.133 to +0.051 ns
@@ -136,22 +150,24 @@ Closed:
   (each in a session with only its corner loaded), SPEF at each corner,
   netlists with and without supplies, both SDCs and the PHY view, and reads
   each back with the tool that consumes it (integration notes, section
-  Hand-off views). On run 29's database every view was built and all 61 read-back checks pass. What the read-back does not check (timing
+  Hand-off views). On run 32's database every view was built and all 61 read-back checks pass. What the read-back does not check (timing
   closure, LVS and DRC of the views, antenna data, pin access by the chip's
   router, the PHY view against the real PHY) is listed in the integration
   notes, section Hand-off views.
 
 Open (`signoff/pending` holds a row for each, with its figures):
 
-- No run of the head's flow has reached the sign-off command yet. Run 30
-  (new RTL) stopped in its ECO stage, whose rounds diverged on nets that the
-  incremental global route sent far round (CR37); run 31, with those nets
-  given a box, stopped in its antenna round on a guide form that
-  `repair_antennas` reads back wrongly (DRT-0218); run 32 (the head's flow)
-  was still running when this README was written.
-- Clock trunk below met3 (own layout-rule check): on run 30's route stage
-  1,675 segments below met3 outside pin access on 315 trunk nets (longest
-  512.35 um) and 60 signal met4 shapes over reserved tracks; run 29's final
+- Sign-off on run 32 (the head's RTL and flow): setup -0.006262 ns at ss in
+  func on one endpoint, which the ECO's repair_timing left over eight rounds;
+  4 slew pins at ss, worst 1.334 ns on a net that the ECO's detour guard
+  boxed (CR37), why so loaded not traced; port-register skew 0.544 ns at ss,
+  from frame-table slot registers on scan and port paths that hang on clock
+  gate copies the tree stage left 0.56 to 0.58 ns late (run 30's tree
+  stage). Run 30's own ECO diverged on detoured nets and was stopped; run
+  31's box form stopped the antenna round (DRT-0218).
+- Clock trunk below met3 (own layout-rule check): on run 32's final layout
+  1,683 segments below met3 outside pin access on 323 trunk nets (longest
+  171.84 um) and 60 signal met4 shapes over reserved tracks; run 29's final
   layout had 1,321 on 278 (longest 132.57 um). The global router gives the
   platform's clock layers (met3 to met4) only to a clock net with no
   register or clock-gate clock pin (CR25). Five attempts are recorded: the
@@ -163,13 +179,11 @@ Open (`signoff/pending` holds a row for each, with its figures):
   met1 shorts for 52 iterations and was stopped, so it has no layout figure).
   None is in the flow (`runs/run_29_clean_head.rst`,
   `runs/run_30_parity_and_eco_guard.rst`).
-- SRAM pins (own check): passes on run 30's route-stage database (576 of
-  576, longest 36.8 um); the head's final layout has not been measured.
-  Synthesis merges the equal port-0 address and select registers of the
-  four macros of a buffer (CR14).
 - The ECO: the slew repair does not mend a net loaded by its own antenna
-  diodes (run 31, round 4: 11 pins at 0.771 ns at ss), and repair_timing
-  left -0.006 ns at ss over the rounds of runs 31 and 32.
+  diodes (run 31, round 4: 11 pins at 0.771 ns at ss); boxed nets can still
+  come out long (run 32's round 3 went to -2.405 ns through one, and its
+  output keeps a slew pin on another); the closing cycle's repair made
+  setup worse once (-0.676 ns) before the stage kept an earlier database.
 - The read buffer drops read data for 48 cycles after a core reset, which
   requires a PHY read delay of at most 47 cycles (integration notes).
 
@@ -252,16 +266,24 @@ tomelloso_mc: 30 passed; not applicable: frozen, rebuilt, levels, faults`
 checks failed, so the block was not signed off as a whole.
 
 The head of `main` carries the RTL of 8f20b75 (CR35, CR36) and the ECO of
-8b1b4fb (CR37). Its runs 30 to 32 are in `runs/run_30_parity_and_eco_guard.rst`;
-none has reached the sign-off command. CI passed on the tree of commit
-2e5baee (`bash .ci/run` under `env -i` with an empty `HOME` in a clean
-clone: test 251 s, place 1,278 s, early 61 s, check-floorplan 7 s; 4
-passed); the commits after it change the ECO stage, which CI does not run,
-and documents.
+8b1b4fb (CR37). Its runs 30 to 32 are in
+`runs/run_30_parity_and_eco_guard.rst`: run 32 is the head's RTL and flow,
+but from run 30's route stage (the ECO stage and later steps run again), not
+one `make signoff` from an empty build folder. `runs/signoff.csv` was
+written again from run 32's build (`signoff run ... --record --only
+bench,size,placement,routing,power,slack,exceptions,constrained,record`).
+From this checkout on run 32's build, `signoff run signoff/tomelloso_mc.toml`
+gives `SIGNOFF OPEN tomelloso_mc (not signed off): 27 passed; open: slack,
+clocks, electrical; not applicable: frozen, rebuilt, levels, faults`. CI passed on the tree of commit 2e5baee (`bash .ci/run` under
+`env -i` with an empty `HOME` in a clean clone: test 251 s, place 1,278 s,
+early 61 s, check-floorplan 7 s; 4 passed); the commits after it change the
+ECO stage, which CI does not run, and documents.
 
 Every row in `signoff/pending`, with its reason:
 
 | row | reason |
 |---|---|
-| `own-sram-pins` | not yet measured on a final layout of the head's flow; on run 30's route-stage database the check passes (576 of 576, longest 36.8 um), `din0[0]` of the queue now driven by its write register (CR35) |
-| `own-rules` | 1,675 clock-trunk segments below met3 on 315 trunk nets (longest 512.35 um) and 60 signal met4 shapes over reserved tracks outside pin access on run 30's route stage; the global router keeps the clock layers only for clock nets without a register or gate clock pin (CR25); five attempts recorded (the layer range, CR31, trial 26e, trial 29b, trial 30b) |
+| `tomelloso_mc:slack` | run 32: setup -0.006262 ns at ss in func on 1 of 18,290 endpoints, a configuration rate register into a bucket level register; the ECO's repair left it over eight rounds |
+| `tomelloso_mc:electrical` | run 32: 4 slew pins over 0.75 ns at ss in both modes, worst 1.334 ns on a net that the ECO's detour guard boxed (CR37); not traced further |
+| `tomelloso_mc:clocks` | run 32: port-register skew 0.544 ns at ss (at most 0.5), frame-table slot registers on scan and port paths behind clock gate copies that the tree stage left 0.56 to 0.58 ns late |
+| `own-rules` | run 32: 1,683 clock-trunk segments below met3 on 323 trunk nets (longest 171.84 um) and 60 signal met4 shapes over reserved tracks outside pin access; the global router keeps the clock layers only for clock nets without a register or gate clock pin (CR25); five attempts recorded (the layer range, CR31, trial 26e, trial 29b, trial 30b) |
