@@ -277,7 +277,9 @@ gives `SIGNOFF OPEN tomelloso_mc (not signed off): 27 passed; open: slack,
 clocks, electrical; not applicable: frozen, rebuilt, levels, faults`. CI passed on the tree of commit 2e5baee (`bash .ci/run` under
 `env -i` with an empty `HOME` in a clean clone: test 251 s, place 1,278 s,
 early 61 s, check-floorplan 7 s; 4 passed); the commits after it change the
-ECO stage, which CI does not run, and documents.
+ECO stage, which CI does not run, documents, the pending rows and the record,
+and `make test` in a clean clone of 25e5d6b under `env -i` with an empty
+`HOME` passed again (4 passed, lock not applicable in the clone).
 
 Every row in `signoff/pending`, with its reason:
 
