@@ -311,7 +311,7 @@ module tmc_axi_front (
   logic [5:0]  w_cur_line;
   logic        w_cur_bad;
   logic [1:0]  w_beat;
-  logic [6:0]  w_order [W_ORDER_DEPTH];   // {bad, line}
+  logic [6:0]  w_order [W_ORDER_DEPTH];   // {bad, line}; a malformed AW holds its client as line
   logic [2:0]  w_order_in;
   logic [2:0]  w_order_out;
   logic [3:0]  w_order_count;
@@ -321,12 +321,14 @@ module tmc_axi_front (
   logic        w_cur_load;
   logic        w_order_push;
   logic        w_order_pop;
+  logic [5:0]  w_order_line;
 
   assign w_order_full = w_order_count == 4'(W_ORDER_DEPTH);
   assign w_finish     = w_drain & (w_cur_bad ? w_head_last : (w_beat == 2'd3));
   assign w_cur_load   = ~w_cur_valid | w_finish;
   assign w_order_pop  = w_cur_load & (w_order_count != 4'd0);
   assign w_order_push = aw_take & ~(w_cur_load & (w_order_count == 4'd0));
+  assign w_order_line = aw_bad ? {2'b00, aw_id} : free_line;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -349,7 +351,7 @@ module tmc_axi_front (
       end else if (w_cur_load && aw_take) begin
         w_cur_valid <= 1'b1;
         w_cur_bad   <= aw_bad;
-        w_cur_line  <= free_line;
+        w_cur_line  <= w_order_line;
       end else if (w_cur_load) begin
         w_cur_valid <= 1'b0;
       end
@@ -364,7 +366,7 @@ module tmc_axi_front (
 
   always_ff @(posedge clk) begin
     if (w_order_push) begin
-      w_order[w_order_in] <= {aw_bad, free_line};
+      w_order[w_order_in] <= {aw_bad, w_order_line};
     end
   end
 
@@ -712,9 +714,23 @@ module tmc_axi_front (
     end
   end
 
+  // MALFORMED WRITES DRAINED
+  // An error B may leave only after its write's W beats have drained through
+  // WLAST. Per client, malformed AWs drain in the order they were queued and
+  // their error entries pop in the same order, so a count per client of
+  // malformed writes drained and not yet answered gates the error B at the
+  // head of the B stream. The count stays below WRITES_OPEN_MAX + 1.
+  logic [6:0]  bad_drained [16];
+  logic        bad_finish;
+  logic [3:0]  bad_finish_client;
+
+  assign bad_finish        = w_finish & w_cur_bad;
+  assign bad_finish_client = w_cur_line[3:0];
+
   // B ORDER FIFO
   // Normal entries wait for the write buffer's done pulses, which come in
-  // column command order like the entries themselves.
+  // column command order like the entries themselves. Error entries wait
+  // for their write's WLAST to drain.
   logic [4:0] b_order [64];     // {error, client}
   logic [5:0] b_order_in;
   logic [5:0] b_order_out;
@@ -727,15 +743,18 @@ module tmc_axi_front (
   logic       b_open;
   logic       b_send;
   logic       b_send_normal;
+  logic       b_send_error;
   logic       b_accept;
 
   assign b_push_error  = err_valid & err_write;
   assign b_push        = (col_valid & col_write) | b_push_error;
   assign b_head        = b_order[b_order_out];
-  assign b_sendable    = (b_order_count != 7'd0) & (b_head[4] | (done_count != 7'd0));
+  assign b_sendable    = (b_order_count != 7'd0) &
+                         (b_head[4] ? (bad_drained[b_head[3:0]] != 7'd0) : (done_count != 7'd0));
   assign b_open        = ~axi_bvalid | axi_bready;
   assign b_send        = b_open & b_sendable;
   assign b_send_normal = b_send & ~b_head[4];
+  assign b_send_error  = b_send & b_head[4];
   assign b_accept      = axi_bvalid & axi_bready;
 
   // The writes_open limit keeps the FIFO from filling.
@@ -764,6 +783,20 @@ module tmc_axi_front (
       b_order_count <= b_order_count + 7'(b_push) - 7'(b_send);
       done_count    <= done_count + 7'(wb_done) - 7'(b_send_normal);
       writes_open   <= writes_open + 7'(aw_take) - 7'(b_accept);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int c = 0; c < 16; c++) begin
+        bad_drained[c] <= 7'd0;
+      end
+    end else begin
+      for (int c = 0; c < 16; c++) begin
+        bad_drained[c] <= bad_drained[c]
+                          + 7'(bad_finish & (bad_finish_client == 4'(c)))
+                          - 7'(b_send_error & (b_head[3:0] == 4'(c)));
+      end
     end
   end
 
