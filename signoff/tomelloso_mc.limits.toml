@@ -40,6 +40,7 @@ output_ns = [0.0, 5.6]
 driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 20
 
+# The PHY sends clk, the SDRAM clock divided by two, and launches and captures on it at the notch pin.
 [[timing.port]]
 name = "phy_*"
 modes = ["func"]
@@ -47,6 +48,7 @@ input_ns = [0.0, 4.4]
 output_ns = [0.0, 4.4]
 driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 10
+against = "pin"
 
 [[timing.port]]
 name = "ring_in_*"
