@@ -81,6 +81,27 @@ proc ::first_stage {inst domains} {
   return [expr {[dict exists $domains $name] && [dict get $domains $name] ne [dict get $domains [$inst getName]]}]
 }
 
+# A register whose clock comes through a clock gate. The tree builds gated branches apart from
+# the free ones, so such registers come later than the mean arrival.
+proc ::behind_gate {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set hops 0} {$hops < 64 && $net ne "NULL"} {incr hops} {
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      return 0
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {[regexp {__s?dlclkp_} $master]} {
+      return 1
+    }
+    if {![regexp {__(clk)?buf_|__clkdlybuf|__dlygate} $master]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 0
+}
+
 proc ::centre {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -186,19 +207,35 @@ while {[llength $left]} {
 lappend chains $order
 
 # No chain may end on a synchronizer's first stage: its output would then also feed a port.
+# Neither end of a chain is a register behind a clock gate: its scan input or output makes it
+# a port register, held within 0.5 ns of the mean arrival, and gated branches come later. On
+# run 32 a frame-table slot register that began a chain stood 0.544 ns after the mean at ss.
+# The nearest free register in the chain's order takes the end's place.
 set fixed {}
+set moved_ends 0
 foreach order $chains {
   set last [expr {[llength $order] - 1}]
-  for {set index $last} {$index >= 0 && [first_stage [lindex $order $index] $domains]} {incr index -1} {}
+  for {set index $last} {$index >= 0 && ([first_stage [lindex $order $index] $domains] ||
+                                         [behind_gate [lindex $order $index]])} {incr index -1} {}
   if {$index < 0} {
-    utl::error FLW 931 "A scan chain holds only synchronizer first stages."
+    utl::error FLW 931 "A scan chain holds no free register that is not a synchronizer first stage."
   }
   if {$index != $last} {
     set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]
+    incr moved_ends
+  }
+  for {set index 0} {$index < $last && [behind_gate [lindex $order $index]]} {incr index} {}
+  if {$index == $last} {
+    utl::error FLW 954 "A scan chain holds only one free register."
+  }
+  if {$index != 0} {
+    set order [concat [list [lindex $order $index]] [lreplace $order $index $index]]
+    incr moved_ends
   }
   lappend fixed $order
 }
 set chains $fixed
+utl::info FLW 955 "Scan chain ends: $moved_ends moved to a free register."
 
 # STITCH
 set scan_en [port_side_net [$block findBTerm scan_en] in]
