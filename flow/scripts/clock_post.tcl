@@ -676,9 +676,9 @@ estimate_parasitics -placement
 utl::info FLW 935 "SRAM clock pins: $moved moves up the tree, $adjusted pins delayed."
 
 # PORT REGISTERS
-# The port budgets count from the mean arrival of each clock's registers, so a register on a
-# port path is held near that mean. The registers near the clk root (PHY command and read-data
-# flops) come early: each round, the early ones on one tree net move behind one clkbuf_8 at
+# Sign-off holds every register on a port path within 0.5 ns of its clock's mean arrival, from
+# which the AXI, ring and scan budgets count. The registers near the clk root (PHY command and
+# read-data flops) come early: each round, the early ones on one tree net move behind one clkbuf_8 at
 # their centre. A clkbuf_2 in front of 20 registers gave them 620 ps of slew at ss, and a
 # clkbuf_4 in front of three registers spread over 179 um gave them 279 ps.
 set port_tolerance 0.15
@@ -887,8 +887,8 @@ for {set round 0} {$round < 3} {incr round} {
 }
 
 # PORT BUDGETS
-# The SDC places the port budgets at the tree's mean arrival (at_mean_arrival), so it is read
-# again now that the tree is finished. The flow has unset SDC_FILE by now, hence TMC_SDC.
+# The SDC places the AXI, ring and scan budgets at the tree's mean arrival (at_mean_arrival),
+# so it is read again now that the tree is finished. The flow has unset SDC_FILE by now, hence TMC_SDC.
 estimate_parasitics -placement
 read_sdc $::env(TMC_SDC)
 
