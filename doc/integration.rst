@@ -24,7 +24,8 @@ Clocks
        and sends each command on its first SDRAM clock of the core cycle. It
        enters on the notch edge between the command lane and byte lane 0
        (section PHY pin order), where the block's tree has its root. The PHY
-       ports are timed against it at the boundary.
+       launches and captures on it at the notch pin, and the PHY ports are
+       timed from that pin (section PHY).
    * - ``ring_clk``
      - 25 MHz
      - Clock of the chip's register ring, asynchronous to ``clk``. It enters
@@ -105,7 +106,8 @@ these limits per ID, that is per client:
    * - Full write strobes.
      - The strobes are ignored and every write stores all 64 bytes.
    * - W data for every accepted AW, in AW order.
-     - While eight accepted AWs wait for their W beats, AW is not accepted.
+     - While nine queued AWs wait for their W beats, a tenth waits in the AW
+       input register and AW is not accepted.
    * - Read after own write only after the B.
      - AXI gives no order between the read and write channels of one ID.
 
@@ -123,16 +125,38 @@ The PHY must keep command order, accept write data tphy_wrlat = 3 cycles
 after each WRITE, and return read data in command order with
 ``phy_rddata_valid``.
 
-Its read delay, from a READ on the pins to the first cycle of
-``phy_rddata_valid``, must be at most 47 cycles. After a core reset the PHY
-still returns the data of READs sent before it, and the read buffer drops
-every beat captured before the 48th ``clk`` edge after the release. A beat of
-an old READ that arrives later is not dropped.
+The four cycles of a line need not be consecutive. The fourth must come at
+most 50 cycles after the READ on the pins, so with four consecutive cycles the
+read delay, from the READ to the first cycle of ``phy_rddata_valid``, is at
+most 47 cycles. After a core reset the PHY still returns the data of READs
+sent before it, and the read buffer drops every beat captured before the 48th
+``clk`` edge after the release. A beat of an old READ that arrives later is
+not dropped.
 
-The PHY port budgets are 4.4 ns of the 12.5 ns cycle in both directions. The
-block's PHY ports go straight to or from flops. We deliver a black-box view of
-the PHY's block-facing pins (LEF, Liberty and a Verilog stub) whose outline
-fills the notch and whose pins face the block's pins at the same heights.
+In both modes every ``phy_*`` input and output delay counts from the edge of
+``clk`` at the block's ``clk`` pin:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Ports
+     - Timing from the ``clk`` pin edge
+   * - ``phy_rddata``, ``phy_rddata_valid``
+     - May change from 0.0 ns and are valid 4.4 ns after the edge at the
+       latest (hold budget 0.0 ns, setup budget 4.4 ns).
+   * - command outputs, ``phy_wrdata``, ``phy_wrdata_en``
+     - Reach the notch pins at most one period less 4.4 ns after the edge
+       (12.5 - 4.4 = 8.1 ns in function), so the PHY has 4.4 ns.
+
+No register is clocked apart for this. The block's PHY registers stay on the
+common clock tree near its mean arrival. The PHY ports go to or from these
+flops with no logic between, and the hold budget at the read-data flops is met
+by delay on the input paths inside the block.
+
+We deliver a black-box view of the PHY's block-facing pins (LEF, Liberty and a
+Verilog stub) whose outline fills the notch and whose pins face the block's
+pins at the same heights.
 
 PHY pin order
 -------------
@@ -298,7 +322,7 @@ corner's clock-to-output. The budgets that the models assume at the ports in ``f
      - ``buf_4``, 20 fF
    * - ``phy_*``
      - 4.4 ns
-     - ``clk``
+     - ``clk`` at its pin (section PHY)
      - ``buf_4``, 10 fF
    * - ``ring_in_*``, ``ring_out_*``
      - 18 ns

@@ -312,7 +312,7 @@ enable.
      - Default
      - Meaning
    * - ``HEAD_DEPTH``
-     - 4
+     - 2
      - Head entries held in flops per client, 2 to 6. It changes no
        behaviour in this document except the bus figures.
    * - ``RING_NODE_ID``
@@ -342,9 +342,12 @@ Acceptance
 * An accepted request is queued for its client in a later cycle. While it
   cannot be queued it stays in the input register and ready stays low, which
   holds the whole channel, not only that client.
+* An AR and an AW that could both be queued in one cycle take turns. The
+  channel that was not queued last goes first (the AR after reset), and the
+  other is queued a cycle later, so its ready also comes a cycle later.
 * An AR waits while its client already has 32 queue entries.
 * An AW waits while its client has 32 queue entries, while it cannot take a
-  write-buffer line (below), while eight accepted AWs still wait for their W
+  write-buffer line (below), while nine queued AWs still wait for their W
   beats, or while 64 writes have no accepted B.
 * ``axi_wready`` accepts one beat per cycle. W beats belong to the AWs in the
   order of acceptance, without interleaving. Up to two beats can be taken
@@ -453,13 +456,17 @@ response of its ID.
 
 * Error read: len + 1 beats with RRESP = SLVERR, RDATA = 0 and RLAST on the
   last beat, consecutive in the R stream.
-* Error write: one B with BRESP = SLVERR.
+* Error write: one B with BRESP = SLVERR. It waits at the head of the
+  in-order B stream until the write's W beats, through WLAST, have been taken
+  and discarded, and the Bs behind it wait too. The W beats never depend on a
+  B, so this cannot deadlock.
 
 Responses
 ---------
 
 * B for a normal write is OKAY. BVALID rises no earlier than the cycle after
-  the write's last beat was on ``phy_wrdata``.
+  the write's last beat was on ``phy_wrdata``, and for a malformed write no
+  earlier than the cycle after its WLAST handshake.
 * R returns whole lines, four consecutive beats with RLAST on the fourth. Lines
   and error reads leave in one stream, in grant order over all clients, with
   error reads placed where they were popped. B leaves in one stream in the
@@ -579,7 +586,9 @@ T+6 (tphy_wrlat = 3) and ``phy_wrdata`` carries SDRAM beats 0 and 1, 2 and 3,
 4 and 5, 6 and 7. The PHY returns each READ's eight beats as four cycles of
 ``phy_rddata`` with ``phy_rddata_valid`` = 1, in command order and with the
 same packing. The delay is the PHY's, and the block uses only
-``phy_rddata_valid``.
+``phy_rddata_valid``. The four cycles of a line need not be consecutive, but
+the fourth must come at most 50 cycles after the READ on the pins (section
+Resets).
 
 .. list-table:: Packing of PHY cycle k of a line (k = 0 to 3), AXI beat k
    :header-rows: 1
@@ -627,7 +636,7 @@ Timing parameters
    * - tRC
      - 0x123
      - 5
-     - ACT to ACT, same bank.
+     - ACT to ACT in the same bank, or to REF.
    * - tWR
      - 0x124
      - 5
@@ -653,6 +662,13 @@ Timing parameters
 tRRD is met by one command per cycle. The derivations in this document use the
 defaults.
 
+The least supported value is 1 for tRCD, tRP, tRAS, tRC, tRFC and tMRD, and 4
+for tWR, so that a PRE never cuts a write burst. tREFI must be at least twice
+the cycles of the slots that a refresh can cost (section Reservation limit),
+so that refreshes leave at least half of the slots for grants. With the
+defaults a refresh costs up to four slots, so tREFI must be at least 32.
+Smaller values are not supported.
+
 Initialisation
 --------------
 
@@ -671,18 +687,18 @@ done.
 Refresh
 -------
 
-A request counter steps every tREFI cycles from the release of ``rst_n`` and
-saturates at 8 pending requests. A write of tREFI applies to the interval in
-progress: an interval that has already run tREFI - 1 cycles or more when the
-new value arrives ends in that cycle, with its request, and the next interval
-has the new length. A refresh starts at the beginning of a slot
-when requests are pending and the slot is unreserved, or at the beginning of
-any slot when 4 or more are pending. It waits until every bank may be
-precharged (tRAS, tWR, tRTP, and the column command of the slot's phase 0),
-sends PRECHARGE ALL, waits tRP, sends REF and waits tRFC. No client is
-eligible from its start to its end, so the slots it covers carry no grant. The
-forced start at 4 pending keeps the time between two REF commands under
-5 x tREFI, inside the 9 x tREFI that the SDRAM allows.
+A request counter steps every tREFI cycles from init done and saturates at 8
+pending requests. A write of tREFI applies to the interval in progress: an
+interval that has already run tREFI - 1 cycles or more when the new value
+arrives ends in that cycle, with its request, and the next interval has the
+new length. A refresh starts at the beginning of a slot when requests are
+pending and the slot is unreserved, or at the beginning of any slot when 4 or
+more are pending. It waits until every bank may be precharged (tRAS, tWR,
+tRTP, and the column command of the slot's phase 0), sends PRECHARGE ALL,
+waits tRP, and tRC after the last ACT, then sends REF and waits tRFC. No
+client is eligible from its start to its end, so the slots it covers carry no
+grant. The forced start at 4 pending keeps the time between two REF commands
+under 5 x tREFI, inside the 9 x tREFI that the SDRAM allows.
 
 
 Slots and grants
@@ -846,7 +862,9 @@ An open row is held, and never closed, while it is needed by:
 Any other open row is closed, once tRAS and tWR or tRTP allow, when the bank's
 target needs another row. An ACT may go on the pins in any cycle that carries no
 column command. A PRE is placed only where it cannot invalidate a registered
-eligible bit.
+eligible bit. When several banks have a row command due in one cycle, the
+block sends that of the lowest bank whose target is a listed owner, and
+otherwise that of the lowest bank.
 
 Error entries
 -------------
@@ -992,11 +1010,13 @@ Refresh. A frame lasts 1,024 cycles and requests come every 624, so a frame
 holds at most two requests (three would need 1,249 cycles). A refresh that
 starts at the beginning of slot k waits for the WRITE of the previous grant in
 cycle 0 of the slot (tWR 5), sends PRE ALL in cycle 5, REF in cycle 7 and is
-free in cycle 13. An ACT in cycle 13 and tRCD allow a column in cycle 15, so
-the next column is in phase 0 of slot k+4. Slots k, k+1 and k+2 carry no
-grant, three slots per refresh and six per frame. Write-after-read extensions
-lengthen a frame by two cycles each, and only a frame with more than 112 of
-them can see a third refresh.
+free in cycle 13. An ACT decided in cycle 13 is on the pins in cycle 14, and
+tRCD allows a column in cycle 16, phase 0 of slot k+4. When the target of the
+bank that this ACT opens is ready, slots k, k+1 and k+2 carry no grant, three
+slots per refresh and six per frame. With backlogged writers that target can
+be a write whose line is not yet complete, and then slot k+3 is lost as well.
+Write-after-read extensions lengthen a frame by two cycles each, and only a
+frame with more than 112 of them can see a third refresh.
 
 Bank conflicts. The owner of slot k cannot be eligible when its oldest entry
 needs a bank in which the grant of slot k-1 or k-2 used another row:
@@ -1101,11 +1121,13 @@ Each client has a bucket level in units of 1/4096 line, 20 bits unsigned.
 * Every cycle the level gains ``rate`` (12 bits, 1/4096 line per cycle) and
   saturates at ``burst`` x 4096. ``burst`` is 8 bits in lines, and 0 acts as
   1.
-* The grant debits the winner 4096, one line.
+* The grant debits the winner 4096, one line. In the grant cycle the level
+  becomes level + rate - 4096, without the cap and never below 0.
 * A client is in budget when its level is at least 4096. Eligibility in phase
   2 uses level + rate, which is the level at phase 3, so a debit never takes
   the level below 0.
-* A rate of 0 stops the client.
+* A rate of 0 stops the refill, so the client gets no grant once its level is
+  below one line.
 * Reset values are rate 1024 (one line per slot) and burst 4. The level is 0
   after reset and reaches the default cap within 16 cycles, long before init
   is done.
@@ -1128,8 +1150,9 @@ ECC
 Every 64-bit SDRAM beat carries 8 check bits of a (72,64) Hsiao code. Check
 bit r is the XOR of the data bits whose H column has bit r set. The check bits
 have the unit columns (1 << r). The data columns are the 56 columns of weight
-3 in ascending order (bits 0 to 55), then the 8 rotations of 8'h1F (bits 56 to
-63). Every column has odd weight, and every check bit covers 26 data bits.
+3 (bits 0 to 55) in the order of the table, by lowest set bit, then the middle
+one, then the highest. The 8 rotations of 8'h1F follow (bits 56 to 63).
+Every column has odd weight, and every check bit covers 26 data bits.
 
 .. table:: H columns of the data bits, hexadecimal, bit = row + column
 
@@ -1209,7 +1232,8 @@ listed read 0. Writable fields all lie in bits 15:0.
      - 3:0
      - 2
      - R/W
-     - See SDRAM and PHY.
+     - See SDRAM and PHY, section Timing parameters, also for the least
+       values.
    * - 0x121
      - tRP
      - 3:0
@@ -1345,8 +1369,8 @@ Node behaviour
   node is idle is consumed and not forwarded. The node performs the access in
   the core through a four-phase request and acknowledge, then sends a response
   with op = request op | 2'b10, the same node id and address, and status 0.
-  Read responses carry the register value, and write responses the value
-  written.
+  Read responses carry the register value. Write responses carry the
+  request's 32 data bits unchanged, also where the register keeps fewer.
 * Busy. From the consumed request until its response has been sent and the
   acknowledge is low again, a further request to this node is forwarded
   unchanged.
@@ -1415,9 +1439,10 @@ Where requests meet
      - The errors that reach the counter in the clear's own cycle are kept, so
        the count after the clear starts with them. No error is dropped.
    * - SDRAM timing register written during traffic.
-     - The new value applies to commands sent from the cycle after the write
-       lands. The registers are meant to be changed while no client traffic
-       is in flight, because the SDRAM must meet whatever value is in force.
+     - The new value applies to every wait that starts from the cycle after
+       the write lands. A wait already running keeps its value. The registers
+       are meant to be changed while no client traffic is in flight, because
+       the SDRAM must meet whatever value is in force.
    * - Ring request to this node while it is busy.
      - Forwarded unchanged, so it returns to the master as a request, not
        taken. The master sends it again.
@@ -1451,11 +1476,11 @@ Core reset alone
 * The PHY still returns the data of READs sent before the assertion. The read
   buffer drops every beat that its input flop captures before the 48th
   ``clk`` edge after the release of the core reset, and such beats are not
-  counted as ECC errors. With a minimum reset and ``scan_mode`` = 1, the last
-  beat of a READ on the pins in the cycle of the assertion is captured at
-  edge d, where d is the PHY's read delay in cycles (READ on the pins to its
-  first cycle of ``phy_rddata_valid``). The PHY's read delay must therefore
-  be at most 47 cycles. In function the synchronizer adds two cycles of
+  counted as ECC errors. With a minimum reset and ``scan_mode`` = 1, the
+  fourth cycle of a READ on the pins in the cycle of the assertion is
+  captured at edge f - 3, where f counts the cycles from the READ on the pins
+  to that fourth cycle of ``phy_rddata_valid``. This is why f may be at most
+  50 (section Data). In function the synchronizer adds two cycles of
   margin. A new READ comes after init, at least 56 cycles after the release,
   so none of its beats is dropped.
 * The ring keeps forwarding. Requests to this node are answered with status 1
@@ -1475,7 +1500,9 @@ Ring reset alone
   performing completes in the core, and its response is lost.
 * After the release the node drops input words until it has seen one cycle
   with ``ring_in_valid`` = 0, so the tail of a cut packet is not taken for a
-  header.
+  header. The first cycle that counts is the one sampled at the first
+  ``ring_clk`` edge after ``ring_rst_n`` rises, so with an idle cycle there a
+  packet that starts in the next cycle is taken.
 
 Both resets
 -----------
@@ -1500,10 +1527,15 @@ Minimum lengths
        edge after the release, at least 6 cycles or 75 ns. That is longer
        than one ``ring_clk`` period (40 ns), so the ring node's synchronizer
        sees it low and ends an access that the reset cut. Otherwise the node
-       would wait for an acknowledge that the core never sends. The first
-       command after the release (PRECHARGE ALL) then comes at least 7
-       cycles after the last command before the assertion, which meets tRFC,
-       tWR, tRAS and tRP of any earlier command.
+       would wait for an acknowledge that the core never sends. In function
+       the first command after the release (PRECHARGE ALL) comes at least 24
+       cycles after the last command before the assertion (the 4-cycle reset,
+       the synchronizer and the 16 cycles before the initialisation starts),
+       and the first REF comes 2 cycles later. This meets every tWR, tRAS and
+       tRP, a tRFC up to 24 and a tRC up to 26. After a REF or an ACT made
+       with a larger tRFC or tRC, ``rst_n`` must be held longer by the
+       difference. The initialisation uses the reset values of the timing
+       registers, so the SDRAM's own timing must lie within them.
    * - ``ring_rst_n``
      - 4 ``ring_clk`` cycles (160 ns)
      - The request flop is cleared at the assertion. The core sees the request

@@ -171,7 +171,8 @@ Clocks, resets, crossings and test
 
 * ``clk`` (80 MHz) comes from the PHY, which divides the SDRAM clock by two,
   and enters on the notch edge. The PHY ports are timed against ``clk`` at the
-  boundary. ``ring_clk`` (25 MHz) is asynchronous to it.
+  block's ``clk`` pin, the other ports against the mean arrival of their
+  clock at the registers. ``ring_clk`` (25 MHz) is asynchronous to it.
 * Each reset is asserted asynchronously and released through
   ``tmc_reset_sync`` (two flops) in its own domain. ``scan_mode`` bypasses
   both synchronizers. The reset behaviour and minimum lengths are in the
@@ -511,9 +512,12 @@ capture flops have no logic in front of them.
      - 12.5 - 5.6 = 6.9 ns, less 0.375 ns uncertainty, 6.5 ns. Flop at the
        pin in both directions, because the AXI pins span the north edge.
    * - PHY in and out
-     - 4.4 ns
-     - 12.5 - 4.4 = 8.1 ns, less 0.375 ns, 7.7 ns, for the wire from the
-       flops in the PHY data path to the notch edge.
+     - 4.4 ns from the ``clk`` pin edge
+     - 12.5 - 4.4 = 8.1 ns, less 0.375 ns, 7.7 ns from the ``clk`` pin, for
+       the tree's latency to the PHY output flops, their clock-to-output and
+       the wire to the notch edge. Read data may change at the pin edge, so
+       each read-data input needs more delay than the tree's latency to its
+       flop at ff, which the hold repair adds on the input path.
    * - ring in and out
      - 18 ns of 40 ns
      - 40 - 18 = 22 ns, less 1.2 ns, 20.8 ns.
@@ -537,7 +541,7 @@ flow does. On the RTL of run 13 the flat mode gives 49,932 cells against the
 flow's 49,695, with the same 8,374 flops and 316 clock gates, so it stands in
 for the flow's count within 0.5%.
 
-The table is from the present RTL (commit 8f20b75) at ``HEAD_DEPTH`` 2. Its cells are standard
+The table is from the present RTL (commit 1a909b9) at ``HEAD_DEPTH`` 2. Its cells are standard
 cells, with the clock gates and the tie cells included. The nine SRAMs are
 counted apart, and each SRAM wrapper counts in the unit that holds it.
 
@@ -552,12 +556,12 @@ counted apart, and each SRAM wrapper counts in the unit that holds it.
      - SRAMs
    * - ``tmc_axi_front``
      - 3,000
-     - 9,783
-     - 2,454
+     - 10,481
+     - 2,566
      -
    * - ``tmc_cmd_queue``
      - 1,500
-     - 2,496
+     - 2,495
      - 543
      - 1
    * - ``tmc_client_head`` x 16
@@ -572,7 +576,7 @@ counted apart, and each SRAM wrapper counts in the unit that holds it.
      -
    * - ``tmc_frame_table``
      - 3,000
-     - 6,420
+     - 6,399
      - 1,561
      -
    * - ``tmc_arbiter``
@@ -582,7 +586,7 @@ counted apart, and each SRAM wrapper counts in the unit that holds it.
      -
    * - ``tmc_bank_tracker``
      - 3,500
-     - 8,118
+     - 8,227
      - 376
      -
    * - ``tmc_write_buffer``
@@ -592,7 +596,7 @@ counted apart, and each SRAM wrapper counts in the unit that holds it.
      - 4
    * - ``tmc_read_buffer``
      - 2,500
-     - 2,623
+     - 2,635
      - 722
      - 4
    * - ``tmc_config``
@@ -612,21 +616,23 @@ counted apart, and each SRAM wrapper counts in the unit that holds it.
      -
    * - total
      - about 29,000
-     - 49,396
-     - 8,634
+     - 50,193
+     - 8,746
      - 9
 
-With the SRAMs the hierarchical total is 49,405 cells. The flat count of the
-same RTL, which is how the flow counts, is 50,693 cells with 8,580 flops,
-and the flow's own synthesis (run 30) gives 50,595.
+With the SRAMs the hierarchical total is 50,202 cells. The flat count of the
+same RTL, which is how the flow counts, is 51,282 cells with 8,692 flops,
+and the flow's own synthesis (run 33) gives 51,422.
 
 Four units hold the excess:
 
 * The AXI front keeps the R and B return-order streams (80 and 64 entries)
   in flops, 720 of them behind 80-way and 64-way read selects. R data also
   passes through an arrival register, a four-entry skid and the output
-  register, and W through two beat registers, all 128 bits wide. Of its 2,454
-  flops, 1,947 are data flops without reset.
+  register, and W through two beat registers, all 128 bits wide. Of its 2,566
+  flops, 1,947 are data flops without reset. Each client also counts its
+  malformed writes whose W beats have drained (16 x 7 bits), so that an error
+  B waits for its WLAST.
 * The arbiter does more than the grant cycle of the first plan. It compares
   every client's oldest bank and row with the next two owners' for the
   pass-over (DR3), picks in four round-robin tiers rather than two, counts
@@ -651,7 +657,7 @@ about 1,800 on average. The SRAM wrappers now register the write port
 (select, address and data), 41 flops per 256x32 macro and 42 for the 512x32,
 370 in all. The read buffer no longer has its 128-bit decode register.
 
-The planned size is therefore about 50,000 cells at ``HEAD_DEPTH`` 2 as the
+The planned size is therefore about 51,000 cells at ``HEAD_DEPTH`` 2 as the
 flow counts them, SRAMs included, in place of 33,000. This is below the
 66,000 cells of the locked limits. Every depth is above 33,000, so the depth
 rule of the Units section gives 2. No logic is added or removed to meet a
