@@ -45,7 +45,7 @@ Liberty view and are estimates.
 
 | target | requirement | measured | run, commit |
 |---|---|---|---|
-| cells after synthesis | about 50,000 planned (plan, section Size by unit) | 50,595 (nine SRAMs included, `HEAD_DEPTH` 2); run 29: 50,248 | 30, 8f20b75 |
+| cells after synthesis | about 33,000 standard cells and nine SRAMs | **missed**: 51,422 at `HEAD_DEPTH` 2, the smallest accepted depth, about 56% over, because most units came out well above their planned shares (plan, section Size by unit) | 33, 2c26a0d |
 | utilization over the L | 46% at the start | 49.48% final (run 29: 49.39%) | 32 |
 | slack after placement repair | 0 or better | +0.01 ns (ideal clocks); run 29: +0.02 | 30 |
 | global route after the tree | no overflow | 0, 5.84 million um (run 29: 0, 5.63 million) | 30 |
