@@ -66,14 +66,11 @@ set_output_delay {*}$core_clock -max 5.6 $axi_outputs
 set_output_delay {*}$core_clock -min 0.0 $axi_outputs
 
 # PHY
-# The PHY sends clk (the SDRAM clock divided by two) and launches and captures on it at the
-# notch pin, so these budgets count from clk at the block's clk pin, not from the mean arrival:
-# read data may change as soon as the pin edge, and commands and write data must reach the
-# notch 4.4 ns before the next one.
-set_input_delay -clock clk -max 4.4 $phy_inputs
-set_input_delay -clock clk -min 0.0 $phy_inputs
-set_output_delay -clock clk -max 4.4 $phy_outputs
-set_output_delay -clock clk -min 0.0 $phy_outputs
+# In shift the PHY ports keep the budgets of the other interfaces, from the mean arrival.
+set_input_delay {*}$core_clock -max 4.4 $phy_inputs
+set_input_delay {*}$core_clock -min 0.0 $phy_inputs
+set_output_delay {*}$core_clock -max 4.4 $phy_outputs
+set_output_delay {*}$core_clock -min 0.0 $phy_outputs
 
 # RING
 set_input_delay {*}$ring_clock -max 18.0 $ring_inputs

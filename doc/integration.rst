@@ -133,7 +133,7 @@ sent before it, and the read buffer drops every beat captured before the 48th
 ``clk`` edge after the release. A beat of an old READ that arrives later is
 not dropped.
 
-In both modes every ``phy_*`` input and output delay counts from the edge of
+In function every ``phy_*`` input and output delay counts from the edge of
 ``clk`` at the block's ``clk`` pin:
 
 .. list-table::
@@ -146,10 +146,12 @@ In both modes every ``phy_*`` input and output delay counts from the edge of
      - May change from 0.0 ns and are valid 4.4 ns after the edge at the
        latest (hold budget 0.0 ns, setup budget 4.4 ns).
    * - command outputs, ``phy_wrdata``, ``phy_wrdata_en``
-     - Reach the notch pins at most one period less 4.4 ns after the edge
-       (12.5 - 4.4 = 8.1 ns in function), so the PHY has 4.4 ns.
+     - Reach the notch pins at most 12.5 - 4.4 = 8.1 ns after the edge, so
+       the PHY has 4.4 ns.
 
-No register is clocked apart for this. The block's PHY registers stay on the
+In shift the PHY ports keep 4.4 ns of the 40 ns period, counted from the mean
+arrival like the other interfaces. No register is clocked apart for the pin
+timing. The block's PHY registers stay on the
 common clock tree near its mean arrival. The PHY ports go to or from these
 flops with no logic between, and the hold budget at the read-data flops is met
 by delay on the input paths inside the block.

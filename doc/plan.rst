@@ -170,9 +170,9 @@ Clocks, resets, crossings and test
 ==================================
 
 * ``clk`` (80 MHz) comes from the PHY, which divides the SDRAM clock by two,
-  and enters on the notch edge. The PHY ports are timed against ``clk`` at the
-  block's ``clk`` pin, the other ports against the mean arrival of their
-  clock at the registers. ``ring_clk`` (25 MHz) is asynchronous to it.
+  and enters on the notch edge. In function the PHY ports are timed against
+  ``clk`` at the block's ``clk`` pin, and the other ports against the mean
+  arrival of their clock at the registers. ``ring_clk`` (25 MHz) is asynchronous to it.
 * Each reset is asserted asynchronously and released through
   ``tmc_reset_sync`` (two flops) in its own domain. ``scan_mode`` bypasses
   both synchronizers. The reset behaviour and minimum lengths are in the

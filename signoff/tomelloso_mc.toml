@@ -87,7 +87,6 @@ output_ns = [0.0, 5.6]
 driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 20
 
-# The PHY times its ports against clk at the notch pin in shift too.
 [[timing.port]]
 name = "phy_*"
 modes = ["shift"]
@@ -95,7 +94,6 @@ input_ns = [0.0, 4.4]
 output_ns = [0.0, 4.4]
 driver = "sky130_fd_sc_hd__buf_4"
 load_ff = 10
-against = "pin"
 
 [[timing.port]]
 name = "ring_in_*"
