@@ -547,6 +547,91 @@ module tmc_tb;
     if (axi_arready) last_arready_cycle = cycle;
   endtask
 
+  // B AFTER WLAST
+  // AXI4 has no write interleaving, so the n-th WLAST handshake closes the n-th AW
+  // handshake, and W may run ahead of its AW. A B may rise only in a cycle after the
+  // WLAST handshake of the write it answers, which for one ID is its oldest write without
+  // a B. BVALID is judged in the cycle it rises, against the WLASTs of earlier cycles.
+  typedef struct {
+    longint cycle;
+    logic [3:0] id;
+    logic [1:0] resp;
+    longint wlast_cycle;                         // -1 while its write is short of WLAST
+  } b_start_t;
+
+  logic [3:0] aw_ids_short_of_wlast [$];
+  longint early_wlast_cycles [$];
+  longint wlast_cycles [CLIENTS][$];             // writes through WLAST and without a B
+  int writes_through_wlast [CLIENTS];
+  int bs_given [CLIENTS];
+  bit b_held = 1'b0;
+  bit b_starts_kept = 1'b0;
+  b_start_t b_starts [$];
+
+  function automatic void write_through_wlast(logic [3:0] id, longint wlast_cycle);
+    writes_through_wlast[id]++;
+    if (writes_through_wlast[id] > bs_given[id]) wlast_cycles[id].push_back(wlast_cycle);
+  endfunction
+
+  task automatic watch_write_responses();
+    if (!rst_n) begin
+      aw_ids_short_of_wlast.delete();
+      early_wlast_cycles.delete();
+      for (int c = 0; c < CLIENTS; c++) begin
+        wlast_cycles[c].delete();
+        writes_through_wlast[c] = 0;
+        bs_given[c] = 0;
+      end
+      b_held = 1'b0;
+      return;
+    end
+
+    // B rising
+    if (axi_bvalid && !b_held) begin
+      b_start_t start;
+      start.cycle = cycle;
+      start.id = axi_bid;
+      start.resp = axi_bresp;
+      start.wlast_cycle = -1;
+      if (writes_through_wlast[axi_bid] > bs_given[axi_bid]) begin
+        start.wlast_cycle = wlast_cycles[axi_bid][0];
+      end else begin
+        $error("[cycle %0d] BVALID for id %0d before the cycle after its write's WLAST handshake, with %0d writes of the id through WLAST and %0d Bs given",
+               cycle, axi_bid, writes_through_wlast[axi_bid], bs_given[axi_bid]);
+      end
+      if (b_starts_kept) b_starts.push_back(start);
+    end
+    if (axi_bvalid && axi_bready) begin
+      bs_given[axi_bid]++;
+      if (wlast_cycles[axi_bid].size() > 0) void'(wlast_cycles[axi_bid].pop_front());
+    end
+    b_held = axi_bvalid && !axi_bready;
+
+    // AW and WLAST handshakes
+    if (axi_awvalid && axi_awready) begin
+      if (early_wlast_cycles.size() > 0) write_through_wlast(axi_awid, early_wlast_cycles.pop_front());
+      else aw_ids_short_of_wlast.push_back(axi_awid);
+    end
+    if (axi_wvalid && axi_wready && axi_wlast) begin
+      if (aw_ids_short_of_wlast.size() > 0) write_through_wlast(aw_ids_short_of_wlast.pop_front(), cycle);
+      else early_wlast_cycles.push_back(cycle);
+    end
+  endtask
+
+  // At rest every accepted write has passed WLAST and has its B.
+  function automatic void check_writes_settled();
+    if (aw_ids_short_of_wlast.size() > 0 || early_wlast_cycles.size() > 0) begin
+      $error("[cycle %0d] %0d AWs short of WLAST and %0d WLASTs ahead of an AW at rest", cycle,
+             aw_ids_short_of_wlast.size(), early_wlast_cycles.size());
+    end
+    for (int c = 0; c < CLIENTS; c++) begin
+      if (writes_through_wlast[c] != bs_given[c]) begin
+        $error("[cycle %0d] id %0d has %0d writes through WLAST and %0d Bs given at rest", cycle, c,
+               writes_through_wlast[c], bs_given[c]);
+      end
+    end
+  endfunction
+
   // Outputs must follow the reset as soon as it is asserted, without a clock edge.
   task automatic check_core_reset_outputs();
     #0.2;
@@ -568,6 +653,7 @@ module tmc_tb;
     cycle = cycle + 1;
     while (sdram.events.size() > 0) ref_model.column_event(sdram.events.pop_front());
     watch_pins();
+    watch_write_responses();
     follow_slots();
     drive_ar();
     drive_aw();
@@ -873,6 +959,7 @@ module tmc_tb;
   task automatic finish_run();
     drain();
     ref_model.final_check();
+    check_writes_settled();
     check_queue_parity();
     judge_owner_slots();
     $display("reads %0d, writes %0d, error reads %0d, error writes %0d, columns %0d, refreshes %0d, lines cut by reset %0d",
@@ -1463,6 +1550,7 @@ module tmc_tb;
   // RUN: MALFORMED BURSTS
   task automatic run_malformed();
     int id;
+    malformed_writes_wait();
     id = 3;
     rready_pct = 70;
     bready_pct = 60;
@@ -1512,6 +1600,180 @@ module tmc_tb;
     wait_client(id, 8000);
     clients_off();
     queue_depth();
+  endtask
+
+  // MALFORMED WRITES AND WLAST
+  // Each case runs alone on an idle block, with its W beats held back for a number of
+  // cycles after its last AW handshake, so any B during the hold is early. Every B must
+  // then rise after the WLAST of its own write, as the B after WLAST check records it.
+  localparam longint W_HELD = 64'h3FFF_FFFF_FFFF_FFFF;
+
+  task automatic send_held(tmc_request requests [$], int hold, string what);
+    int waited;
+    b_starts.delete();
+    b_starts_kept = 1'b1;
+    foreach (requests[k]) begin
+      requests[k].w_not_before = W_HELD;
+      directed_list[requests[k].id].push_back(requests[k]);
+    end
+
+    // all AWs in
+    waited = 0;
+    while (directed_left() > 0 || aw_busy) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 200) begin
+        $error("[cycle %0d] malformed: %s, %0d AWs not accepted within 200 cycles", cycle, what,
+               directed_left() + int'(aw_busy));
+        break;
+      end
+    end
+
+    // hold, then release
+    wait_cycles(hold);
+    foreach (b_starts[k]) begin
+      $error("[cycle %0d] malformed: %s, B for id %0d at cycle %0d while W was held", cycle, what, b_starts[k].id,
+             b_starts[k].cycle);
+    end
+    foreach (requests[k]) requests[k].w_not_before = 0;
+    wait_response_all(1000);
+  endtask
+
+  // Takes the recorded Bs of one ID, which must carry these responses in this order.
+  function automatic void expect_bs(string what, int id, logic [1:0] resps [$]);
+    b_start_t others [$];
+    int taken;
+    taken = 0;
+    foreach (b_starts[k]) begin
+      if (b_starts[k].id != 4'(id)) begin
+        others.push_back(b_starts[k]);
+        continue;
+      end
+      if (taken < resps.size() && b_starts[k].resp != resps[taken]) begin
+        $error("[cycle %0d] malformed: %s, B %0d of id %0d has BRESP %0d, expected %0d", cycle, what, taken + 1, id,
+               b_starts[k].resp, resps[taken]);
+      end
+      if (b_starts[k].wlast_cycle < 0) begin
+        $error("[cycle %0d] malformed: %s, B %0d of id %0d at cycle %0d before the cycle after its write's WLAST handshake",
+               cycle, what, taken + 1, id, b_starts[k].cycle);
+      end
+      taken++;
+    end
+    if (taken != resps.size()) begin
+      $error("[cycle %0d] malformed: %s, %0d Bs for id %0d, expected %0d", cycle, what, taken, id, resps.size());
+    end
+    b_starts = others;
+  endfunction
+
+  function automatic void end_b_record(string what);
+    foreach (b_starts[k]) begin
+      $error("[cycle %0d] malformed: %s, unexpected B for id %0d at cycle %0d", cycle, what, b_starts[k].id,
+             b_starts[k].cycle);
+    end
+    b_starts.delete();
+    b_starts_kept = 1'b0;
+  endfunction
+
+  task automatic malformed_writes_wait();
+    tmc_request requests [$];
+    string what;
+    logic [31:0] base;
+
+    // right after the reset, W held low for 60 cycles
+    what = "AW above 512 MiB with W held";
+    requests.push_back(make_request(1'b1, 13, 32'hAD20_BDC0));
+    send_held(requests, 60, what);
+    expect_bs(what, 13, '{RESP_SLVERR});
+    end_b_record(what);
+
+    // W beats behind the 107 beats of a long malformed write on another ID
+    what = "AW above 512 MiB behind AWLEN 106";
+    requests.delete();
+    requests.push_back(make_request(1'b1, 6, address_of(2, 50, 0), 106));
+    requests.push_back(make_request(1'b1, 13, 32'hAD20_BDC0));
+    send_held(requests, 0, what);
+    expect_bs(what, 6, '{RESP_SLVERR});
+    expect_bs(what, 13, '{RESP_SLVERR});
+    end_b_record(what);
+
+    // two malformed writes and a normal one on one ID
+    what = "normal write behind malformed writes of its ID";
+    write_limit[13] = 4;
+    requests.delete();
+    requests.push_back(make_request(1'b1, 13, address_of(1, 44, 3) | 32'h8));
+    requests.push_back(make_request(1'b1, 13, address_of(1, 44, 4), 1));
+    requests.push_back(make_request(1'b1, 13, address_of(1, 44, 5)));
+    send_held(requests, 30, what);
+    expect_bs(what, 13, '{RESP_SLVERR, RESP_SLVERR, RESP_OKAY});
+    end_b_record(what);
+    write_limit[13] = 2;
+
+    // every kind of malformed AW, W after a short hold
+    // Holds start at four cycles so that WLAST comes later than an error B that left as
+    // soon as its entry was popped.
+    base = address_of(1, 45, 0);
+    for (int kind = 0; kind < 12; kind++) begin
+      int id;
+      int hold;
+      string name;
+      id = (5 + kind) % CLIENTS;
+      hold = 4 + $urandom_range(6, 0);
+      requests.delete();
+      case (kind)
+        0: begin
+          name = "burst FIXED";
+          requests.push_back(make_request(1'b1, id, base, 3, 4, 0));
+        end
+        1: begin
+          name = "burst WRAP";
+          requests.push_back(make_request(1'b1, id, base, 3, 4, 2));
+        end
+        2: begin
+          name = "AWLEN 0";
+          requests.push_back(make_request(1'b1, id, base, 0));
+        end
+        3: begin
+          name = "AWLEN 1";
+          requests.push_back(make_request(1'b1, id, base, 1));
+        end
+        4: begin
+          name = "AWLEN 7";
+          requests.push_back(make_request(1'b1, id, base, 7));
+        end
+        5: begin
+          name = "AWLEN 15";
+          requests.push_back(make_request(1'b1, id, base, 15));
+        end
+        6: begin
+          name = "AWSIZE 0";
+          requests.push_back(make_request(1'b1, id, base, 3, 0));
+        end
+        7: begin
+          name = "AWSIZE 3";
+          requests.push_back(make_request(1'b1, id, base, 3, 3));
+        end
+        8: begin
+          name = "address 8 bytes into its line";
+          requests.push_back(make_request(1'b1, id, base | 32'h8));
+        end
+        9: begin
+          name = "address 48 bytes into its line";
+          requests.push_back(make_request(1'b1, id, base | 32'h30));
+        end
+        10: begin
+          name = "address above 512 MiB";
+          requests.push_back(make_request(1'b1, id, base | 32'h2000_0000));
+        end
+        default: begin
+          name = "address above 3.5 GiB";
+          requests.push_back(make_request(1'b1, id, base | 32'hE000_0000));
+        end
+      endcase
+      what = $sformatf("%s on id %0d with W held %0d cycles", name, id, hold);
+      send_held(requests, hold, what);
+      expect_bs(what, id, '{RESP_SLVERR});
+      end_b_record(what);
+    end
   endtask
 
   // QUEUE DEPTH
