@@ -148,12 +148,14 @@ gds: route-eco
 # runs even when an earlier one fails, and make fails if any of them fails.
 # HAND-OFF VIEWS
 # 'handoff' runs the stage chain first. 'handoff-views' only reads a finished run's results,
-# so BUILD can name another run's folder, and ends with the read-back ('handoff-check').
+# so BUILD can name another run's folder (and HANDOFF another folder for the views), and ends
+# with the read-back ('handoff-check').
 # Timing views are written one corner per session: with several corners loaded the fast
 # view takes the slow corner's clock-to-output.
 HANDOFF = $(BUILD)/handoff
 HANDOFF_LOGS = $(HANDOFF)/logs
 HANDOFF_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+HANDOFF_MODES = func shift
 HANDOFF_THREADS ?= 3
 HANDOFF_TRACK_GATE ?= 1
 HANDOFF_PLATFORM = $(FLOW_BUILD)/platform/sky130hd
@@ -180,6 +182,18 @@ define handoff_corner
 
 endef
 
+# $(1) mode: its SDC for the layout, with the reference pins that at_mean_arrival takes with
+# every corner's SPEF loaded
+define handoff_constraints
+	HANDOFF_PLATFORM=$(HANDOFF_PLATFORM) HANDOFF_CORNERS="$(HANDOFF_CORNERS)" \
+	  $(foreach corner,$(HANDOFF_CORNERS),HANDOFF_SPEF_$(corner)=$(HANDOFF)/tomelloso_mc_$(corner).spef \
+	    HANDOFF_LIBERTY_$(corner)="$(HANDOFF_KIT_LIBERTY)/sky130_fd_sc_hd__$(corner).lib $(wildcard $(HANDOFF_PLATFORM)/sram/*.lib)") \
+	  HANDOFF_NETLIST=$(HANDOFF)/tomelloso_mc.v HANDOFF_LAYOUT=$(RESULTS)/6_final.odb \
+	  HANDOFF_SDC=$(ROOT)/constraints/$(1).sdc HANDOFF_OUTPUT_SDC=$(HANDOFF)/$(1).sdc \
+	  $(OPENROAD) -threads $(HANDOFF_THREADS) -log $(HANDOFF_LOGS)/constraints_$(1).log $(HANDOFF_SCRIPTS)/constraints.tcl
+
+endef
+
 handoff: gds
 	$(MAKE) --no-print-directory handoff-views
 
@@ -197,16 +211,18 @@ handoff-views:
 	  HANDOFF_SUPPLY_NETLIST=$(HANDOFF)/tomelloso_mc.supply.v \
 	  $(OPENROAD) -threads $(HANDOFF_THREADS) -log $(HANDOFF_LOGS)/netlist.log $(HANDOFF_SCRIPTS)/netlist.tcl
 	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_corner,$(corner)))
-	cp $(ROOT)/constraints/func.sdc $(ROOT)/constraints/shift.sdc $(PHY_VIEW) $(ROOT)/views/phy/tomelloso_phy.v $(HANDOFF)/
+	$(foreach mode,$(HANDOFF_MODES),$(call handoff_constraints,$(mode)))
+	cp $(PHY_VIEW) $(ROOT)/views/phy/tomelloso_phy.v $(HANDOFF)/
 	python3 $(HANDOFF_SCRIPTS)/phy_pin_order.py $(ROOT)/views/phy/tomelloso_phy.lef $(HANDOFF)/tomelloso_phy_pins.txt
 	$(MAKE) --no-print-directory handoff-check
 
 handoff-check:
 	python3 $(HANDOFF_SCRIPTS)/read_back.py --handoff $(HANDOFF) --platform $(HANDOFF_PLATFORM) \
-	  --corners $(HANDOFF_CORNERS) --logs $(HANDOFF_LOGS) --jobs $(HANDOFF_THREADS)
+	  --corners $(HANDOFF_CORNERS) --logs $(HANDOFF_LOGS) --jobs $(HANDOFF_THREADS) --one-corner-reference
 
-# The read-back on the PHY view as it is, and on the bad case (the PHY abstract without a pin),
-# which must fail. It needs no run: the technology LEF is the installed platform's.
+# The read-back on the PHY view as it is, and on two bad cases, which must fail: the PHY
+# abstract without a pin, and the repository's func SDC, which sources the sign-off's own file.
+# It needs no run: the technology LEF is the installed platform's.
 HANDOFF_CASE = $(BUILD)/handoff-case
 
 handoff-check-case: build-dir
@@ -218,6 +234,8 @@ handoff-check-case: build-dir
 	python3 $(HANDOFF_SCRIPTS)/read_back.py --phy-only --platform $(FLOW_HOME)/platforms/sky130hd \
 	  --phy-lef $(HANDOFF_CASE)/tomelloso_phy_no_cke.lef --logs $(HANDOFF_CASE)/bad \
 	  --expect-fail 'not in the LEF tomelloso_phy_no_cke\.lef: phy_cke'
+	python3 $(HANDOFF_SCRIPTS)/read_back.py --sdc-only $(ROOT)/constraints/func.sdc --logs $(HANDOFF_CASE)/sdc \
+	  --expect-fail 'SDC func\.sdc: sources /opt/signoff/sdc\.tcl \(line [0-9]+\), outside the hand-off'
 
 SIGNOFF_JOBS ?= 7
 OWN = $(BUILD)/own

@@ -106,9 +106,16 @@ result "SPEF $spef" [expr {$parsed && ![llength $loaded] && ![llength $partial]}
   [expr {$parsed ? "[llength $unannotated] drivers without parasitics, [llength $loaded] of them with loads[expr {[llength $loaded] ? " ([join [lrange $loaded 0 4] {, }])" : ""}], [llength $partial] partly annotated[expr {[llength $partial] ? " ([join [lrange $partial 0 4] {, }])" : ""}]" : "report_parasitic_annotation not understood"}]
 
 # CONSTRAINTS
+# The SDC is read as a chip's tools read it, without the flow's variables. A source fails here
+# even where the file that it names exists on this machine, because the chip's tools lack it.
 set sdc [file tail $::env(HANDOFF_SDC)]
-set ::clock_tree_built 1
+rename source ::handoff_source
+proc ::source {args} {
+  error "source [join $args]: a file outside the hand-off"
+}
 lassign [captured [list read_sdc $::env(HANDOFF_SDC)]] error output
+rename ::source {}
+rename ::handoff_source ::source
 set messages [message_lines $output]
 result "SDC $sdc" [expr {!$error && ![llength $messages]}] \
   [expr {[llength $messages] ? "[llength $messages] messages: [join [lrange $messages 0 2] {; }]" : "[llength [all_clocks]] clocks, read without a message"}]
@@ -138,5 +145,12 @@ result "check_setup" [expr {!$error && ![llength $issues]}] \
 lassign [captured {report_worst_slack -max -digits 3}] error setup
 lassign [captured {report_worst_slack -min -digits 3}] error hold
 puts "INFO $view slack: setup [string trim $setup], hold [string trim $hold]"
+
+# SLACK TABLE
+# For the comparison with the repository's SDC, which read_back.py makes.
+source [file join [file dirname [info script]] slack_table.tcl]
+set handle [open $::env(HANDOFF_SLACK) w]
+puts $handle [join [slack_table $::env(HANDOFF_CORNER) {}] "\n"]
+close $handle
 
 finish
