@@ -219,8 +219,9 @@ the requirements after it ended. CR1 to CR8 are the findings, each worked as
 a case like the ones above. CR9 to CR17 come from one review of the changed
 floorplan by a reviewer who had not written it and was given only the
 requirements, the plan and the floorplan scripts; it stopped at five serious
-faults. CR18 to CR34 come from runs 15c to 27, and CR35 to CR37 from the bench
-and runs 30 and 31. Run numbers refer to the
+faults. CR18 to CR34 come from runs 15c to 27, CR35 to CR37 from the bench
+and runs 30 and 31, and CR38 to CR41 from a reading of run 32 against the AXI
+protocol and the PHY's clocking, and from run 32's clock check. Run numbers refer to the
 run records.
 
 .. list-table::
@@ -759,3 +760,59 @@ run records.
        extraction, -0.006262 ns at sign-off). Still open: a boxed net can
        come out long (run 32's round 3 at -2.405 ns through one; its slew
        miss at sign-off, 1.334 ns, is on another) (run 30's record).
+   * - CR38
+     - serious
+     - The SLVERR B of a malformed write could leave before the write's W
+       beats, against the AXI rule that BVALID follows the last W transfer
+       (AMBA AXI and ACE specification, section A3.3.1). With W held low
+       after a malformed AW (AWID 13, AWADDR 0xAD20BDC0, AWLEN 3), BVALID
+       rose 7 cycles after the AW; behind a long malformed write (AWLEN 106)
+       it came in the cycle of WLAST. The B order FIFO counted an error
+       entry at its head as sendable at once.
+     - The W-order entry of a malformed AW carries its client, a count per
+       client of malformed writes whose W beats have drained through WLAST
+       gates the error B at the head of the B stream, and the error B's send
+       takes one from it (see Interface specification, Malformed requests,
+       and Responses).
+     - The bench's B-after-WLAST check in every run, and the malformed run's
+       held-W cases (the AW above, the AWLEN 106 case, twelve kinds of
+       malformed AW). On the old RTL the malformed run fails; the directed
+       AW is accepted in bench cycle 109 rather than 94, after the reset
+       sequence's own traffic.
+   * - CR39
+     - serious
+     - The PHY port budgets counted from the mean clock arrival at the
+       registers (3.686 ns after the ``clk`` pin at ss in run 32), while the
+       PHY launches and captures on ``clk`` at the notch pin. The 0.0 ns hold
+       budget of the read data then assumed data held 3.7 ns past the PHY's
+       edge, and the 4.4 ns output budget left the PHY about 0.7 ns.
+     - In function the ``phy_*`` delays name ``clk`` without a reference
+       pin, as the locked limits now require (against the pin). No register
+       is clocked apart: the PHY registers stay near the mean for the clock
+       check, and the flow's hold repair puts delay on the read-data inputs.
+       In shift the PHY keeps its budgets at the mean, since the sign-off
+       lock refuses an unlocked file that sets what a budget counts from.
+     - The sign-off checks ``sdc``, ``slack`` and ``clocks`` on run 33 (see
+       the run record).
+   * - CR40
+     - moderate
+     - The handed-off SDCs sourced a Tcl file of the sign-off installation
+       and held flow-only branches, so they did not load in an integrator's
+       tools with the delivered files alone.
+     - The hand-off writes each mode's SDC from the repository's, with the
+       reference pins that the mean-arrival procedure chooses on the final
+       layout written out and the flow-only branches resolved (see
+       Integration notes, Hand-off views).
+     - The hand-off read-back, and its bad case on an SDC that still sources
+       the file.
+   * - CR41
+     - moderate
+     - A scan chain could start or end on a register behind a clock gate,
+       which makes it a port register through ``scan_in`` or ``scan_out``.
+       Gated branches come after the mean, and on run 32 such a frame-table
+       slot register stood 0.544 ns after the mean at ss, over the clock
+       check's 0.5 ns.
+     - The scan stitch puts the nearest free register of the chain's order
+       at each end.
+     - Run 33's tree stage (3 chain ends moved, no late port register
+       after the tree) and its sign-off ``clocks`` check.

@@ -390,7 +390,8 @@ were written with, are kept in ``build/handoff/logs``.
        netlist does. The second has ``VPWR`` and ``VGND`` and every cell.
    * - SDC
      - ``func.sdc``, ``shift.sdc``
-     - The constraints of both modes as they are in the repository.
+     - The constraints of both modes for this layout (section Constraints).
+       They load with the delivered files and standard SDC and Tcl.
    * - PHY black box
      - ``tomelloso_phy.lef``, ``.lib``, ``.v`` and ``tomelloso_phy_pins.txt``
      - The PHY view from its generator, and its pins from north to south
@@ -426,13 +427,30 @@ The abstract allows the R0 orientation only. The reserved tracks fall on the
 chip's met4 tracks when the block's origin is placed on a multiple of 0.92 um
 in x.
 
+Constraints
+-----------
+
+The repository's SDCs count the AXI, ring and scan budgets from the mean
+clock arrival at the registers through a procedure of the sign-off tools,
+which the hand-off does not include. ``scripts/handoff/constraints.tcl``
+reads each mode's SDC on the hand-off netlist with the SPEF of all three
+corners loaded, as sign-off reads it, and writes it out with each such budget
+referred to one register clock pin (``-clock clk -reference_pin [get_pins
+{...}]``), the pin nearest the mean at every corner. The flow-only branches
+are resolved as sign-off reads them, with propagated clocks. The PHY budgets
+name ``clk`` alone, counted from its pin. Sign-off reads one corner per
+session and may take a different register at each, so the handed-off SDC's
+port slack can differ from sign-off's by a few picoseconds. The read-back
+prints that difference.
+
 Timing views
 ------------
 
 Each corner is written in an OpenROAD session of its own with only that
 corner loaded, from the hand-off netlist, that corner's SPEF, the kit's
 standard-cell Liberty and the SRAMs' typical Liberty. The constraints are the
-``func`` SDC without its ``set_driving_cell`` lines, because
+repository's ``func`` SDC, read one corner at a time as sign-off reads it,
+without its ``set_driving_cell`` lines, because
 ``write_timing_model`` would add the clock port's driver to every arc. The
 chip times the block's ports with its own drivers. The clocks are propagated.
 The models have no supply pins and no power data.
@@ -471,8 +489,11 @@ fails it, except the two below, which are counted and printed:
      - The netlist links. The SPEF reads without a message, and every driver
        whose net has a load is annotated in full. The SDC reads without a
        message, and ``check_setup`` lists nothing but the two resets without
-       an input delay (section Timing models). The worst setup and hold slack are
-       printed.
+       an input delay (section Timing models). The SDC sources no file, names
+       no path or flow variable and uses standard SDC and Tcl commands only.
+       Its worst and total setup and hold slack, and each port's worst slack,
+       are within 1 ps of those of the repository's SDC read with the three
+       corners loaded.
    * - KLayout
      - GDS
      - One top cell, within the abstract's size, no shape in the notch, and
@@ -480,8 +501,10 @@ fails it, except the two below, which are counted and printed:
 
 A session that cannot run, a missing file or a log without the session's
 summary line fails the read-back. ``make handoff-check-case`` needs no run.
-It reads the PHY view as it is, which must pass, and then the PHY abstract
-without its ``phy_cke`` pin, which must fail naming the abstract.
+It reads the PHY view as it is, which must pass, then the PHY abstract
+without its ``phy_cke`` pin, which must fail naming the abstract, and then
+the repository's ``func`` SDC as a hand-off SDC, which must fail because it
+sources a file outside the hand-off.
 
 These are not checked:
 
