@@ -18,24 +18,17 @@ The picture is run 32's final layout (cells by kind, macros with their data face
 
 ## Results
 
-The head of `main` changes the RTL after run 29: bit 0 of a queue entry is
-its parity bit, counted at 0x133 when wrong (CR35), so that the queue SRAM's
-`din0[0]` has a register; and the refresh interval ends at tREFI - 1 or
-more, which mends a refresh stall when tREFI is lowered (CR36). It also
-changes the ECO's detour guard (CR37). Run 30 is `make signoff NUM_CORES=8`
-in a clean clone of 8f20b75 (the new RTL); its ECO stage diverged on detoured
-nets and was stopped. Runs 31 and 32 ran the ECO stage of 2e5baee and then
-8b1b4fb (the head's flow) on run 30's route stage
-(`runs/run_30_parity_and_eco_guard.rst`). In run 32's clone the sign-off command
-gave `SIGNOFF FAIL tomelloso_mc (not signed off): 25 passed; failed: slack,
-clocks, electrical, record` (lock not applicable there; the record failed on
-run 29's figures, since renewed from run 32): setup -0.006 ns at ss on one
-endpoint, 4 slew pins over the limit at ss, and port-register skew 0.544 ns
-at ss. From this checkout on run 32's build, with the renewed record and a
-pending row for each of them, the command gives `SIGNOFF OPEN tomelloso_mc
-(not signed off): 27 passed; open: slack, clocks, electrical`. Our own SRAM
-pin check now passes; the layout-rule check fails. The block is not signed
-off.
+The head of `main` changes the RTL, the constraints and the flow after run 32.
+An error B of a malformed write now waits for the write's WLAST (CR38), the
+PHY port budgets count from `clk` at the block's `clk` pin in `func` (CR39),
+the handed-off SDCs load without the sign-off tools (CR40), and no scan chain
+starts or ends on a gated register (CR41). Run 33 is `make signoff
+NUM_CORES=8` in a clean clone of the head with an empty build folder; it was
+still running when this README was written, so the rows below are run 32's,
+on the RTL and constraints before these changes (commit 53289d5), unless they
+name run 33. Run 32 gave `SIGNOFF OPEN tomelloso_mc (not signed off): 27
+passed; open: slack, clocks, electrical` from its checkout. The block is not
+signed off.
 
 The rows below name their run. Rows of run 29 are on the RTL and flow
 before these changes (commit 0352a55, flow of 71a6c44), where run 29 gave
