@@ -23,12 +23,20 @@ An error B of a malformed write now waits for the write's WLAST (CR38), the
 PHY port budgets count from `clk` at the block's `clk` pin in `func` (CR39),
 the handed-off SDCs load without the sign-off tools (CR40), and no scan chain
 starts or ends on a gated register (CR41). Run 33 is `make signoff
-NUM_CORES=8` in a clean clone of the head with an empty build folder; it was
-still running when this README was written, so the rows below are run 32's,
-on the RTL and constraints before these changes (commit 53289d5), unless they
-name run 33. Run 32 gave `SIGNOFF OPEN tomelloso_mc (not signed off): 27
-passed; open: slack, clocks, electrical` from its checkout. The block is not
-signed off.
+NUM_CORES=8` in a clean clone with an empty build folder, in one `make` call
+(record: `runs/run_33_wlast_and_pin_timing.rst`). In its clone the sign-off
+command gave `SIGNOFF FAIL tomelloso_mc (not signed off): 25 passed; failed:
+slack, record; open: clocks, electrical`. Setup (+0.0649 ns) and hold
+(+0.0508 ns) are met in every mode and corner, with the PHY ports timed from
+the pin, and port-register skew now passes; slack failed only because the
+pending row of run 32 was still in place (since removed). Still open: 7 slew
+pins and 1 capacitance pin at ss, clock slew 154.97 ps at tt on 2 pins, and
+the record (`excepted_endpoints` 12,544 against 12,262 recorded; the record
+was not renewed from run 33). Of our own checks, layout rules and the SRAM
+pin check fail. The block is not signed off.
+
+Rows that name run 33 are from it; the others are from run 32, on the RTL
+and constraints before these changes (commit 53289d5).
 
 The rows below name their run. Rows of run 29 are on the RTL and flow
 before these changes (commit 0352a55, flow of 71a6c44), where run 29 gave
@@ -39,31 +47,31 @@ Liberty view and are estimates.
 | target | requirement | measured | run, commit |
 |---|---|---|---|
 | cells after synthesis | about 33,000 standard cells and nine SRAMs | **missed**: 51,422 at `HEAD_DEPTH` 2, the smallest accepted depth, about 56% over, because most units came out well above their planned shares (plan, section Size by unit) | 33, 2c26a0d |
-| utilization over the L | 46% at the start | 49.48% final (run 29: 49.39%) | 32 |
+| utilization over the L | 46% at the start | 49.66% final (run 32: 49.48%) | 33 |
 | slack after placement repair | 0 or better | +0.01 ns (ideal clocks); run 29: +0.02 | 30 |
 | global route after the tree | no overflow | 0, 5.84 million um (run 29: 0, 5.63 million) | 30 |
 | setup at global route | within 0.3 ns of zero (route gate) | -0.20 ns (run 29: 0.00) | 30 |
 | detailed route without iteration bound | converges to no violation | 0 after 24 iterations (8 threads), 4.61 million um after the route stage's antenna rounds; run 29: 0 after 14 | 30 |
 | antenna rounds after routing | no antenna net left | route stage 805, 124, 30, then 10 (run 30); ECO antenna rounds 11, 2, then 0, closing cycles 0, 2 then 0 (run 32) | 30; 32 |
-| setup, sign-off | 0 or better in every mode and corner | -0.006262 ns at ss in func on 1 of 18,290 endpoints (a configuration rate register into a bucket level); met at tt and ff; run 29: +0.0515 | 32 |
-| hold, sign-off | 0 or better | +0.0095 ns worst; met everywhere; run 29: +0.0495 | 32 |
-| electrical | no slew or capacitance violation | 4 slew pins over at ss in both modes, worst 1.334 ns on one net that the ECO boxed (CR37); none at tt or ff, no capacitance violation; run 29: none | 32 |
-| detailed route, sign-off | no violations, no open net | routing check passed | 32 |
-| DRC and LVS | clean without waivers | both passed (SRAMs are the kit's black boxes) | 32 |
-| antennas | none | none | 32 |
+| setup, sign-off | 0 or better in every mode and corner | +0.064944 ns worst (PHY ports from the `clk` pin); run 32: -0.006262 | 33 |
+| hold, sign-off | 0 or better | +0.050839 ns worst; the 145 read-data inputs reach their flops through 4 to 7 buffers and delay cells that the hold repair added; run 32: +0.0095 | 33 |
+| electrical | no slew or capacitance violation | **open**: 7 slew pins at ss (worst 2.082 ns), 5 at tt, 4 at ff, 1 capacitance pin at ss (609.7 fF); run 32: 4 slew pins | 33 |
+| detailed route, sign-off | no violations, no open net | routing check passed | 33 |
+| DRC and LVS | clean without waivers | both passed (SRAMs are the kit's black boxes) | 33 |
+| antennas | none | none | 33 |
 | structure | no multiple drivers, floating inputs or loops | passed | 32 |
-| clocks | port registers within 0.5 ns of the mean at every corner, clock slew at most 150 ps at tt | port-register skew 0.544 ns at ss (3 of 875 over, frame-table slot registers behind gate copies); clock slew 143.82 ps at tt, no pin over 150; run 29: 0.428 ns and 138.11 ps | 32 |
-| power and IR drop | reported; IR drop at most 3% per rail (plan) | 167.09 mW; 1.06 mV (0.06%) | 32 |
+| clocks | port registers within 0.5 ns of the mean at every corner, clock slew at most 150 ps at tt | port-register skew passes; **open**: clock slew 154.97 ps at tt on 2 of 8,692 pins; run 32: skew 0.544 ns | 33 |
+| power and IR drop | reported; IR drop at most 3% per rail (plan) | 167.23 mW; ir check passed | 33 |
 | sign-off command | SIGNOFF PASS | in run 32's clone: SIGNOFF FAIL, 25 passed, failed slack, clocks, electrical and record (record on run 29's figures); from this checkout on run 32's build, with the rows in `signoff/pending` and the renewed record: SIGNOFF OPEN, 27 passed, open slack, clocks and electrical; run 29: SIGNOFF PASS | 32 |
-| gate-level bench | every run passes | 24 of 24 items | 32 |
+| gate-level bench | every run passes | 24 of 24 items | 33 |
 | row-hit bus busy | at least 90% at every head depth | 98% at depths 2 to 6 | RTL of 8d37748, `make own-rowhit` |
 | mixed-direction bus busy | reported | 90.6% | `make test` on 8d37748, bench `workload` |
 | idle request latency | at most 12 cycles | 11 cycles, every case equal to the specification's tables | `make test` on 8d37748, bench `idle_latency` |
 | reserved slot shortfall | 0 at the derived maximum (112 slots) | 0, counted over frames numbered from the reset release | `make test` on 8d37748, bench `random_mix` |
-| mutants caught | 85% general, 70% control | 96.7% (29 of 30) and 95% (19 of 20) by the main bench; the queue parity bench also catches 106 (20 of 20); survivor 22 | `make test` on 8d37748 |
-| coverage | 90% of lines and branches | 99.1% of lines, 98.1% of branches by the main bench | `make test` on 8d37748 |
-| SRAM pin distances (own check) | every data and read pin within 120 um of its register | 576 of 576, longest 36.8 um, `din0[0]` of the queue from its write register; run 29: 573 of 574 with `din0[0]` tied | 32 |
-| clock trunk on met3 and met4 (own check) | no trunk wire below met3 outside pin access | 1,683 segments below met3 on 323 trunk nets (longest 171.84 um) and 60 signal met4 shapes over reserved tracks; run 29: 1,321 on 278 (longest 132.57 um); trial 29b: 794 at the route stage, trial 30b: no layout (both not in the flow) | 32 |
+| mutants caught | 85% general, 70% control | 96.7% (29 of 30) and 100% (20 of 20 of control); survivor 22 is not caught | bench of 63627cf, `signoff run ... --only lock,design,bench,mutants,coverage`, and run 33 |
+| coverage | 90% of lines and branches | 99.098% of lines, 98.126% of branches | bench of 63627cf |
+| SRAM pin distances (own check) | every data and read pin within 120 um of its register | **fails**: 1 violation reported of 576 distances, longest 36.5 um (12 `din0` pins through ECO buffers), not traced; run 32: passed | 33 |
+| clock trunk on met3 and met4 (own check) | no trunk wire below met3 outside pin access | **fails**: 903 segments below met3 on 209 trunk nets (longest 235.08 um) and 53 signal met4 shapes over reserved tracks; run 32: 1,683 on 323 | 33 |
 | hand-off views | each read back by its consumer | 61 of 61 read-back checks pass | 32, `make handoff-views` |
 | outline | 3:2 box, SE quarter notched | die 3,260 x 2,174 um, notch 1,631.6 x 1,087 um | `flow/config.mk` |
 
@@ -73,8 +81,8 @@ Closed:
 
 - the specification (`doc/`), the two Murphi models (`make model`), the RTL
   and the self-checking bench; every bench run passes, and coverage and
-  mutants pass in `make test`. Survivor 22 is shown equivalent at the ports
-  (design review, section Closure findings); 106, also shown so, is caught
+  mutants pass in `make test`. Survivor 22 (a constant in the bank tracker's
+  ACT wait) is not caught; 106, also shown so, is caught
   by the queue parity bench;
 - queue entry parity (CR35): bit 0 of an entry is its even-parity bit,
   checked as the refill lands the word and counted at 0x133; the queue
@@ -267,7 +275,7 @@ written again from run 32's build (`signoff run ... --record --only
 bench,size,placement,routing,power,slack,exceptions,constrained,record`).
 From this checkout on run 32's build, `signoff run signoff/tomelloso_mc.toml`
 gives `SIGNOFF OPEN tomelloso_mc (not signed off): 27 passed; open: slack,
-clocks, electrical; not applicable: frozen, rebuilt, levels, faults`. CI passed on the tree of commit 2e5baee (`bash .ci/run` under
+clocks, electrical; not applicable: frozen, rebuilt, levels, faults`. CI passed on commit 0c50b05 (`bash .ci/run` under `env -i` with an empty `HOME` in a clean clone: test 356 s, place 1,672 s, early 99 s, check-floorplan 9 s; 4 passed). Before that, CI passed on the tree of commit 2e5baee (`bash .ci/run` under
 `env -i` with an empty `HOME` in a clean clone: test 251 s, place 1,278 s,
 early 61 s, check-floorplan 7 s; 4 passed); the commits after it change the
 ECO stage, which CI does not run, documents, the pending rows and the record,
