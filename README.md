@@ -62,7 +62,7 @@ Liberty view and are estimates.
 | structure | no multiple drivers, floating inputs or loops | passed | 32 |
 | clocks | port registers within 0.5 ns of the mean at every corner, clock slew at most 150 ps at tt | port-register skew passes; **open**: clock slew 154.97 ps at tt on 2 of 8,692 pins; run 32: skew 0.544 ns | 33 |
 | power and IR drop | reported; IR drop at most 3% per rail (plan) | 167.23 mW; ir check passed | 33 |
-| sign-off command | SIGNOFF PASS | in run 32's clone: SIGNOFF FAIL, 25 passed, failed slack, clocks, electrical and record (record on run 29's figures); from this checkout on run 32's build, with the rows in `signoff/pending` and the renewed record: SIGNOFF OPEN, 27 passed, open slack, clocks and electrical; run 29: SIGNOFF PASS | 32 |
+| sign-off command | SIGNOFF PASS | **not met**: in run 33's clone SIGNOFF FAIL, 25 passed, failed slack (stale pending row) and record, open clocks and electrical | 33 |
 | gate-level bench | every run passes | 24 of 24 items | 33 |
 | row-hit bus busy | at least 90% at every head depth | 98% at depths 2 to 6 | RTL of 8d37748, `make own-rowhit` |
 | mixed-direction bus busy | reported | 90.6% | `make test` on 8d37748, bench `workload` |
@@ -158,35 +158,16 @@ Closed:
 
 Open (`signoff/pending` holds a row for each, with its figures):
 
-- Sign-off on run 32 (the head's RTL and flow): setup -0.006262 ns at ss in
-  func on one endpoint, which the ECO's repair_timing left over eight rounds;
-  4 slew pins at ss, worst 1.334 ns on a net that the ECO's detour guard
-  boxed (CR37), why so loaded not traced; port-register skew 0.544 ns at ss,
-  from frame-table slot registers on scan and port paths that hang on clock
-  gate copies the tree stage left 0.56 to 0.58 ns late (run 30's tree
-  stage). Run 30's own ECO diverged on detoured nets and was stopped; run
-  31's box form stopped the antenna round (DRT-0218).
-- Clock trunk below met3 (own layout-rule check): on run 32's final layout
-  1,683 segments below met3 outside pin access on 323 trunk nets (longest
-  171.84 um) and 60 signal met4 shapes over reserved tracks; run 29's final
-  layout had 1,321 on 278 (longest 132.57 um). The global router gives the
-  platform's clock layers (met3 to met4) only to a clock net with no
-  register or clock-gate clock pin (CR25). Five attempts are recorded: the
-  layer range, gates at their registers (CR31), trial 26e (guides lifted:
-  1,155 at the route stage, longest 34.82 um), trial 29b (trunk nets split
-  after the tree steps: 794, but port-register skew 0.560 ns at ss) and
-  trial 30b (split before and after the port-register steps, sibling-fed
-  delay buffers, lift: its first antenna round's detailed route held at 3
-  met1 shorts for 52 iterations and was stopped, so it has no layout figure).
-  None is in the flow (`runs/run_29_clean_head.rst`,
-  `runs/run_30_parity_and_eco_guard.rst`).
-- The ECO: the slew repair does not mend a net loaded by its own antenna
-  diodes (run 31, round 4: 11 pins at 0.771 ns at ss); boxed nets can still
-  come out long (run 32's round 3 went to -2.405 ns through one, and its
-  output keeps a slew pin on another); the closing cycle's repair made
-  setup worse once (-0.676 ns) before the stage kept an earlier database.
+- Sign-off on run 33 (the head): 7 slew pins and 1 capacitance pin at ss,
+  clock-pin slew 154.97 ps at tt on 2 pins, and the record, not renewed.
+- Our own checks on run 33: the clock-trunk layer rule (CR25, five attempts
+  recorded) and the SRAM pin check (1 violation reported, not traced).
+- The size: 51,422 cells against about 33,000 (results table).
+- The hand-off views were not built on run 33's final database, and no
+  layout picture of run 33 was taken; the pictures are run 32's.
 - The read buffer drops read data for 48 cycles after a core reset, which
-  requires a PHY read delay of at most 47 cycles (integration notes).
+  requires the fourth read cycle of a line within 50 cycles of its READ
+  (integration notes).
 
 ## Tools
 
@@ -286,7 +267,9 @@ Every row in `signoff/pending`, with its reason:
 
 | row | reason |
 |---|---|
-| `tomelloso_mc:slack` | run 32: setup -0.006262 ns at ss in func on 1 of 18,290 endpoints, a configuration rate register into a bucket level register; the ECO's repair left it over eight rounds |
-| `tomelloso_mc:electrical` | run 32: 4 slew pins over 0.75 ns at ss in both modes, worst 1.334 ns on a net that the ECO's detour guard boxed (CR37); not traced further |
-| `tomelloso_mc:clocks` | run 32: port-register skew 0.544 ns at ss (at most 0.5), frame-table slot registers on scan and port paths behind clock gate copies that the tree stage left 0.56 to 0.58 ns late |
-| `own-rules` | run 32: 1,683 clock-trunk segments below met3 on 323 trunk nets (longest 171.84 um) and 60 signal met4 shapes over reserved tracks outside pin access; the global router keeps the clock layers only for clock nets without a register or gate clock pin (CR25); five attempts recorded (the layer range, CR31, trial 26e, trial 29b, trial 30b) |
+| `tomelloso_mc:electrical` | run 33: 7 slew pins over 0.75 ns at ss (worst 2.082 ns), 5 at tt, 4 at ff, and 1 capacitance pin at ss; not traced |
+| `tomelloso_mc:clocks` | run 33: clock-pin slew 154.97 ps at tt on 2 of 8,692 pins (at most 150); port-register skew passes |
+| `own-rules` | run 33: 903 clock-trunk segments below met3 on 209 trunk nets (longest 235.08 um) and 53 signal met4 shapes over reserved tracks; five attempts recorded (CR25) |
+| `own-sram-pins` | run 33: 1 violation reported of 576 distances, longest 36.5 um; not traced |
+
+The record (`runs/signoff.csv`) is still run 32's and fails on run 33 (`excepted_endpoints` 12,544 against 12,262); it was not renewed. The comment above the initialisation wait in `tmc_bank_tracker.sv` says 16 cycles are longer than any programmable bank timer, which is not true for tRC or tRFC (the interface specification, section Resets, gives the rule).
