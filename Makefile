@@ -36,7 +36,7 @@ define stage
 endef
 
 .PHONY: all test model build-dir platform views synth floorplan place early check-floorplan picture \
-  ci detail-place cts grt route route-eco gds handoff signoff own-checks \
+  ci detail-place cts grt route route-eco route-fix gds handoff signoff own-checks \
   own-scan own-reset own-rowhit own-rules own-utilization own-sram-pins clean-flow
 
 all: place
@@ -121,11 +121,11 @@ route: grt
 	  $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 # ECO on the routed database: repair at ss and ff on extracted parasitics, incremental
-# routing, antenna rounds. It overwrites 5_route.odb, a copy of 5_3_fillcell.odb. Violations or
-# antennas left are reported in route_eco.rpt and the log, and the GDS and sign-off go on.
-# ECO_ROUNDS (default 5) bounds the repair rounds; ECO_ROUNDS=0 passes the routed database on
-# with fill only, for a sign-off report when the ECO's own route does not converge. Run 21's
-# three rounds were still gaining when they stopped (slew pins at ss 205, 93, then 58; setup
+# routing, antenna rounds, from 5_3_fillcell.odb to 5_4_route_eco.odb, which the route fix
+# below reads. Violations or antennas left are reported in route_eco.rpt and the log, and the
+# GDS and sign-off go on. ECO_ROUNDS (default 5) bounds the repair rounds; ECO_ROUNDS=0 passes
+# the routed database on with fill only, for a sign-off report when the ECO's own route does
+# not converge. Run 21's three rounds were still gaining when they stopped (slew pins at ss 205, 93, then 58; setup
 # -0.885, -0.121, then -0.097 ns), and its worst slew pin sat on a net that the last round's
 # repair had made, which only a further round measures on its own extraction.
 ECO_ROUNDS ?= 5
@@ -135,12 +135,24 @@ route-eco: route
 	@echo "ECO_ROUNDS=$(ECO_ROUNDS)" > $(FLOW_BUILD)/eco_rounds
 	$(call stage,route-eco,$(STAMPS)/route $(FLOW_BUILD)/eco_rounds $(ROOT)/constraints/func.sdc \
 	  $(addprefix $(SCRIPTS)/,route_eco.tcl detail_route_pre.tcl padding.tcl),\
-	  ROUTE_ECO_INPUT=$(RESULTS)/5_3_fillcell.odb ROUTE_ECO_OUTPUT=$(RESULTS)/5_route.odb \
+	  ROUTE_ECO_INPUT=$(RESULTS)/5_3_fillcell.odb ROUTE_ECO_OUTPUT=$(RESULTS)/5_4_route_eco.odb \
 	  ROUTE_ECO_REPORT=$(FLOW_BUILD)/reports/sky130hd/tomelloso_mc/base/route_eco/route_eco.rpt \
 	  $(ORFS) run RUN_SCRIPT=$(SCRIPTS)/route_eco.tcl RUN_LOG_NAME_STEM=5_4_route_eco)
 
-gds: route-eco
-	$(call stage,gds,$(STAMPS)/route-eco $(SCRIPTS)/final_report_pre.tcl,\
+# The last electrical violations on the ECO's output, mended net by net (route_fix.tcl): detoured
+# nets over the slew or capacitance limit routed again in a box around their pins, clock leaf
+# drivers of pins over the clock slew limit upsized, buffers on SRAM read pins removed. It
+# writes 5_route.odb, or passes its input on when there is nothing to mend or the mended
+# database is worse; route_fix.rpt says which.
+route-fix: route-eco
+	$(call stage,route-fix,$(STAMPS)/route-eco $(ROOT)/constraints/func.sdc \
+	  $(addprefix $(SCRIPTS)/,route_fix.tcl detail_route_pre.tcl padding.tcl),\
+	  ROUTE_FIX_INPUT=$(RESULTS)/5_4_route_eco.odb ROUTE_FIX_OUTPUT=$(RESULTS)/5_route.odb \
+	  ROUTE_FIX_REPORT=$(FLOW_BUILD)/reports/sky130hd/tomelloso_mc/base/route_fix/route_fix.rpt \
+	  $(ORFS) run RUN_SCRIPT=$(SCRIPTS)/route_fix.tcl RUN_LOG_NAME_STEM=5_5_route_fix)
+
+gds: route-fix
+	$(call stage,gds,$(STAMPS)/route-fix $(SCRIPTS)/final_report_pre.tcl,\
 	  $(ORFS) do-finish do-gds)
 
 # SIGN-OFF
