@@ -455,8 +455,8 @@ module tmc_bank_tracker (
     endcase
   end
 
-  // Core reset can cut a row open or a write in recovery, so the sequence
-  // waits 16 cycles, longer than any programmable bank timer, before PRECHARGE ALL.
+  // Core reset can cut a row open or a write in recovery, so the sequence waits 16 cycles
+  // before PRECHARGE ALL; the interface specification (Resets) gives the timers that this meets.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state     <= S_RESET_WAIT;
