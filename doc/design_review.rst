@@ -220,8 +220,9 @@ a case like the ones above. CR9 to CR17 come from one review of the changed
 floorplan by a reviewer who had not written it and was given only the
 requirements, the plan and the floorplan scripts; it stopped at five serious
 faults. CR18 to CR34 come from runs 15c to 27, CR35 to CR37 from the bench
-and runs 30 and 31, and CR38 to CR41 from a reading of run 32 against the AXI
-protocol and the PHY's clocking, and from run 32's clock check. Run numbers refer to the
+and runs 30 and 31, CR38 to CR41 from a reading of run 32 against the AXI
+protocol and the PHY's clocking, and from run 32's clock check, and CR42 from
+the nets that run 33's sign-off named. Run numbers refer to the
 run records.
 
 .. list-table::
@@ -792,8 +793,12 @@ run records.
        check, and the flow's hold repair puts delay on the read-data inputs.
        In shift the PHY keeps its budgets at the mean, since the sign-off
        lock refuses an unlocked file that sets what a budget counts from.
-     - The sign-off checks ``sdc``, ``slack`` and ``clocks`` on run 33 (see
-       the run record).
+     - The sign-off checks ``sdc``, ``slack`` and ``clocks`` on runs 33 and
+       34 (see the run records). With the old ``func`` SDC on run 33's
+       layout the ``sdc`` check fails: the read-data inputs come out at
+       3.604 to 8.004 ns against the pin edge at ss (0 at most for the
+       minimum) and the command and write-data outputs at -3.604 to
+       0.7963 ns (4.4 at least for the maximum).
    * - CR40
      - moderate
      - The handed-off SDCs sourced a Tcl file of the sign-off installation
@@ -816,3 +821,27 @@ run records.
        at each end.
      - Run 33's tree stage (3 chain ends moved, no late port register
        after the tree) and its sign-off ``clocks`` check.
+   * - CR42
+     - moderate
+     - Run 33's sign-off found 7 slew pins and 1 capacitance pin at ss and
+       2 register clock pins at 154.97 ps at tt, after the ECO's closing
+       cycles had added no cell to them; the SRAM pin check found a buffer
+       on a read pin. Traced on the final layout: the slew and capacitance
+       pins sat on three nets that ECO rounds had made, routed 3,034.6 um,
+       2,681.7 um and 131.4 um for pins' half perimeters of 409.4, 374.1
+       and 58.8 um. The ECO's detour guard compares a rerouted net with its
+       old guides, and a new net has none. The two clock pins hang on a
+       clkbuf_8 leaf driver (``mixed_leaf_16``) with 0.29 ns of input slew
+       at tt; the read-pin buffer (a buf_4 on ``dout1[1]`` of the first
+       read-buffer SRAM) came from an ECO repair.
+     - A scripted route-fix stage after the ECO (``route_fix.tcl``): a net
+       over the slew or capacitance limit whose wire exceeds its pins' half
+       perimeter by more than four gcells is routed again in a box around
+       its pins, a clkbuf leaf driver of a clock pin over 150 ps at tt is
+       upsized to clkbuf_16, and buffers on SRAM read pins are removed; the
+       stage keeps its output only when it is no worse than its input.
+       The ECO's guard itself is unchanged, so a new net can still be sent
+       round before this stage.
+     - Run 34 (see the run record): the stage's report, and the sign-off
+       checks ``electrical`` and ``clocks`` and our own SRAM pin check on
+       its final layout.

@@ -846,7 +846,9 @@ own Tcl hooks:
    placement.
 #. Clock tree with the trunk on met3 and met4, then repair at the slow and
    fast corners in every step.
-#. Routing, then a scripted ECO stage on the routed database.
+#. Routing, then a scripted ECO stage on the routed database, then a scripted
+   route fix that mends the electrical and clock-slew misses that the ECO
+   leaves, one net or leaf driver at a time.
 
 CI runs the bench, the flow through global placement, the early sign-off and
 the floorplan check. ``make signoff`` rebuilds everything from a clean
