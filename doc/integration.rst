@@ -528,7 +528,11 @@ about 4 minutes. The read-back failed in three places:
 - The GDS holds a box on layer 14/0 over the notch, the same size as the
   floorplan's placement blockage there.
 
-On run 32's final database (the present RTL and flow; as on runs 28 and 29) the views
-were built and read back with no failure: the abstract found no block shape on a reserved track outside the
-SRAMs and their margin (886 tracks open), and all 61 read-back checks passed
-(``read-back: 61 passed, 0 failed``), as on runs 20, 21 and 23 to 25.
+On run 34's final database (the present RTL, constraints and flow) ``make
+handoff-views`` built every view, the handed-off SDCs of both modes included,
+and read them back with no failure: the abstract found no block shape on a
+reserved track outside the SRAMs and their margin (886 tracks open), and all
+81 read-back checks passed (``read-back: 81 passed, 0 failed``). The handed-off
+SDCs' slack was within 1 ps of the repository SDCs' at every corner, with a
+largest difference of 0.000 ps. Runs 20, 21, 23 to 25, 28, 29 and 32, before
+the hand-off SDCs, passed the 61 checks of that time.

@@ -450,3 +450,25 @@ exists. A dash means the stage was not reached.
      - 705,692 (cells)
      - 49.48%
      - run_30_parity_and_eco_guard.rst
+   * - 33
+     - 63627cf (error B after WLAST, PHY budgets from the ``clk`` pin, scan chain ends), ``make signoff`` in a clean clone, 8 threads
+     - sign-off command in its clone: SIGNOFF FAIL (25 passed; slack on a stale pending row, record; open clocks and electrical); own layout rules fail, SRAM pin check 1 violation
+     - +0.065 at sign-off (ss, func)
+     - 0
+     - +0.051
+     - 0, 5.85 million um
+     - routing, DRC and LVS checks passed; no antenna net
+     - 714,880 (cells)
+     - 49.66%
+     - run_33_wlast_and_pin_timing.rst
+   * - 34
+     - run 33's build through the ECO, then the route fix of abe4ae5, the GDS and sign-off
+     - sign-off command in its clone: SIGNOFF FAIL only on two pending rows with nothing under them and the record; no slew, capacitance or clock-slew pin; own SRAM pin check passes, layout rules fail (905 trunk segments below met3)
+     - +0.065 at sign-off (ss, func)
+     - 0
+     - +0.049
+     - 0, 5.85 million um
+     - routing, DRC and LVS checks passed; no antenna net
+     - 714,888 (cells)
+     - 49.66%
+     - run_34_route_fix.rst
