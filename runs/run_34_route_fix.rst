@@ -123,7 +123,20 @@ utilization (49.66%) and the SRAM pin check (576 of 576, longest 36.5 um,
 on 209 nets (run 33: 903; the rerouted ``clknet_6_27__leaf_clk`` is one of
 them) and 53 signal met4 shapes over reserved tracks.
 
-Final verdict: see below.
+After the two pending rows were removed (6f792f5), ``signoff run
+signoff/tomelloso_mc.toml --record --out build/signoff/final -j 8`` in the
+clone at 6f792f5 (16:36 to 17:13) gave ``SIGNOFF PASS
+tomelloso_mc: 28 passed; not applicable: lock, frozen, rebuilt, levels,
+faults, record`` and wrote ``runs/signoff.csv``. From this checkout at
+d097030, with ``build`` linked to run 34's build folder and the locked
+limits beside it, ``signoff run signoff/tomelloso_mc.toml --out
+build/signoff/final_main -j 6`` (18:07 to 18:42) gave ``SIGNOFF PASS
+tomelloso_mc: 30 passed; not applicable: frozen, rebuilt, levels, faults``,
+with lock 2 of 2 and record 22 of 22 items passed. Both runs read the RTL
+with e45d8ad's comment, whose synthesis equals run 33's byte for byte (the
+database; the netlist apart from the checkout path in its source
+attributes). The block is not signed off as a whole while our own layout
+rule fails.
 
 The old PHY budgets against this layout's predecessor
 -----------------------------------------------------

@@ -12,31 +12,42 @@ with (72,64) SEC-DED on every 64-bit beat toward the PHY. Configuration arrives
 over the chip's register ring. The block is one flat level on sky130hd at
 80 MHz, in an L-shaped outline beside the SDRAM PHY's hard macro.
 
-![Run 32 after detailed routing and the ECO: queue SRAM and write-buffer row under the AXI band, read buffer in the lower arm, PHY notch to the south-east](runs/run_32_routed.png)
+![Run 34 after detailed routing, the ECO and the route fix: queue SRAM and write-buffer row under the AXI band, read buffer in the lower arm, PHY notch to the south-east](runs/run_34_routed.png)
 
-The picture is run 32's final layout (cells by kind, macros with their data faces in red); `runs/run_32_inner_corner.png` shows the inner corner. Run 32 is run 30's build folder up to the route stage (run 30: `make signoff NUM_CORES=8` in a clean clone of 8f20b75, whose RTL is the head's, with an empty build folder) with the ECO stage and the later steps of 8b1b4fb, the head's flow (record: `runs/run_30_parity_and_eco_guard.rst`). Its global route had no overflowing gcell, so there is no congestion map; the last one, with overflow, is run 15's. Run 29's pictures, on the RTL before the queue entry parity, stay in `runs/`.
+The picture is run 34's final layout (cells by kind, macros with their data faces in red); `runs/run_34_inner_corner.png` shows the inner corner. Run 34 is run 33's build folder through the ECO stage (run 33: `make signoff NUM_CORES=8` in a clean clone with an empty build folder, in one `make` call, on the head's RTL and constraints), then the route fix, the GDS and sign-off of abe4ae5 (records: `runs/run_33_wlast_and_pin_timing.rst`, `runs/run_34_route_fix.rst`). Its global route had no overflowing gcell, so there is no congestion map; the last one, with overflow, is run 15's. Earlier runs' pictures stay in `runs/`.
 
 ## Results
 
 The head of `main` changes the RTL, the constraints and the flow after run 32.
 An error B of a malformed write now waits for the write's WLAST (CR38), the
 PHY port budgets count from `clk` at the block's `clk` pin in `func` (CR39),
-the handed-off SDCs load without the sign-off tools (CR40), and no scan chain
-starts or ends on a gated register (CR41). Run 33 is `make signoff
-NUM_CORES=8` in a clean clone with an empty build folder, in one `make` call
-(record: `runs/run_33_wlast_and_pin_timing.rst`). In its clone the sign-off
-command gave `SIGNOFF FAIL tomelloso_mc (not signed off): 25 passed; failed:
-slack, record; open: clocks, electrical`. Setup (+0.0649 ns) and hold
-(+0.0508 ns) are met in every mode and corner, with the PHY ports timed from
-the pin, and port-register skew now passes; slack failed only because the
-pending row of run 32 was still in place (since removed). Still open: 7 slew
-pins and 1 capacitance pin at ss, clock slew 154.97 ps at tt on 2 pins, and
-the record (`excepted_endpoints` 12,544 against 12,262 recorded; the record
-was not renewed from run 33). Of our own checks, layout rules and the SRAM
-pin check fail. The block is not signed off.
+the handed-off SDCs load without the sign-off tools (CR40), no scan chain
+starts or ends on a gated register (CR41), and a route-fix stage after the
+ECO mends the electrical and clock-slew misses that the ECO leaves (CR42).
 
-Rows that name run 33 are from it; the others are from run 32, on the RTL
-and constraints before these changes (commit 53289d5).
+Run 33 is `make signoff NUM_CORES=8` in a clean clone with an empty build
+folder, in one `make` call, on the head's RTL and constraints. Its sign-off
+left 7 slew pins and 1 capacitance pin at ss, 2 clock pins at 154.97 ps at
+tt and a buffer on an SRAM read pin, all on nets and cells that ECO rounds
+had made. Run 34 is run 33's build through the ECO stage (every earlier
+stage's inputs unchanged) with the route fix of abe4ae5, the GDS and
+sign-off. The route fix routed three detoured nets again in a box around
+their pins, upsized one clock leaf driver and removed the read-pin buffer.
+On run 34's build the sign-off command gave, in its clone with `--record`
+(writing `runs/signoff.csv`), `SIGNOFF PASS tomelloso_mc: 28 passed; not
+applicable: lock, frozen, rebuilt, levels, faults, record`, and from this
+checkout at d097030 (the locked limits beside it, the record compared,
+`signoff run signoff/tomelloso_mc.toml --out build/signoff/final_main -j 6`
+with `build` linked to run 34's build folder) `SIGNOFF PASS tomelloso_mc: 30
+passed; not applicable: frozen, rebuilt, levels, faults` (lock 2 of 2, record
+22 of 22). Of our own checks, only the clock-trunk layer rule fails (CR25),
+so the block as a whole is not signed off.
+
+The commits after abe4ae5 change only a comment of `tmc_bank_tracker.sv`
+(e45d8ad; synthesis of that tree gives run 33's `1_synth.odb` byte for
+byte), the pending rows, the record and documents; both sign-off runs above
+read the RTL with that comment. A clean `make signoff` of the
+head's flow, with the route-fix stage in the chain, has not been run.
 
 The rows below name their run. Rows of run 29 are on the RTL and flow
 before these changes (commit 0352a55, flow of 71a6c44), where run 29 gave
@@ -47,32 +58,32 @@ Liberty view and are estimates.
 | target | requirement | measured | run, commit |
 |---|---|---|---|
 | cells after synthesis | about 33,000 standard cells and nine SRAMs | **missed**: 51,422 at `HEAD_DEPTH` 2, the smallest accepted depth, about 56% over, because most units came out well above their planned shares (plan, section Size by unit) | 33, 2c26a0d |
-| utilization over the L | 46% at the start | 49.66% final (run 32: 49.48%) | 33 |
-| slack after placement repair | 0 or better | +0.01 ns (ideal clocks); run 29: +0.02 | 30 |
-| global route after the tree | no overflow | 0, 5.84 million um (run 29: 0, 5.63 million) | 30 |
-| setup at global route | within 0.3 ns of zero (route gate) | -0.20 ns (run 29: 0.00) | 30 |
-| detailed route without iteration bound | converges to no violation | 0 after 24 iterations (8 threads), 4.61 million um after the route stage's antenna rounds; run 29: 0 after 14 | 30 |
-| antenna rounds after routing | no antenna net left | route stage 805, 124, 30, then 10 (run 30); ECO antenna rounds 11, 2, then 0, closing cycles 0, 2 then 0 (run 32) | 30; 32 |
-| setup, sign-off | 0 or better in every mode and corner | +0.064944 ns worst (PHY ports from the `clk` pin); run 32: -0.006262 | 33 |
-| hold, sign-off | 0 or better | +0.050839 ns worst; the 145 read-data inputs reach their flops through 4 to 7 buffers and delay cells that the hold repair added; run 32: +0.0095 | 33 |
-| electrical | no slew or capacitance violation | **open**: 7 slew pins at ss (worst 2.082 ns), 5 at tt, 4 at ff, 1 capacitance pin at ss (609.7 fF); run 32: 4 slew pins | 33 |
-| detailed route, sign-off | no violations, no open net | routing check passed | 33 |
-| DRC and LVS | clean without waivers | both passed (SRAMs are the kit's black boxes) | 33 |
-| antennas | none | none | 33 |
-| structure | no multiple drivers, floating inputs or loops | passed | 32 |
-| clocks | port registers within 0.5 ns of the mean at every corner, clock slew at most 150 ps at tt | port-register skew passes; **open**: clock slew 154.97 ps at tt on 2 of 8,692 pins; run 32: skew 0.544 ns | 33 |
-| power and IR drop | reported; IR drop at most 3% per rail (plan) | 167.23 mW; ir check passed | 33 |
-| sign-off command | SIGNOFF PASS | **not met**: in run 33's clone SIGNOFF FAIL, 25 passed, failed slack (stale pending row) and record, open clocks and electrical | 33 |
-| gate-level bench | every run passes | 24 of 24 items | 33 |
+| utilization over the L | 46% at the start | 49.66% final (run 32: 49.48%) | 34 |
+| slack after placement repair | 0 or better | +0.14 ns (ideal clocks); run 30: +0.01 | 33 |
+| global route after the tree | no overflow | 0, 5.85 million um (run 30: 0, 5.84 million) | 33 |
+| setup at global route | within 0.3 ns of zero (route gate) | 0.00 ns (run 30: -0.20) | 33 |
+| detailed route without iteration bound | converges to no violation | 0 after 26 iterations (8 threads, about 74 minutes); run 30: 0 after 24; final wire 4.61 million um (run 34) | 33; 34 |
+| antenna rounds after routing | no antenna net left | route stage: 803, 115, then 20 nets found at its three rounds; ECO antenna rounds left 9, 2, then 0, closing cycles 0; route fix 0 | 33; 34 |
+| setup, sign-off | 0 or better in every mode and corner | +0.064697 ns worst (PHY ports from the `clk` pin); run 32: -0.006262 | 34 |
+| hold, sign-off | 0 or better | +0.048841 ns worst (ff); the 145 read-data inputs reach their flops through 4 to 7 buffers and delay cells that the hold repair added; run 32: +0.0095 | 34 |
+| electrical | no slew or capacitance violation | none at any corner (worst slew 0.6893 ns at ss, an SRAM address pin); run 33: 7 slew pins and 1 capacitance pin at ss | 34 |
+| detailed route, sign-off | no violations, no open net | routing check passed (0 of 63,521 nets open) | 34 |
+| DRC and LVS | clean without waivers | both passed (SRAMs are the kit's black boxes) | 34 |
+| antennas | none | none | 34 |
+| structure | no multiple drivers, floating inputs or loops | passed | 34 |
+| clocks | port registers within 0.5 ns of the mean at every corner, clock slew at most 150 ps at tt | port-register skew 0.4306 ns at ss; clock slew 148.14 ps worst at tt, no pin over; run 33: 154.97 ps on 2 pins | 34 |
+| power and IR drop | reported; IR drop at most 3% per rail (plan) | 167.23 mW; 1.06 mV (0.059%) worst drop | 34 |
+| sign-off command | SIGNOFF PASS | met: `SIGNOFF PASS`, 30 passed, from this checkout at d097030 on run 34's build; our own layout rule still fails (below) | 34 |
+| gate-level bench | every run passes | 24 of 24 items | 34 |
 | row-hit bus busy | at least 90% at every head depth | 98% at depths 2 to 6 | RTL of 8d37748, `make own-rowhit` |
 | mixed-direction bus busy | reported | 90.6% | `make test` on 8d37748, bench `workload` |
 | idle request latency | at most 12 cycles | 11 cycles, every case equal to the specification's tables | `make test` on 8d37748, bench `idle_latency` |
 | reserved slot shortfall | 0 at the derived maximum (112 slots) | 0, counted over frames numbered from the reset release | `make test` on 8d37748, bench `random_mix` |
-| mutants caught | 85% general, 70% control | 96.7% (29 of 30) and 100% (20 of 20 of control); survivor 22 is not caught | bench of 63627cf, `signoff run ... --only lock,design,bench,mutants,coverage`, and run 33 |
+| mutants caught | 85% general, 70% control | 96.7% (29 of 30) and 100% (20 of 20 of control); survivor 22 is not caught | bench of 63627cf, `signoff run ... --only lock,design,bench,mutants,coverage`, and run 34 |
 | coverage | 90% of lines and branches | 99.098% of lines, 98.126% of branches | bench of 63627cf |
-| SRAM pin distances (own check) | every data and read pin within 120 um of its register | **fails**: 1 violation reported of 576 distances, longest 36.5 um (12 `din0` pins through ECO buffers), not traced; run 32: passed | 33 |
-| clock trunk on met3 and met4 (own check) | no trunk wire below met3 outside pin access | **fails**: 903 segments below met3 on 209 trunk nets (longest 235.08 um) and 53 signal met4 shapes over reserved tracks; run 32: 1,683 on 323 | 33 |
-| hand-off views | each read back by its consumer | 61 of 61 read-back checks pass | 32, `make handoff-views` |
+| SRAM pin distances (own check) | every data and read pin within 120 um of its register, read pins captured without a buffer | passes: 576 of 576, longest 36.5 um; run 33: 1 violation, a buffer that an ECO round put on a read pin | 34 |
+| clock trunk on met3 and met4 (own check) | no trunk wire below met3 outside pin access | **fails**: 905 segments below met3 on 209 trunk nets (longest 235.08 um) and 53 signal met4 shapes over reserved tracks; run 33: 903 | 34 |
+| hand-off views | each read back by its consumer | 81 of 81 read-back checks pass, the handed-off SDCs' slack within 1 ps of the repository's | 34, `make handoff-views` |
 | outline | 3:2 box, SE quarter notched | die 3,260 x 2,174 um, notch 1,631.6 x 1,087 um | `flow/config.mk` |
 
 ## Status
@@ -89,7 +100,7 @@ Closed:
   parity bench inverts stored parity bits in the SRAM model and sees them
   counted, and fails on a copy whose check is cut;
 - SRAM pins (own check): every SRAM data and read pin is within 120 um of
-  its register on run 32's final layout (576 of 576, longest 36.8 um), the
+  its register on run 34's final layout (576 of 576, longest 36.5 um), the
   queue's `din0[0]` now from its write register (CR35). Synthesis merges the
   equal port-0 address and select registers of the four macros of a buffer
   (CR14);
@@ -112,8 +123,8 @@ Closed:
   chains by band, timing-driven placement (CR20);
 - routing: the detailed route converges without an iteration bound (runs 25,
   27, 29 and 30), and the sign-off command's routing, DRC, LVS, structure and
-  antenna checks pass on the final layouts of runs 29 and 32 (run 25 had one
-  antenna net);
+  antenna checks pass on the final layouts of runs 29, 32, 33 and 34 (run 25
+  had one antenna net);
   a net that still breaks a met1 rule with diodes on it gets its long met1
   guides lifted to met3 in the ECO's antenna rounds (CR34); diodes stay out
   of padding (CR21); reserved met4 tracks are obstructed over the die's full
@@ -123,8 +134,9 @@ Closed:
   gated branches are flattened, late gated port registers get a gate copy on
   a leaf, and early port registers move behind a buffer. Runs 23 to 29 pass
   it at every corner (run 25: 0.263 ns at ss; runs 28 and 29: 0.428 ns, a
-  bank-tracker PHY register that the ECO left later); run 32 does not
-  (0.544 ns at ss, see Open);
+  bank-tracker PHY register that the ECO left later); run 32 did not
+  (0.544 ns at ss, a gated register at a scan chain's end, CR41), and runs
+  33 and 34 do (0.4306 ns at ss on run 34);
 - gated registers (CR31): every clock gate drives its registers directly; a
   branch of more than 16 registers or wider than 100 um is cut into clusters
   of 8 within 80 um, each behind its own gate copy on a clkbuf_8 gate leaf at
@@ -146,25 +158,39 @@ Closed:
   anything is missed. On runs 28 and 29 it took setup at ss from -0.133 to +0.051 ns
   and slew pins from 918 to 0 on its own extraction, and the sign-off
   command finds no slew, capacitance or antenna violation;
+- the route fix after the ECO (CR42): on run 33 the ECO left 7 slew pins and
+  1 capacitance pin at ss on three nets that its rounds had made and the
+  incremental global route had sent round (3,034.6 um of wire for a half
+  perimeter of 409.4 um on the worst), 2 clock pins at 154.97 ps at tt on a
+  clkbuf_8 leaf driver, and a buffer on an SRAM read pin. The stage routes
+  such nets again in a box around their pins, upsizes such leaf drivers to
+  clkbuf_16, removes such buffers, and keeps its output only when it is no
+  worse; on run 34 it left no slew, capacitance or clock-slew pin and the
+  SRAM pin check passes;
 - hand-off views: `make handoff` writes the GDS, our own abstract LEF (the L,
   reserved met4 tracks open, met5 supply pins), Liberty at ss, tt and ff
   (each in a session with only its corner loaded), SPEF at each corner,
   netlists with and without supplies, both SDCs and the PHY view, and reads
   each back with the tool that consumes it (integration notes, section
-  Hand-off views). On run 32's database every view was built and all 61 read-back checks pass. What the read-back does not check (timing
+  Hand-off views). On run 34's database every view was built, the
+  handed-off SDCs included, and all 81 read-back checks pass. What the read-back does not check (timing
   closure, LVS and DRC of the views, antenna data, pin access by the chip's
   router, the PHY view against the real PHY) is listed in the integration
   notes, section Hand-off views.
 
-Open (`signoff/pending` holds a row for each, with its figures):
+Open (`signoff/pending` holds the layer rule's row, with its figures):
 
-- Sign-off on run 33 (the head): 7 slew pins and 1 capacitance pin at ss,
-  clock-pin slew 154.97 ps at tt on 2 pins, and the record, not renewed.
-- Our own checks on run 33: the clock-trunk layer rule (CR25, five attempts
-  recorded) and the SRAM pin check (1 violation reported, not traced).
+- Our own clock-trunk layer rule (CR25, five attempts recorded): 905
+  trunk segments below met3 and 53 signal met4 shapes over reserved tracks
+  on run 34.
 - The size: 51,422 cells against about 33,000 (results table).
-- The hand-off views were not built on run 33's final database, and no
-  layout picture of run 33 was taken; the pictures are run 32's.
+- No clean `make signoff` has run the head's flow end to end with the route
+  fix in the chain (run 34 restarted from run 33's ECO output). The ECO's
+  detour guard still lets a net that a round makes be sent round; the
+  route fix mends such a net only once it is over a limit (CR42). The
+  route-fix stage and the ECO carry copies of the same guide procedures.
+- Clock slew at tt is 148.14 ps worst on run 34, 1.86 ps under the limit;
+  the route fix acts only on pins over it.
 - The read buffer drops read data for 48 cycles after a core reset, which
   requires the fourth read cycle of a line within 50 cycles of its READ
   (integration notes).
@@ -187,7 +213,7 @@ tools and installs the Debian packages that the scripts use.
 | `make synth`, `make floorplan`, `make place` | the flow through global placement; each stage saves its database |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | the placed design and flow settings against the floorplan and scan targets |
-| `make detail-place`, `make cts`, `make grt`, `make route`, `make gds` | the later stages, each restarting from its saved database |
+| `make detail-place`, `make cts`, `make grt`, `make route`, `make route-eco`, `make route-fix`, `make gds` | the later stages, each restarting from its saved database (`route-eco`: the ECO on the routed database; `route-fix`: the route fix after it) |
 | `make handoff` | the flow to the GDS, then the hand-off views in `build/handoff` (GDS, abstract LEF, Liberty and SPEF at ss, tt and ff, netlists, both modes' SDC, the PHY view) and their read-back |
 | `make handoff-views` | the views and read-back from a finished run only (`BUILD` may name another run's folder) |
 | `make handoff-check-case` | the read-back on the PHY view and on a bad copy of it, which must fail |
@@ -247,29 +273,22 @@ tomelloso_mc: 30 passed; not applicable: frozen, rebuilt, levels, faults`
 (and the same with `--release`), while our own layout-rule and SRAM-pin
 checks failed, so the block was not signed off as a whole.
 
-The head of `main` carries the RTL of 8f20b75 (CR35, CR36) and the ECO of
-8b1b4fb (CR37). Its runs 30 to 32 are in
-`runs/run_30_parity_and_eco_guard.rst`: run 32 is the head's RTL and flow,
-but from run 30's route stage (the ECO stage and later steps run again), not
-one `make signoff` from an empty build folder. `runs/signoff.csv` was
-written again from run 32's build (`signoff run ... --record --only
-bench,size,placement,routing,power,slack,exceptions,constrained,record`).
-From this checkout on run 32's build, `signoff run signoff/tomelloso_mc.toml`
-gives `SIGNOFF OPEN tomelloso_mc (not signed off): 27 passed; open: slack,
-clocks, electrical; not applicable: frozen, rebuilt, levels, faults`. CI passed on commit 0c50b05 (`bash .ci/run` under `env -i` with an empty `HOME` in a clean clone: test 356 s, place 1,672 s, early 99 s, check-floorplan 9 s; 4 passed). Before that, CI passed on the tree of commit 2e5baee (`bash .ci/run` under
-`env -i` with an empty `HOME` in a clean clone: test 251 s, place 1,278 s,
-early 61 s, check-floorplan 7 s; 4 passed); the commits after it change the
-ECO stage, which CI does not run, documents, the pending rows and the record,
-and `make test` in a clean clone of 25e5d6b under `env -i` with an empty
-`HOME` passed again (4 passed, lock not applicable in the clone).
+Runs 30 to 32 (`runs/run_30_parity_and_eco_guard.rst`) carried the RTL of
+8f20b75 (CR35, CR36) and the ECO of 8b1b4fb (CR37); from this checkout on
+run 32's build the sign-off command gave `SIGNOFF OPEN` (27 passed; open
+slack, clocks, electrical). Runs 33 and 34 are described under Results;
+`runs/signoff.csv` was written from run 34's build (`signoff run
+signoff/tomelloso_mc.toml --record`, in run 34's clone at 6f792f5).
+
+CI passed on commit d097030 (`bash .ci/run` under `env -i` with an empty
+`HOME` in a clean clone, beside the sign-off run: test 326 s, place 1,805 s,
+early 134 s, check-floorplan 13 s; 4 passed). The later commits change the
+README and the run record only.
 
 Every row in `signoff/pending`, with its reason:
 
 | row | reason |
 |---|---|
-| `tomelloso_mc:electrical` | run 33: 7 slew pins over 0.75 ns at ss (worst 2.082 ns), 5 at tt, 4 at ff, and 1 capacitance pin at ss; not traced |
-| `tomelloso_mc:clocks` | run 33: clock-pin slew 154.97 ps at tt on 2 of 8,692 pins (at most 150); port-register skew passes |
-| `own-rules` | run 33: 903 clock-trunk segments below met3 on 209 trunk nets (longest 235.08 um) and 53 signal met4 shapes over reserved tracks; five attempts recorded (CR25) |
-| `own-sram-pins` | run 33: 1 violation reported of 576 distances, longest 36.5 um; not traced |
+| `own-rules` | run 34: 905 clock-trunk segments below met3 on 209 trunk nets (longest 235.08 um) and 53 signal met4 shapes over reserved tracks; five attempts recorded (CR25) |
 
-The record (`runs/signoff.csv`) is still run 32's and fails on run 33 (`excepted_endpoints` 12,544 against 12,262); it was not renewed. The comment above the initialisation wait in `tmc_bank_tracker.sv` says 16 cycles are longer than any programmable bank timer, which is not true for tRC or tRFC (the interface specification, section Resets, gives the rule).
+The sign-off command's own checks have no pending row.
