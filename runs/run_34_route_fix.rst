@@ -74,6 +74,14 @@ Route fix report (``route_fix.rpt``)::
 
 The stage's detailed route went 160, 11, 16, 16, 15, 15, then 0 violations.
 
+The stage run again on its own output (``5_route.odb`` of run 34 as
+``ROUTE_FIX_INPUT``, output to a scratch folder, 8 threads, 18:49 to 18:52)
+reported ``before: setup 0.060 ns, hold 0.049 ns at ss and ff; 0 slew or
+capacitance pins (); 0 antenna nets; 0 clock pins over 150 ps at tt``,
+``buffers on SRAM read pins: 0`` and ``nothing to mend: the input is passed
+on``, and its output is the input byte for byte (``cmp``). The branch that
+passes the input on because the mended database is worse has not run.
+
 Sign-off
 --------
 
